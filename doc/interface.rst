@@ -322,9 +322,9 @@ Stage tile ports
      - as ``mreq_in_*``
      - east
      - request record to the next stage
-   * - ``mrsp_in_valid``, ``mrsp_in_op``, ``mrsp_in_hit``, ``mrsp_in_hit_loc``, ``mrsp_in_free``, ``mrsp_in_free_loc``, ``mrsp_in_kind``, ``mrsp_in_loc``, ``mrsp_in_unc``, ``mrsp_in_word``
+   * - ``mrsp_in_valid``, ``mrsp_in_op``, ``mrsp_in_kind``, ``mrsp_in_loc``, ``mrsp_in_unc``, ``mrsp_in_word``
      - in
-     - 1, 3, 1, 14, 1, 14, 2, 14, 2, 256
+     - 1, 3, 2, 14, 2, 256
      - east
      - response record from the next stage
    * - ``mrsp_out_*``

@@ -265,12 +265,6 @@ west to east beside the lookup bus, and the response chain runs east to west.
    * - op
      - 3
      - the request's op: probe, write or collect
-   * - hit, hit location
-     - 1, 14
-     - probe: where the key is stored
-   * - free, free location
-     - 1, 14
-     - probe: the first free candidate slot
    * - kind
      - 2
      - the word returned: none 0, victim 1, free 2, hit 3
@@ -327,8 +321,7 @@ its uncorrectable flag set.
 The response to a probe or a collect starts at tile 7, which is the tile with
 ``stage_id`` 7, when its own part is done. Each other tile holds the record
 arriving from the east until its own part is done, merges and passes it west:
-a hit or free slot of an earlier stage replaces a later one, and the returned
-word is replaced when the tile's word is of a higher kind or of the same kind
+the returned word is replaced when the tile's word is of a higher kind or of the same kind
 and earlier. The response to a write starts at the written tile, one cycle
 after its write edge, and the other tiles pass it on at once.
 

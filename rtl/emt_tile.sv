@@ -41,20 +41,12 @@ module emt_tile
 
   input  logic                mrsp_in_valid,
   input  logic [2:0]          mrsp_in_op,
-  input  logic                mrsp_in_hit,
-  input  logic [LOC_W-1:0]    mrsp_in_hit_loc,
-  input  logic                mrsp_in_free,
-  input  logic [LOC_W-1:0]    mrsp_in_free_loc,
   input  logic [1:0]          mrsp_in_kind,
   input  logic [LOC_W-1:0]    mrsp_in_loc,
   input  logic [1:0]          mrsp_in_unc,
   input  logic [WORD_W-1:0]   mrsp_in_word,
   output logic                mrsp_out_valid,
   output logic [2:0]          mrsp_out_op,
-  output logic                mrsp_out_hit,
-  output logic [LOC_W-1:0]    mrsp_out_hit_loc,
-  output logic                mrsp_out_free,
-  output logic [LOC_W-1:0]    mrsp_out_free_loc,
   output logic [1:0]          mrsp_out_kind,
   output logic [LOC_W-1:0]    mrsp_out_loc,
   output logic [1:0]          mrsp_out_unc,
@@ -195,10 +187,6 @@ module emt_tile
   logic [ACTION_W-1:0]             merged_action;
   logic [OCC_W-1:0]                merged_occupancy;
   logic                            merged_error;
-  logic                            probe_hit;
-  logic [10:0]                     probe_hit_position;
-  logic                            probe_free;
-  logic [10:0]                     probe_free_position;
   logic [1:0]                      probe_kind;
   logic [10:0]                     probe_position;
   logic [1:0]                      probe_unc;
@@ -524,10 +512,6 @@ module emt_tile
     .victim_bank(op_bank),
     .victim_slot(op_slot),
     .displaced(op_flag),
-    .probe_hit(probe_hit),
-    .probe_hit_position(probe_hit_position),
-    .probe_free(probe_free),
-    .probe_free_position(probe_free_position),
     .probe_kind(probe_kind),
     .probe_position(probe_position),
     .probe_unc(probe_unc),
@@ -556,10 +540,6 @@ module emt_tile
     .scan_en(scan_en),
     .stage_id(stage_id),
     .probe_done(t4_probe),
-    .probe_hit(probe_hit),
-    .probe_hit_position(probe_hit_position),
-    .probe_free(probe_free),
-    .probe_free_position(probe_free_position),
     .probe_kind(probe_kind),
     .probe_position(probe_position),
     .probe_unc(probe_unc),
@@ -569,20 +549,12 @@ module emt_tile
     .write_done(t1_write),
     .mrsp_in_valid(mrsp_in_valid),
     .mrsp_in_op(mrsp_in_op),
-    .mrsp_in_hit(mrsp_in_hit),
-    .mrsp_in_hit_loc(mrsp_in_hit_loc),
-    .mrsp_in_free(mrsp_in_free),
-    .mrsp_in_free_loc(mrsp_in_free_loc),
     .mrsp_in_kind(mrsp_in_kind),
     .mrsp_in_loc(mrsp_in_loc),
     .mrsp_in_unc(mrsp_in_unc),
     .mrsp_in_word(mrsp_in_word),
     .mrsp_out_valid(mrsp_out_valid),
     .mrsp_out_op(mrsp_out_op),
-    .mrsp_out_hit(mrsp_out_hit),
-    .mrsp_out_hit_loc(mrsp_out_hit_loc),
-    .mrsp_out_free(mrsp_out_free),
-    .mrsp_out_free_loc(mrsp_out_free_loc),
     .mrsp_out_kind(mrsp_out_kind),
     .mrsp_out_loc(mrsp_out_loc),
     .mrsp_out_unc(mrsp_out_unc),

@@ -21,10 +21,6 @@ module emt_tile_merge
   input  logic [1:0]                     victim_bank,
   input  logic                           victim_slot,
   input  logic                           displaced,
-  output logic                           probe_hit,
-  output logic [10:0]                    probe_hit_position,
-  output logic                           probe_free,
-  output logic [10:0]                    probe_free_position,
   output logic [1:0]                     probe_kind,
   output logic [10:0]                    probe_position,
   output logic [1:0]                     probe_unc,
@@ -46,6 +42,7 @@ module emt_tile_merge
   logic [ACTION_W-1:0]      hit_action;
   logic [3:0]               occupied_count;
   logic                     take_hit;
+  logic                     any_free;
   logic [SLOTS-1:0]         victim;
   logic [SLOTS-1:0]         chosen;
 
@@ -98,13 +95,12 @@ module emt_tile_merge
   always_comb begin
     victim     = SLOTS'(victim_here) << {victim_bank, victim_slot};
     take_hit   = any_hit && !displaced;
-    probe_hit  = any_hit;
-    probe_free = occupied != '1;
+    any_free   = occupied != '1;
 
     if (take_hit) begin
       probe_kind = KIND_HIT;
       chosen     = first_hit;
-    end else if (probe_free) begin
+    end else if (any_free) begin
       probe_kind = KIND_FREE;
       chosen     = first_free;
     end else begin
@@ -115,14 +111,10 @@ module emt_tile_merge
 
   // Encode the chosen slots as bank, index and slot
   always_comb begin
-    probe_hit_position  = '0;
-    probe_free_position = '0;
     probe_position      = '0;
     probe_unc           = '0;
     probe_word          = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      probe_hit_position  |= {11{first_hit[s]}} & {2'(s / 2), probe_index[s/2], 1'(s % 2)};
-      probe_free_position |= {11{first_free[s]}} & {2'(s / 2), probe_index[s/2], 1'(s % 2)};
       probe_position      |= {11{chosen[s]}} & {2'(s / 2), probe_index[s/2], 1'(s % 2)};
     end
     for (int b = 0; b < BANKS; b++) begin

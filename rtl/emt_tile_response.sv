@@ -9,10 +9,6 @@ module emt_tile_response
   input  logic [2:0]          stage_id,
 
   input  logic                probe_done,
-  input  logic                probe_hit,
-  input  logic [10:0]         probe_hit_position,
-  input  logic                probe_free,
-  input  logic [10:0]         probe_free_position,
   input  logic [1:0]          probe_kind,
   input  logic [10:0]         probe_position,
   input  logic [1:0]          probe_unc,
@@ -23,20 +19,12 @@ module emt_tile_response
 
   input  logic                mrsp_in_valid,
   input  logic [2:0]          mrsp_in_op,
-  input  logic                mrsp_in_hit,
-  input  logic [LOC_W-1:0]    mrsp_in_hit_loc,
-  input  logic                mrsp_in_free,
-  input  logic [LOC_W-1:0]    mrsp_in_free_loc,
   input  logic [1:0]          mrsp_in_kind,
   input  logic [LOC_W-1:0]    mrsp_in_loc,
   input  logic [1:0]          mrsp_in_unc,
   input  logic [WORD_W-1:0]   mrsp_in_word,
   output logic                mrsp_out_valid,
   output logic [2:0]          mrsp_out_op,
-  output logic                mrsp_out_hit,
-  output logic [LOC_W-1:0]    mrsp_out_hit_loc,
-  output logic                mrsp_out_free,
-  output logic [LOC_W-1:0]    mrsp_out_free_loc,
   output logic [1:0]          mrsp_out_kind,
   output logic [LOC_W-1:0]    mrsp_out_loc,
   output logic [1:0]          mrsp_out_unc,
@@ -44,10 +32,6 @@ module emt_tile_response
 );
 
   logic                result_clk;
-  logic                result_hit;
-  logic [10:0]         result_hit_position;
-  logic                result_free;
-  logic [10:0]         result_free_position;
   logic [1:0]          result_kind;
   logic [10:0]         result_position;
   logic [1:0]          result_unc;
@@ -61,13 +45,7 @@ module emt_tile_response
   logic                pass_now;
   logic                response_load;
 
-  logic                own_hit;
-  logic                own_free;
   logic                own_wins;
-  logic                merged_hit;
-  logic [LOC_W-1:0]    merged_hit_loc;
-  logic                merged_free;
-  logic [LOC_W-1:0]    merged_free_loc;
   logic [1:0]          merged_kind;
   logic [LOC_W-1:0]    merged_loc;
   logic [1:0]          merged_unc;
@@ -84,10 +62,6 @@ module emt_tile_response
   );
 
   always_ff @(posedge result_clk) begin
-    result_hit           <= probe_hit;
-    result_hit_position  <= probe_hit_position;
-    result_free          <= probe_free;
-    result_free_position <= probe_free_position;
     result_kind          <= probe_kind;
     result_position      <= probe_position;
     result_unc           <= probe_unc;
@@ -118,14 +92,8 @@ module emt_tile_response
 
   // Merge, preferring this stage over a later one of the same kind
   always_comb begin
-    own_hit  = result_hit && !own_collect;
-    own_free = result_free && !own_collect;
     own_wins = result_kind >= mrsp_in_kind && !own_collect;
 
-    merged_hit      = mrsp_in_hit || own_hit;
-    merged_hit_loc  = own_hit ? {stage_id, result_hit_position} : mrsp_in_hit_loc;
-    merged_free     = mrsp_in_free || own_free;
-    merged_free_loc = own_free ? {stage_id, result_free_position} : mrsp_in_free_loc;
     merged_kind     = own_wins ? result_kind : mrsp_in_kind;
     merged_loc      = own_wins ? {stage_id, result_position} : mrsp_in_loc;
     merged_unc      = own_wins ? result_unc : mrsp_in_unc;
@@ -151,20 +119,12 @@ module emt_tile_response
   always_ff @(posedge response_clk) begin
     if (merge_now) begin
       mrsp_out_op       <= own_collect ? OP_COLLECT : OP_PROBE;
-      mrsp_out_hit      <= merged_hit;
-      mrsp_out_hit_loc  <= merged_hit_loc;
-      mrsp_out_free     <= merged_free;
-      mrsp_out_free_loc <= merged_free_loc;
       mrsp_out_kind     <= merged_kind;
       mrsp_out_loc      <= merged_loc;
       mrsp_out_unc      <= merged_unc;
       mrsp_out_word     <= merged_word;
     end else begin
       mrsp_out_op       <= write_done ? OP_WRITE : mrsp_in_op;
-      mrsp_out_hit      <= mrsp_in_hit;
-      mrsp_out_hit_loc  <= mrsp_in_hit_loc;
-      mrsp_out_free     <= mrsp_in_free;
-      mrsp_out_free_loc <= mrsp_in_free_loc;
       mrsp_out_kind     <= mrsp_in_kind;
       mrsp_out_loc      <= mrsp_in_loc;
       mrsp_out_unc      <= mrsp_in_unc;
