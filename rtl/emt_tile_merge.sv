@@ -40,6 +40,8 @@ module emt_tile_merge
   logic [3:0][ACTION_W-1:0] pair_action;
   logic [1:0][ACTION_W-1:0] quad_action;
   logic [ACTION_W-1:0]      hit_action;
+  logic [3:0][1:0]          pair_count;
+  logic [1:0][2:0]          quad_count;
   logic [3:0]               occupied_count;
   logic                     take_hit;
   logic                     any_free;
@@ -80,11 +82,17 @@ module emt_tile_merge
     hit_action = (pair_hit[0] || pair_hit[1]) ? quad_action[0] : quad_action[1];
   end
 
+  // Count the occupied slots in a tree of pairs
+  // A serial count put seven adders behind the late uncorrectable flags and
+  // missed setup into the occupancy register.
+  always_comb begin
+    for (int p = 0; p < 4; p++) pair_count[p] = 2'(occupied[2*p]) + 2'(occupied[2*p+1]);
+    for (int q = 0; q < 2; q++) quad_count[q] = 3'(pair_count[2*q]) + 3'(pair_count[2*q+1]);
+    occupied_count = 4'(quad_count[0]) + 4'(quad_count[1]);
+  end
+
   // Merge into the lookup bus
   always_comb begin
-    occupied_count = '0;
-    for (int s = 0; s < SLOTS; s++) occupied_count += 4'(occupied[s]);
-
     hit       = entry_hit || (serviced && any_hit);
     action    = entry_hit ? entry_action : hit_action & {ACTION_W{serviced && any_hit}};
     occupancy = entry_occupancy + ({OCC_W{serviced}} & OCC_W'(occupied_count));
