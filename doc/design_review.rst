@@ -8,6 +8,18 @@ specification, and the test or run that covers it. Rows S1 to S3 come from a
 second reading of the plan and the requirements, in which nothing was run, and
 row T1 from the layout.
 
+Rows V1 to V3 come from a reading of the victim rule after its change, in which
+the slot bit toggles only when the pointer wraps from 31 to 0. The cases were
+worked in the reference model: walks of one to eight moves and walks that end
+"full" from each of the 64 pointer and slot bit states, so across the wrap
+from every pointer, deletes interleaved with inserts, a core reset in
+mid-sequence and an uncorrectable designated slot. In all of them the nine
+designations of a walk were distinct pairs, no entry was lost or stored twice,
+and every window of 64 designations named each slot once. Note that the last
+probe of a walk displaces nothing, so a run of inserts that all take two,
+four or eight probes displaces only 32, 48 or 56 of the 64 slots. This is not a
+fault. The pipeline model with the new rule found no error.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 30 17
@@ -171,3 +183,38 @@ row T1 from the layout.
        from the first. The specification's section "Clocks and resets"
        states the rule.
      - bench runs ``core_reset`` and ``workload``, top placement
+   * - V1
+     - The second designation after a core reset (pointer 1) names stage 0,
+       bank 1, slot 0, but the engine sends slot 1, because ``emt_engine``
+       still toggles its slot bit on every designation. The engine and the
+       reference model then displace different entries in 32 of every 64
+       designations.
+     - high
+     - The engine toggles its slot bit only when its pointer steps from 31
+       to 0.
+     - bench check of victim designation (planned)
+   * - V2
+     - The scenario vectors set the pointer to 25 for the eight-move insert
+       and leave the outside key in stage 0, bank 0, slot 0. The walk now
+       designates slot 1 of that bank after the wrap, so it ends "full" after
+       nine probes, and 3 of the 18 model self-tests fail. The committed
+       vectors still expect eight moves.
+     - medium
+     - The scenario sets the slot bit as well as the pointer before each
+       insert that needs a path, and the vectors are written again.
+     - model self-tests
+   * - V3
+     - A walk starts at pointer 30 with slot bit 0. K displaces X from
+       stage 7, bank 2, slot 0 (action 0x0222), and X's probe designates
+       stage 7, bank 3, slot 0, which holds an older copy of X (0x0111) that
+       read uncorrectable and then correctable again. The reference model
+       takes no victim there and ends "full", with the table unchanged. The
+       tile returns the designated slot although it matches, so the path is
+       X, X and an outside key in stage 0. The insert reports three moves,
+       and the stale copy, moved across the wrap to stage 0, bank 0, slot 1,
+       now comes first in candidate order and serves 0x0111.
+     - medium
+     - A designated slot that holds the probed key is never a victim, as the
+       table in "Error correction" says for a hit, and the tile masks the
+       victim with its match. Such a walk ends "full".
+     - bench check of victim designation (planned)

@@ -367,7 +367,9 @@ An insert of key ``K`` with action ``A``:
    with the flag set. Continue with ``V2`` and so on, up to ``V8``, until a
    probe finds a free slot. Nothing in the table changes during this walk.
 4. If the probe of ``V8`` finds no free slot, the insert fails with result
-   "full" and the table is unchanged.
+   "full" and the table is unchanged. So does a walk whose probe returns no
+   word at all, which happens when the designated slot holds the probed key
+   itself, since a matching slot is never a victim.
 5. Otherwise move the entries back along the path, the last first: write
    ``Vn`` into the free slot, then each earlier entry into the slot that the
    next one left, and ``K`` into the slot of ``V1``.
@@ -375,12 +377,14 @@ An insert of key ``K`` with action ``A``:
 Victim choice. The engine keeps a 5-bit victim pointer and a slot bit, both 0
 after a core reset. Each probe of an insert, the first one too, designates the
 pair ``(stage, bank) = (p >> 2, p & 3)`` for ``p`` = pointer, with the current
-slot bit. The pointer then moves to ``p + 1`` (modulo 32) and the slot bit
-toggles. A walk has at most nine probes, so its designations are nine distinct
-pairs and the path never returns to one of its own slots. Note that the slot
-bit always equals the pointer's parity, so the victim in bank ``n`` is always
-slot ``n mod 2``. A delete's probe designates stage 0, bank 0, slot 0 and moves
-neither the pointer nor the slot bit.
+slot bit. The pointer then moves to ``p + 1`` (modulo 32), and the slot bit
+toggles when the pointer wraps from 31 to 0. So the first 32 designations after
+a reset name slot 0 of every bank, the next 32 slot 1, and every slot of every
+bank is designated once in each 64 designations. A walk has at most nine
+probes, so its designations are nine distinct pairs, even where the slot bit
+toggles within the walk, and the path never returns to one of its own slots. A
+delete's probe designates stage 0, bank 0, slot 0 and moves neither the pointer
+nor the slot bit.
 
 Drain. Each move writes the new copy first. The old copy at stage ``a`` is
 overwritten only after every lookup that was inside the span of stages between

@@ -398,7 +398,8 @@ class Engine:
             if (pair // BANKS, pair % BANKS) not in used_pairs:
                 victim = (pair // BANKS, pair % BANKS, self.slot_bit)
                 self.pointer = (pair + 1) % BANK_COUNT
-                self.slot_bit ^= 1
+                if self.pointer == 0:
+                    self.slot_bit ^= 1
                 return victim
         return None
 

@@ -184,9 +184,9 @@ class Scenario:
     def action(self):
         return self.rng.getrandbits(emt.ACTION_W)
 
-    def align_pointer(self, target, spare_keys):
-        # Step the victim pointer with action updates, one probe each
-        while self.engine.pointer != target:
+    def align_pointer(self, target, slot_bit, spare_keys):
+        # Step the victim pointer and slot bit with action updates, one probe each
+        while (self.engine.pointer, self.engine.slot_bit) != (target, slot_bit):
             key = spare_keys[len(self.records) % len(spare_keys)]
             self.insert(key, self.action(), expect=emt.RESULT_UPDATED)
 
@@ -237,7 +237,7 @@ def lookup_scenario(rng, solver):
     scenario.lookup(outside[0])
 
     # Insert the 64th member with eight moves, the outside key being the last victim
-    scenario.align_pointer(25, spare)
+    scenario.align_pointer(25, 1, spare)
     scenario.note("eight-move insert")
     scenario.insert(members[63], scenario.action(), expect=emt.RESULT_INSERTED, moves=8)
     for key in (members[63], members[0], members[31], outside[0]):
@@ -252,7 +252,7 @@ def lookup_scenario(rng, solver):
     scenario.delete(scenario.key_at(class_word), expect=emt.RESULT_DELETED)
     scenario.insert(outside[1], scenario.action(), expect=emt.RESULT_INSERTED, moves=0)
     assert scenario.key_at(class_word) == outside[1]
-    scenario.align_pointer(31, spare)
+    scenario.align_pointer(31, 1, spare)
     scenario.note("two-move insert")
     scenario.insert(members[64], scenario.action(), expect=emt.RESULT_INSERTED, moves=2)
     scenario.lookup(members[64])
@@ -261,7 +261,7 @@ def lookup_scenario(rng, solver):
     # Repeat with one move
     scenario.delete(scenario.key_at(class_word), expect=emt.RESULT_DELETED)
     scenario.insert(outside[2], scenario.action(), expect=emt.RESULT_INSERTED, moves=0)
-    scenario.align_pointer(0, spare)
+    scenario.align_pointer(0, 0, spare)
     scenario.note("one-move insert")
     scenario.insert(members[65], scenario.action(), expect=emt.RESULT_INSERTED, moves=1)
     for key in (members[65], outside[2], members[10]):

@@ -158,7 +158,7 @@ module emt_engine
   assign designate = (take_probe && command == CMD_INSERT) || walk_on;
   assign probe_arrives = state_q == S_PROBE && rsp_valid;
   assign probe_back = state_q == S_PROBE && rsp_seen_q;
-  assign found = insert_q ? rsp_kind_q != KIND_VICTIM : rsp_kind_q == KIND_HIT;
+  assign found = insert_q ? rsp_kind_q >= KIND_FREE : rsp_kind_q == KIND_HIT;
   assign walk_on = probe_back && insert_q && rsp_kind_q == KIND_VICTIM && !level_q[LEVELS-1];
   assign drain_point = state_q == S_DRAIN || (state_q == S_WRITE && rsp_seen_q);
 
@@ -336,7 +336,7 @@ module emt_engine
                       (state_q == S_BIST && bist_request);
   end
 
-  // Step the victim pointer and slot bit
+  // Step the victim pointer, and the slot bit at the wrap
   // A walk designates at most nine pairs in a row from the pointer, so the pointer never comes back
   // to a pair that the path already uses, and it is itself the first pair the path leaves free.
   always_ff @(posedge clk) begin
@@ -345,7 +345,7 @@ module emt_engine
       slot_bit_q <= 1'b0;
     end else if (designate) begin
       pointer_q <= pointer_q + 5'd1;
-      slot_bit_q <= !slot_bit_q;
+      slot_bit_q <= slot_bit_q ^ (pointer_q == 5'd31);
     end
   end
 

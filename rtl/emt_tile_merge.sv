@@ -101,7 +101,7 @@ module emt_tile_merge
 
   // Choose the returned word of a probe
   always_comb begin
-    victim     = SLOTS'(victim_here) << {victim_bank, victim_slot};
+    victim     = (SLOTS'(victim_here) << {victim_bank, victim_slot}) & ~matched;
     take_hit   = any_hit && !displaced;
     any_free   = occupied != '1;
 
@@ -112,7 +112,7 @@ module emt_tile_merge
       probe_kind = KIND_FREE;
       chosen     = first_free;
     end else begin
-      probe_kind = victim_here ? KIND_VICTIM : KIND_NONE;
+      probe_kind = victim != '0 ? KIND_VICTIM : KIND_NONE;
       chosen     = victim;
     end
   end

@@ -137,7 +137,9 @@ begin
       victim.stage := p;
       victim.slot := slot_bit;
       pointer := (p + 1) % STAGES;
-      slot_bit := 1 - slot_bit;
+      if pointer = 0 then
+        slot_bit := 1 - slot_bit;
+      end;
     end;
   end;
 end;
