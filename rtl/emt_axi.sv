@@ -64,6 +64,10 @@ module emt_axi
   logic                engine_ready_q;
   logic                done_q;
   logic                done_seen_q;
+  logic [31:0]         bist_fail_q;
+  logic                error_valid_q;
+  logic [LOC_W-1:0]    error_location_q;
+  logic [15:0]         error_count_q;
 
   logic                write_ready_q;
   logic                bvalid_q;
@@ -92,6 +96,18 @@ module emt_axi
     engine_ready_q <= engine_ready;
     done_q <= engine_done;
     done_seen_q <= done_q;
+  end
+
+  // Sample the core's read-only fields into the read mux's own domain
+  // The fail map and error log come from across the die, and sampled here
+  // they reach aclk as plain register-to-register paths. They change only
+  // before the done toggle that the status waits for, so a status read that
+  // shows the result is followed by reads of settled samples.
+  always_ff @(posedge aclk) begin
+    bist_fail_q <= bist_fail;
+    error_valid_q <= error_valid;
+    error_location_q <= error_location;
+    error_count_q <= error_count;
   end
 
   logic live;
@@ -233,8 +249,8 @@ module emt_axi
       REG_KEY2:      read_value = key_q[95:64];
       REG_KEY3:      read_value = {24'b0, key_q[KEY_W-1:96]};
       REG_ACTION:    read_value = {17'b0, action_q};
-      REG_BIST_FAIL: read_value = bist_fail;
-      REG_ERR_LOG:   read_value = {error_count, 1'b0, error_location, error_valid};
+      REG_BIST_FAIL: read_value = bist_fail_q;
+      REG_ERR_LOG:   read_value = {error_count_q, 1'b0, error_location_q, error_valid_q};
       default:       read_error = 1'b1;
     endcase
   end
