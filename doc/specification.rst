@@ -174,6 +174,13 @@ nothing to hit, occupancy or error flag. Such a key is called not serviced in
 that stage. A key is stored in one slot only, except during a move, when both
 copies hold the same action.
 
+A key can still match in two slots, for example when a copy that was
+uncorrectable, and so did not count as stored, reads correctable again after
+the key was inserted elsewhere. The copy that comes first in candidate order
+(stage, then bank, then slot) then serves the key. A lookup returns its
+action, a probe returns its word, an insert rewrites its action and a delete
+clears it alone, so that the next copy serves the key after the delete.
+
 The result leaves the east edge 50 cycles after the key was taken: an ingress
 register, six cycles in each of the eight tiles and an egress register. The
 port carries one key in every cycle with no stall.
@@ -449,7 +456,9 @@ backgrounds of all zeros and all ones and without ECC:
 
 The run is a BIST start, 10 x 256 operations and a collect, about 2,600
 cycles. The result is "BIST pass" if no fail bit is set, else "BIST fail", and
-the fail map is readable. Lookups during BIST are not serviced and return hit
+the fail map is readable in ``BIST_FAIL`` until the next BIST ends. A core
+reset clears the fail map, so ``BIST_FAIL`` reads 0 after it. An AXI reset
+alone keeps it. Lookups during BIST are not serviced and return hit
 0, and the table is empty afterwards.
 
 Clocks and resets
