@@ -88,6 +88,18 @@ proc scan_stitch_bands {flops first_chain chain_count buffer_master} {
     }
     set previous [$scan_in getNet]
 
+    # Buffer scan_in at the first flop
+    # Hold repair buffered most scan inputs by chance and left one driving
+    # its flop straight from the port, so every chain gets its own buffer.
+    set in_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $in_net
+    lassign [[lindex $members 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $in_net
+
     # Link each flop to the one before
     foreach inst $members {
       set si [$inst findITerm SI]

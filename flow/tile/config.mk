@@ -26,8 +26,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
-# The core is 115.56 by 57.78 um. At this height the 738 west pins, on every
-# second track of M4 and M6, fill 69% of the slots. Synthesis gives 3,219 um2
+# The core is 115.56 by 57.78 um. At this height the 708 west pins, on every
+# second track of M4 and M6, fill 66% of the slots. Synthesis gives 3,219 um2
 # of cells and the scan swap adds 322, which fill 53% of the core and leave
 # 17% of growth for the tree and repair below 62%. The margins of 2.16 um on
 # the west and east keep cells out of the band where the pins fan in, and all
@@ -47,6 +47,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_PROJECT)/flow/tile/scan.tcl
 export POST_RESIZE_TCL = $(TILE_PROJECT)/flow/tile/repair.tcl
 
+# Buffer the scan enable and other long nets to 25% below the slew limit
+# The first routed tile met 0.32 ns on estimated wires and read 0.34 to
+# 0.37 ns at 44 to 59 SE pins after extraction.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
+
 # Clock
 # The pre-tree hook buffers the clock gates' own registers, so the builder
 # gets clk alone. Its buffers are SLVT, which took 25 ps off the insertion
@@ -56,14 +62,18 @@ export POST_RESIZE_TCL = $(TILE_PROJECT)/flow/tile/repair.tcl
 # because the port budgets count from the registers' mean clock arrival.
 # Repair then runs in the post-tree hook at both corners. The hold margin
 # covers the gap between the flow's timing and sign-off's, plus the 4 to 6 ps
-# that flat timing at the top reads worse inside a block.
+# that flat timing at the top reads worse inside a block: with 8 ps the
+# routed tile kept +4.4 ps alone and read -2.4 ps flat. The setup margin
+# covers the chain outputs, whose wires to the east edge read 30 to 40 ps
+# slower after extraction than on the placed estimate.
 export PRE_CTS_TCL = $(TILE_PROJECT)/flow/tile/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk -dont_use_dummy_load \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_PROJECT)/flow/tile/post_cts.tcl
 export EMT_TILE_SDC = $(TILE_PROJECT)/flow/constraints/emt_tile.sdc
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 
 # Fill
 # Decap goes into the north and south bands before detailed routing, so the
@@ -78,7 +88,7 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 # the routed tile.
 export POST_DENSITY_FILL_TCL = $(TILE_PROJECT)/flow/tile/final_repair.tcl
 export EMT_TILE_ROUTED_SETUP_MARGIN = 10
-export EMT_TILE_ROUTED_HOLD_MARGIN = 5
+export EMT_TILE_ROUTED_HOLD_MARGIN = 10
 
 # Corners
 export CORNERS = slow fast

@@ -12,6 +12,32 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
+# Size the inverters in front of the output port buffers
+# SDFH has only QN, so each chain output register drives its port buffer
+# through an inverter. Synthesis left INVx1, which took 113 ps into the wire
+# to the east edge and missed the port budget after extraction.
+set block [ord::get_db_block]
+set inverter_master [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+set sized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach port_iterm [[$bterm getNet] getITerms] {
+    if {![$port_iterm isOutputSignal]} continue
+    set port_buffer [$port_iterm getInst]
+    set input_net [[$port_buffer findITerm A] getNet]
+    if {$input_net eq "NULL"} continue
+    foreach iterm [$input_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match INVx1_* [[$driver getMaster] getName]] || [string match INVxp* [[$driver getMaster] getName]]} {
+        $driver swapMaster $inverter_master
+        incr sized
+      }
+    }
+  }
+}
+puts "Output ports: $sized inverters sized to INVx3"
+
 # Repair setup and hold at both corners
 repair_timing_helper
 
