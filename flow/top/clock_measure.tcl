@@ -1,7 +1,17 @@
-# Top clock arrivals at SS
+# Top clock arrivals at one corner
 
-# Load the top at SS alone, as sign-off times it
-foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(BANK_LIB) $::env(TILE_LIB_SLOW)] {
+# Load the top at one corner alone, as sign-off times it
+set corner $::env(EMT_TOP_MEASURE_CORNER)
+if {$corner eq "SS"} {
+  set tile_view $::env(TILE_LIB_SLOW)
+  set libraries [concat $::env(WC_NLDM_LIB_FILES) $::env(BANK_LIB) $tile_view]
+} elseif {$corner eq "FF"} {
+  set tile_view $::env(TILE_LIB_FAST)
+  set libraries [concat $::env(BC_NLDM_LIB_FILES) $::env(BANK_LIB) $tile_view]
+} else {
+  error "Clock measure: unknown corner $corner"
+}
+foreach lib $libraries {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/4_0_trunk.odb
@@ -13,7 +23,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Add the tile's mean clock tree path to the mean arrival at its clock pins
-set view [read [open $::env(TILE_LIB_SLOW)]]
+set view [read [open $tile_view]]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_min
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_max
 set pins {}
@@ -23,6 +33,6 @@ for {set stage 0} {$stage < 8} {incr stage} {
 set tiles [expr {[tcl::mathop::+ {*}$pins] / 8 + ($tile_min + $tile_max) / 2}]
 
 # Write the tile pins, the tiles' registers and the top's registers on each clock
-set file [open $::env(RESULTS_DIR)/4_0_arrivals.txt w]
+set file [open $::env(RESULTS_DIR)/4_0_arrivals_$corner.txt w]
 puts $file [list pins $pins tiles $tiles clk [mean_clock_arrival clk] aclk [mean_clock_arrival aclk]]
 close $file

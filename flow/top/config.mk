@@ -40,7 +40,7 @@ export SYNTH_HIERARCHICAL = 0
 # about 260. They crowd towards tile 0's west pins, so the 24 um west column
 # (6,200 um2) starts at 33% overall. Its 21 um of south edge takes the 127
 # AXI, clock, reset and scan pins on every second M5 track. The 8 um east
-# strip holds the egress register, the output buffers and the 308 ties of
+# strip holds the egress register, the output buffers and the 278 ties of
 # tile 7's response inputs.
 export TOP_WEST_WIDTH = 24
 export TOP_EAST_WIDTH = 8

@@ -64,41 +64,43 @@ for {set half 0} {$half < 2} {incr half} {
     for {set stage [expr {2 * $quarter}]} {$stage < 2 * $quarter + 2} {incr stage} {
       set leaf [clock_buffer $block $trunk_master tile_clock_$stage $level2 [lindex $leaf_x $stage] $channel_y]
       [[lindex $tiles $stage] findITerm clk] connect $leaf
+      dict set bank_feeds $stage [clock_buffer $block $trunk_master bank_clock_feed_$stage $level2 \
+        [lindex $leaf_x $stage] $channel_y]
     }
   }
 }
 puts "Clock trunk: $count repeaters to the root at [format %.1f $root_x] um, 8 tile clock pins"
 
-# Give each bank a buffer at its clock pin, driven from its tile's clock pin
+# Give each bank a buffer at its clock pin, fed beside its tile's clock pin
 # A tile's read and index registers must be clocked 10 ps or more after its
 # banks at FF (the banks' address hold) and 200 ps or less after them at SS
 # (the read data's hold, since a bank's early clock-to-output is 196 ps). So
 # the banks see the tile pin's clock plus one buffer and its wire, and the
 # tile's own insertion delay keeps its registers after them. One BUFx4 for
-# two banks took 233 ps to reach the far bank's pin.
+# two banks took 233 ps to reach the far bank's pin. Hung on the tile's own
+# clock pin net, which at tile 7 also carried the east strip's chain, the far
+# banks came up to 20.9 ps after their tile's registers at FF, so each tile's
+# four banks get a feed of their own from the same trunk buffer.
 set banks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-  set address_net [[$inst findITerm "addr_in\[0\]"] getNet]
-  foreach iterm [$address_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tile [$iterm getInst]
-    }
+  if {![regexp {u_bank_([0-7])_[0-3]} [$inst getName] -> stage]} {
+    utl::error FLW 931 "Clock trunk: no stage in bank name [$inst getName]"
   }
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set name "bank_clock_[regsub -all {[][/.\\]+} [$inst getName] _]"
-  set bank_net [clock_buffer $block $bank_master $name [[$tile findITerm clk] getNet] \
+  set bank_net [clock_buffer $block $bank_master $name [dict get $bank_feeds $stage] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   [$inst findITerm clk] connect $bank_net
   incr banks
 }
-puts "Clock trunk: $banks bank clock pins on buffers from their tiles' clock pins"
+puts "Clock trunk: $banks bank clock pins on buffers from their tiles' bank feeds"
 global_connect
 
 # Clock the registers along the row and in the east strip from the trunk
-# Each group hangs on a buffer behind a chain of delay buffers from the clock
-# pin of the tile nearest it. The chain matches the tile's mean clock tree
-# path, so that these registers are clocked with the tiles' registers and the
+# Each group hangs on a buffer behind a chain of delay buffers from the bank
+# feed of the tile nearest it, which is clocked with the tile's clock pin.
+# The chain matches the tile's mean clock tree path, so that these registers are clocked with the tiles' registers and the
 # top's. Without the chain on the reset line, its last register launched
 # 98 ps before the egress register captured, and hold repair put five delay
 # cells on that path, which then missed setup by 238 ps in flat timing.
@@ -128,8 +130,7 @@ dict for {group registers} $groups {
     incr sum_y [lindex [$inst getLocation] 1]
   }
   set y [expr {$sum_y / [llength $registers] / double($dbu)}]
-  set tile [lindex $tiles [expr {$group eq "east" ? 7 : $group}]]
-  set source [[$tile findITerm clk] getNet]
+  set source [dict get $bank_feeds [expr {$group eq "east" ? 7 : $group}]]
   set x [expr {[lindex [[lindex $registers 0] getLocation] 0] / double($dbu)}]
   for {set index 0} {$index < $group_delays} {incr index} {
     set source [clock_buffer $block $delay_master row_${group}_clock_delay_$index $source $x $y]
@@ -185,26 +186,37 @@ foreach iterm $aclk_loads {
 }
 global_connect
 
-# Measure the clock arrivals at SS in a session of its own
-# In this session, with both corners loaded, the mean arrival at the aclk
-# registers read as none once the trees were built.
+# Measure the clock arrivals at SS and FF, each in a session of its own
+# In the flow's session, with both corners loaded, the mean arrival at the
+# aclk registers read as none once the trees were built.
 proc clock_arrivals {} {
   write_db $::env(RESULTS_DIR)/4_0_trunk.odb
-  exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $::env(FLOW_TOP)/clock_measure.tcl >@ stdout 2>@ stderr
-  set file [open $::env(RESULTS_DIR)/4_0_arrivals.txt]
-  set arrivals [read $file]
-  close $file
+  set arrivals {}
+  foreach corner {SS FF} {
+    set ::env(EMT_TOP_MEASURE_CORNER) $corner
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $::env(FLOW_TOP)/clock_measure.tcl >@ stdout 2>@ stderr
+    set file [open $::env(RESULTS_DIR)/4_0_arrivals_$corner.txt]
+    dict set arrivals $corner [read $file]
+    close $file
+  }
   return $arrivals
 }
 
 # Put delay buffers one after another between a clock root net and its loads
 # Each new buffer goes next to the root, so the call returns the input of the
-# buffer that the root now drives, as the loads of the next call.
-proc delay_chain {block master root_net loads count base} {
+# buffer that the root now drives, as the loads of the next call. A buffer
+# that drives the tree itself is a large one, since a BUFx4f there took 50 ps
+# at SS where 20 were planned.
+proc delay_chain {block master large_master root_net loads count base} {
   set location [[[lindex $loads 0] getInst] getLocation]
   for {set index 0} {$index < $count} {incr index} {
     set name "${base}_$index"
-    set chain [odb::dbInst_create $block $master $name]
+    set driven [[lindex $loads 0] getInst]
+    if {[llength $loads] > 1 || ![string match *_delay_* [$driven getName]]} {
+      set chain [odb::dbInst_create $block $large_master $name]
+    } else {
+      set chain [odb::dbInst_create $block $master $name]
+    }
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     foreach iterm $loads {
@@ -222,28 +234,51 @@ proc delay_chain {block master root_net loads count base} {
 
 # Clock the top's registers with the tiles' registers, and aclk with clk
 # The tile's registers follow its clock pin by the mean of its clock tree
-# paths, which its Liberty view gives. Each round adds the buffers that the
-# remaining gap needs at the delay per buffer seen so far.
+# paths, which its Liberty view gives. A delay buffer shrinks more from SS to
+# FF than the trunk's wires, so one count of buffers cannot close the gap at
+# both corners. Balanced at SS alone, aclk came 37 ps before clk at FF, and
+# the crossing missed hold there. Each round takes the count that leaves the
+# smaller of the two corners' worst gaps, at the delay per buffer seen so far
+# at each corner.
 set arrivals [clock_arrivals]
-puts "Clock balance at SS before: [dict get $arrivals pins]"
+puts "Clock balance: tile pins at SS [dict get $arrivals SS pins]"
+puts "Clock balance: tile pins at FF [dict get $arrivals FF pins]"
 foreach {clock target_key root_net loads} [list clk tiles [[lindex $clk_loads 0] getNet] $clk_loads \
     aclk clk [[lindex $aclk_loads 0] getNet] $aclk_loads] {
-  set step 20.0
+  set step [dict create SS 20.0 FF 11.0]
   set added 0
   for {set round 0} {$round < 3} {incr round} {
-    set gap [expr {[dict get $arrivals $target_key] - [dict get $arrivals $clock]}]
-    puts [format "Clock balance: %s registers %.1f ps, %s %.1f ps" $clock [dict get $arrivals $clock] \
-      $target_key [dict get $arrivals $target_key]]
-    set count [expr {int(round($gap / $step))}]
+    set gaps {}
+    foreach corner {SS FF} {
+      set corner_arrivals [dict get $arrivals $corner]
+      dict set gaps $corner [expr {[dict get $corner_arrivals $target_key] - [dict get $corner_arrivals $clock]}]
+      puts [format "Clock balance: %s at %s, %s registers %.1f ps, %s %.1f ps" $round $corner $clock \
+        [dict get $corner_arrivals $clock] $target_key [dict get $corner_arrivals $target_key]]
+    }
+    set count 0
+    set best [expr {max(abs([dict get $gaps SS]), abs([dict get $gaps FF]))}]
+    for {set trial 1} {$trial < 40} {incr trial} {
+      set worst [expr {max(abs([dict get $gaps SS] - $trial * [dict get $step SS]), \
+        abs([dict get $gaps FF] - $trial * [dict get $step FF]))}]
+      if {$worst < $best} {
+        set best $worst
+        set count $trial
+      }
+    }
     if {$count < 1} break
-    set loads [delay_chain $block $delay_master $root_net $loads $count ${clock}_delay_${round}]
-    set before [dict get $arrivals $clock]
+    set loads [delay_chain $block $delay_master $trunk_master $root_net $loads $count ${clock}_delay_${round}]
     global_connect
+    set before $arrivals
     set arrivals [clock_arrivals]
-    set step [expr {max(5.0, ([dict get $arrivals $clock] - $before) / $count)}]
+    foreach corner {SS FF} {
+      set moved [expr {[dict get $arrivals $corner $clock] - [dict get $before $corner $clock]}]
+      dict set step $corner [expr {max(3.0, $moved / $count)}]
+    }
     incr added $count
   }
-  puts "Clock balance: $added delay buffers on $clock"
+  puts [format "Clock balance: %d delay buffers on %s, gap left %.1f ps at SS and %.1f ps at FF" $added $clock \
+    [expr {[dict get $arrivals SS $target_key] - [dict get $arrivals SS $clock]}] \
+    [expr {[dict get $arrivals FF $target_key] - [dict get $arrivals FF $clock]}]]
 }
 file delete $::env(RESULTS_DIR)/4_0_trunk.odb
 

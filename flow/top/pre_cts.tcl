@@ -33,3 +33,15 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "Clock setup: $moved registers along the row and in the east strip detached"
+
+# Size every clock gate up
+# The gates come from the RTL as ICGx1, which the flow may not resize, and
+# an engine gate then drove its twenty leaf buffers at 0.46 ns of slew.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_master
+  incr gates
+}
+puts "Clock setup: $gates clock gates sized to ICGx4"

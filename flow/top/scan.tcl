@@ -77,8 +77,10 @@ for {set stage 1} {$stage < 8} {incr stage} {
   puts "Reset line: [$register getName] placed beside [$tile getName]"
 }
 
-# Flops along the tile row, such as the reset line's, join their chains
-# between the two tiles nearest them, so that no hop crosses the row.
+# Flops along the tile row, such as the reset line's, join the tails of the
+# chains behind tile 7, so that every tile's scan input is driven as in the
+# synthesized netlist. Stitched between the tiles, they changed 14 tile scan
+# inputs, which equivalence then could not match.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "emt_tile"} {
@@ -172,10 +174,23 @@ if {$last_tile eq ""} {
   utl::error FLW 922 "Scan stitch: no tile drives scan_out"
 }
 
+# Deal the row's flops out to the chains from west to east
+set row_members [dict create 0 {} 1 {} 2 {} 3 {} 4 {} 5 {} 6 {} 7 {}]
+set keyed {}
+foreach inst [concat {*}[dict values $row_flops]] {
+  lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+}
+set index 0
+foreach entry [lsort -integer -index 0 $keyed] {
+  dict lappend row_members [expr {$index % 8}] [lindex $entry 1]
+  incr index
+}
+
 # Stitch chains 0 to 7
 # The head of each chain runs east to west, so that it ends beside tile 0's
-# scan inputs. The tail runs from tile 7's scan output through its band of the
-# egress register to whatever drove the scan_out port before.
+# scan inputs. The tail runs from tile 7's scan output through its share of
+# the row's flops from west to east, then its band of the egress register, to
+# whatever drove the scan_out port before.
 set column_width [expr {3 * [$block getDbUnitsPerMicron]}]
 set head_bands [scan_bands $head_flops]
 set tail_bands [scan_bands $tail_flops]
@@ -195,7 +210,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   set ports [$exit getBTerms]
-  set tail [scan_band_order [lindex $tail_bands $chain] $column_width]
+  set tail [concat [dict get $row_members $chain] [scan_band_order [lindex $tail_bands $chain] $column_width]]
   if {[llength $tail] > 0} {
     foreach iterm $sinks {
       $iterm disconnect
@@ -211,22 +226,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
       $bterm connect $tail_net
     }
   }
-  puts "Scan stitch: chain $chain has [llength $members] top flops ahead of the tiles and [llength $tail] behind"
-}
-
-# Put each flop along the row into a chain ahead of the tile east of it
-dict for {gap flops} $row_flops {
-  set tile [lindex $tiles $gap]
-  set chain 0
-  foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $flops] {
-    set tile_input [$tile findITerm "scan_in\[$chain\]"]
-    set entry [$tile_input getNet]
-    set kept [$entry isDoNotTouch]
-    $entry setDoNotTouch 0
-    $tile_input disconnect
-    $tile_input connect [scan_link [list $inst] $entry]
-    $entry setDoNotTouch $kept
-    puts "Scan stitch: [$inst getName] joins chain $chain ahead of [$tile getName]"
-    set chain [expr {($chain + 1) % 8}]
-  }
+  puts "Scan stitch: chain $chain has [llength $members] top flops ahead of the tiles and [llength $tail] behind,\
+    [llength [dict get $row_members $chain]] of them along the row"
 }
