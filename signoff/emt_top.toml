@@ -113,6 +113,10 @@ lib = { slow = "$tile_views/emt_tile_ss.lib", typical = "$tile_views/emt_tile_tt
 # Each bump is fed at the four crossings of its own net's M8 and M9 straps under its pad.
 [power]
 mode = "func"
+# Each bank draws 8 mW at the peak workload (specification, Targets). Its
+# Liberty read energy gives 3.39 mW on the bench's peak window, so the rest
+# is added to every bank (derivation in the floorplan document, IR budget).
+macro_mw.fakeram7_256x256 = 4.61
 sources.VDD = [
   ["M9", 15.0, 15.0], ["M9", 15.0, 25.0], ["M9", 25.0, 15.0], ["M9", 25.0, 25.0],
   ["M9", 15.0, 65.0], ["M9", 15.0, 75.0], ["M9", 25.0, 65.0], ["M9", 25.0, 75.0],
