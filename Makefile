@@ -7,6 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include model/model.mk
+include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 

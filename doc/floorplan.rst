@@ -36,19 +36,19 @@ ports in :doc:`interface`, the edges carry these signal pins:
      - Slots
      - Used
    * - West
-     - ``lk_in_*`` (141), ``mreq_in_*`` (275), ``mrsp_out_*`` (308),
+     - ``lk_in_*`` (141), ``mreq_in_*`` (275), ``mrsp_out_*`` (278),
        ``scan_in`` (8), ``stage_id`` (3), ``clk``, ``rst_n``, ``scan_en``
-     - 738
+     - 708
      - M4, M6
      - 1,066
-     - 69%
+     - 66%
    * - East
-     - ``lk_out_*`` (141), ``mreq_out_*`` (275), ``mrsp_in_*`` (308),
+     - ``lk_out_*`` (141), ``mreq_out_*`` (275), ``mrsp_in_*`` (278),
        ``scan_out`` (8)
-     - 732
+     - 702
      - M4, M6
      - 1,066
-     - 69%
+     - 66%
    * - North
      - ``bank0_*`` (266), ``bank1_*`` (266), ``north_wdata`` (256)
      - 788
@@ -64,9 +64,9 @@ ports in :doc:`interface`, the edges carry these signal pins:
 
 A pin takes every second routing track and keeps 1 um from each corner. On the
 west and east edges M4 (0.048 um pitch) gives one slot per 0.096 um and M6
-(0.064 um pitch) one per 0.128 um, together 18.2 slots per um of edge. The 738
+(0.064 um pitch) one per 0.128 um, together 18.2 slots per um of edge. The 708
 west pins at about 70% of the slots therefore need
-738 / 0.70 / 18.2 = 57.8 um of edge, plus 2 um of corner gaps. On the north
+708 / 0.70 / 18.2 = 55.6 um of edge, plus 2 um of corner gaps. On the north
 and south edges the pins use M5, the upper vertical layer that the tile
 routes, at one slot per 0.096 um.
 
@@ -78,7 +78,7 @@ cross the 10 um channel to the next tile straight. On the north edge the pins
 of bank 0 take the west third, ``north_wdata`` the middle and bank 1 the east
 third, and the south edge repeats this for banks 2 and 3. The tile flow reports
 the counts as it places the pins (tile floorplan, 2_1_floorplan log, "Pins:
-west 738 on 1066 slots").
+west 708 on 1066 slots").
 
 Outline
 ~~~~~~~
@@ -155,35 +155,227 @@ the south edge (slack -0.7 ps at SS, tile placement, 3_report_place).
 Power grid
 ~~~~~~~~~~
 
-.. list-table::
+The tile's grid is built by ``flow/tile/pdn.tcl``. M1 and M2 follow the
+standard-cell rows, M5 straps run north to south and M6 straps run west to
+east, and the V2 to V4 stacks join the rails to M5 where they cross. The M6
+straps are the tile's supply pins, 15 of VDD and 15 of VSS across the core,
+and the top lands on them from M7. The M5 straps stand 2.7 um apart, so that
+every rail reaches a via stack within 1.35 um. At 5.4 um the routed tile
+dropped 0.61%, most of it in the rails and the single-cut stacks from M2 to M5
+(run tile-003).
+
+The read data of all four banks arrives in the north and south quarters, next
+to the ECC and compare trees that draw the peak current. Each of these quarters
+(57.78 / 4 = 14.4 um) therefore gets int(14.4 / 5.4) = 2 extra M6 strap pairs
+halfway between the regular ones, which is why the M6 straps of each net are
+5.4 um apart in the middle and 2.7 um apart in the outer quarters. The M3
+shapes are 0.09 um patches in the via stacks, which the grid generator marks
+as fill.
+
+The tables below are printed by ``scripts/grid_report.tcl`` (``make
+grid-report``), which measures the grid from the special wires and pins of
+VDD and VSS in a final database. They come from the final tile database of
+tile run 004 and are to be printed again on each new final database.
+
+Power grid of ``emt_tile`` as built in ``6_final.odb``. The die is 119.88 x 60.48 um and the core starts at (2.16, 1.35) um. An offset is the first centre line's distance from the core's lower left corner.
+
+.. list-table:: Straps and rails
    :header-rows: 1
 
    * - Layer
+     - Net
+     - Shape
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Other steps (um)
+     - Offset (um)
+     - Lines
      - Shapes
-     - Width
-     - Pitch of each net
-   * - M1, M2
-     - followpin rails
-     - 0.018 um
-     - 0.54 um
+     - Usual length (um)
+   * - M1
+     - VDD
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0.27
+     - 107
+     - 107
+     - 115.56
+   * - M1
+     - VSS
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0
+     - 108
+     - 108
+     - 115.56
+   * - M2
+     - VDD
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0.27
+     - 107
+     - 107
+     - 115.56
+   * - M2
+     - VSS
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0
+     - 108
+     - 108
+     - 115.56
+   * - M3
+     - VDD
+     - drcfill
+     - horizontal
+     - 0.034
+     - 0.54
+     - -
+     - 0.27
+     - 107
+     - 4601
+     - 0.09
+   * - M3
+     - VSS
+     - drcfill
+     - horizontal
+     - 0.034
+     - 0.54
+     - -
+     - 0
+     - 108
+     - 4644
+     - 0.09
    * - M5
-     - vertical straps, VDD and VSS 0.072 um apart
-     - 0.12 um
-     - 2.7 um
+     - VDD
+     - stripe
+     - vertical
+     - 0.12
+     - 2.7
+     - -
+     - 0.492
+     - 43
+     - 43
+     - 57.286
+   * - M5
+     - VSS
+     - stripe
+     - vertical
+     - 0.12
+     - 2.7
+     - -
+     - 0.3
+     - 43
+     - 43
+     - 57.826
    * - M6
-     - horizontal straps, VDD and VSS 0.096 um apart
-     - 0.288 um
-     - 5.4 um, 2.7 um in the north and south quarters
+     - VDD
+     - stripe
+     - horizontal
+     - 0.288
+     - 2.7
+     - 5.4 (6)
+     - 0.897
+     - 15
+     - 15
+     - 115.56
+   * - M6
+     - VSS
+     - stripe
+     - horizontal
+     - 0.288
+     - 2.7
+     - 5.4 (6)
+     - 0.513
+     - 15
+     - 15
+     - 115.56
 
-The M6 straps are the tile's supply pins, 15 of VDD and 15 of VSS across the
-core (tile abstract, emt_tile.lef), and the top lands on them from M7. The
-read data of all four banks arrives in the north and south quarters, next to
-the ECC and compare trees that draw the peak current. Each of these quarters
-(57.78 / 4 = 14.4 um) therefore gets int(14.4 / 5.4) = 2 extra M6 strap pairs
-halfway between the regular ones. The M5 straps are uniform, 2.7 um apart, so
-that every rail reaches a via stack within 1.35 um. At 5.4 um the routed tile
-dropped 0.61%, most of it in the rails and the single-cut stacks from M2 to M5
-(run tile-003).
+The grid has no rings.
+
+.. list-table:: Via arrays
+   :header-rows: 1
+
+   * - Cut layer
+     - Cut (um)
+     - Cut pitch (um)
+     - Rows x columns (arrays)
+     - Arrays
+   * - V1
+     - 0.018 x 0.018
+     - 0.036 x 0.036
+     - 1 x 3210 (215)
+     - 215
+   * - V2
+     - 0.018 x 0.018
+     - 0.036 x 0.036
+     - 1 x 3 (9245)
+     - 9245
+   * - V3
+     - 0.018 x 0.024
+     - 0.052 x 0.058
+     - 1 x 2 (9245)
+     - 9245
+   * - V4
+     - 0.024 x 0.024
+     - 0.058 x 0.058
+     - 1 x 2 (9245)
+     - 9245
+   * - V5
+     - 0.024 x 0.288
+     - 0.058 x 0.322
+     - 1 x 2 (1290)
+     - 1290
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Shape
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Other steps (um)
+     - Offset (um)
+     - Lines
+     - Shapes
+     - Usual length (um)
+   * - M6
+     - VDD
+     - pin
+     - horizontal
+     - 0.288
+     - 2.7
+     - 5.4 (6)
+     - 0.897
+     - 15
+     - 15
+     - 115.56
+   * - M6
+     - VSS
+     - pin
+     - horizontal
+     - 0.288
+     - 2.7
+     - 5.4 (6)
+     - 0.513
+     - 15
+     - 15
+     - 115.56
 
 The tile's share of the IR budget is 0.3% of the supply at 1.0 times the peak
 workload, 2.1 mV at 0.70 V, from the M6 pins to the cells. The tile is planned
@@ -249,11 +441,27 @@ west column takes the AXI4-Lite, clock, reset and scan pins (see
 second M5 track for 119 pins (54%).
 
 The requirement asks for a block about three times as wide as tall, and the
-plan estimated about 1,050 x 290 um (3.6:1). The derived outline is 4.07:1,
-because the width is set by the row of eight tiles and the height by the two
-bank rows, and no margin is left beyond the bank rows. Stacking the banks would
-reach 3:1 only with about 28% more area or 190 um read wires (item R14 of
-:doc:`design_review`), so the row stays as it is.
+plan estimated about 1,050 x 290 um (3.6:1). The parts that are fixed allow no
+ratio below 4.07:1:
+
+* The tile is twice as wide as tall at 62% utilization, 119.88 x 60.48 um,
+  and its outline is frozen with the RTL.
+* The eight tiles stand in a row with channels of at most 10 um, so the row
+  is 8 x 119.88 + 7 x 9.936 = 1,028.59 um long, and the die at least
+  1,028.59 + 24 + 8 + 2 x 1.08 = 1,062.77 um wide with the west column and
+  east strip.
+* Each tile's four banks stand north and south of it, one 84 um row on each
+  side, each behind a 15 um bus channel, so the die is 2 x 84 + 2 x 15 +
+  60.48 + 2 x 1.08 = 260.82 um tall, snapped to the row grid.
+
+A width of 1,062.77 um at 3:1 needs a die 354.26 um tall, which adds 93.4 um
+of height that nothing fills, and a die of 1,062.77 x 354.26 = 376,500 um2,
+36% more than the 277,192 um2 of the derived outline. The outline frozen with
+the RTL allows at most 280,000 um2, so the empty height is ruled out, and the
+ratio stays at 4.07:1 as a listed miss against "about three times". Stacking
+the banks two deep to shorten the row would reach 3:1 only with about 28% more
+area or read wires of about 190 um, which the read path cannot carry in its
+access cycle (item R14 of :doc:`design_review`).
 
 Banks
 ~~~~~
@@ -306,47 +514,410 @@ beside the bank clock pins.
 Power grid
 ~~~~~~~~~~
 
-.. list-table::
+The top's grid is built by ``flow/top/pdn.tcl``. M1 and M2 follow the
+standard-cell rows, and M5 and M6 straps carry them up over the banks and the
+logic around the tiles, with the same widths and pitches as in the tile. The M5
+straps also cross every bank's M4 supply pins. M7 runs over everything and
+lands on every tile's M6 supply pins. M8 and M9 carry power only. On each of
+them VDD and VSS straps alternate every 5 um, placed so that two straps of
+each net pass 5 um either side of every bump centre of that net. The M6 to M7
+and M8 to M9 via arrays are built at cut pitches of 0.078 um and 0.114 um,
+because the default arrays break the cut spacing rules on those layers.
+
+Each supply has its own array of bumps at a 50 um pitch, set in
+``flow/top/bumps.tcl``. VDD bumps are centred at (20 + 50i, 20 + 50j) um and
+VSS bumps at (45 + 50i, 45 + 50j) um, so the VSS array is offset by 25 um in x
+and y. A bump is listed only if its 16 um pad lies on the die, which gives
+21 x 5 = 105 bumps of each net. The grid takes its supply on M9 at the four
+crossings of each bump's own M8 and M9 straps under its pad, 5 um either side
+of its centre. Sign-off reads these points as the sources of its drop
+analysis, and the report checks each of them against the M9 wires of its net.
+
+The tables below are printed by ``scripts/grid_report.tcl`` (``make
+grid-report``) from the final top database of top run 002, and are to be
+printed again on each new final database. In top run 002 VSS has one M7
+strap more than the regular ones, at x = 149.97 um in the channel between
+tiles 0 and 1, which gives the two unequal steps.
+
+Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260.82 um and the core starts at (1.08, 1.08) um. An offset is the first centre line's distance from the core's lower left corner.
+
+.. list-table:: Straps and rails
    :header-rows: 1
 
    * - Layer
-     - Where
-     - Width
-     - Pitch of each net
-   * - M1, M2
-     - standard-cell rows
-     - 0.018 um
-     - 0.54 um
+     - Net
+     - Shape
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Other steps (um)
+     - Offset (um)
+     - Lines
+     - Shapes
+     - Usual length (um)
+   * - M1
+     - VDD
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0.27
+     - 479
+     - 3518
+     - 5.94
+   * - M1
+     - VSS
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0
+     - 480
+     - 3535
+     - 5.94
+   * - M2
+     - VDD
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0.27
+     - 479
+     - 3518
+     - 5.94
+   * - M2
+     - VSS
+     - followpin
+     - horizontal
+     - 0.018
+     - 0.54
+     - -
+     - 0
+     - 480
+     - 3535
+     - 5.94
+   * - M3
+     - VDD
+     - drcfill
+     - horizontal
+     - 0.034
+     - 0.54
+     - -
+     - 0.27
+     - 479
+     - 31458
+     - 0.09
+   * - M3
+     - VSS
+     - drcfill
+     - horizontal
+     - 0.034
+     - 0.54
+     - -
+     - 0
+     - 480
+     - 31702
+     - 0.09
    * - M5
-     - over the banks and the logic, around the tiles
-     - 0.12 um
-     - 2.7 um
+     - VDD
+     - stripe
+     - vertical
+     - 0.12
+     - 2.7
+     - -
+     - 0.492
+     - 393
+     - 756
+     - 96.706
+   * - M5
+     - VSS
+     - stripe
+     - vertical
+     - 0.12
+     - 2.7
+     - -
+     - 0.3
+     - 393
+     - 755
+     - 96.875
    * - M6
-     - over the banks and the logic, around the tiles
-     - 0.288 um
-     - 5.4 um
+     - VDD
+     - stripe
+     - horizontal
+     - 0.288
+     - 5.4
+     - -
+     - 0.897
+     - 48
+     - 144
+     - 5.52
+   * - M6
+     - VSS
+     - stripe
+     - horizontal
+     - 0.288
+     - 5.4
+     - -
+     - 0.513
+     - 48
+     - 136
+     - 1060.432
    * - M7
-     - everywhere
-     - 0.544 um
-     - 10.8 um
-   * - M8, M9
-     - mesh over the whole die
-     - 1.6 um
-     - 10 um
+     - VDD
+     - stripe
+     - vertical
+     - 0.544
+     - 10.8
+     - -
+     - 7.4
+     - 98
+     - 98
+     - 254.088
+   * - M7
+     - VSS
+     - stripe
+     - vertical
+     - 0.544
+     - 10.8
+     - 6.488 (1), 4.312 (1)
+     - 2
+     - 100
+     - 100
+     - 254.088
+   * - M8
+     - VDD
+     - stripe
+     - horizontal
+     - 1.6
+     - 10
+     - -
+     - 3.92
+     - 26
+     - 26
+     - 1063.152
+   * - M8
+     - VSS
+     - stripe
+     - horizontal
+     - 1.6
+     - 10
+     - -
+     - 8.92
+     - 25
+     - 25
+     - 1063.152
+   * - M9
+     - VDD
+     - stripe
+     - vertical
+     - 1.6
+     - 10
+     - -
+     - 3.92
+     - 106
+     - 106
+     - 260.82
+   * - M9
+     - VSS
+     - stripe
+     - vertical
+     - 1.6
+     - 10
+     - -
+     - 8.92
+     - 106
+     - 106
+     - 260.82
 
-The M5 straps cross every bank's M4 supply pins, and M7 lands on every tile's
-M6 supply pins. M8 and M9 carry power only. On each of them VDD and VSS
-straps alternate every 5 um, placed so that two straps of each net pass 5 um
-either side of every bump centre of that net. The M6 to M7 and M8 to M9 via
-arrays are built at cut pitches of 0.078 um and 0.114 um, because the default
-arrays break the cut spacing rules on those layers.
+The grid has no rings.
 
-Each supply has its own array of bumps at a 50 um pitch. VDD bumps are centred
-at (20 + 50i, 20 + 50j) um and VSS bumps at (45 + 50i, 45 + 50j) um, so the
-VSS array is offset by 25 um in x and y. A bump is listed only if its 16 um pad
-lies on the die, which gives 21 x 5 = 105 bumps of each net on the current
-outline. Sign-off feeds each bump at the four crossings of its own net's M8
-and M9 straps under its pad, on M9.
+.. list-table:: Via arrays
+   :header-rows: 1
+
+   * - Cut layer
+     - Cut (um)
+     - Cut pitch (um)
+     - Rows x columns (arrays)
+     - Arrays
+   * - V1
+     - 0.018 x 0.018
+     - 0.036 x 0.036
+     - 1 x 165 (4505), 1 x 166 (909), 1 x 610 (877), 3 other shapes
+     - 7053
+   * - V2
+     - 0.018 x 0.018
+     - 0.036 x 0.036
+     - 1 x 3 (63160)
+     - 63160
+   * - V3
+     - 0.018 x 0.024
+     - 0.052 x 0.058
+     - 1 x 2 (63160)
+     - 63160
+   * - V4
+     - 0.024 x 0.024
+     - 0.058 x 0.058
+     - 1 x 2 (148788)
+     - 148788
+   * - V4
+     - 0.024 x 0.024
+     - -
+     - 1 x 1 (438)
+     - 438
+   * - V5
+     - 0.024 x 0.288
+     - 0.058 x 0.322
+     - 1 x 2 (29390)
+     - 29390
+   * - V6
+     - 0.032 x 0.032
+     - 0.078 x 0.078
+     - 4 x 7 (9981), 4 x 5 (26), 4 x 2 (15), 1 other shapes
+     - 10033
+   * - V7
+     - 0.032 x 0.032
+     - 0.078 x 0.078
+     - 21 x 7 (5030)
+     - 5030
+   * - V8
+     - 0.04 x 0.04
+     - 0.114 x 0.114
+     - 14 x 14 (5406)
+     - 5406
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Shape
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Other steps (um)
+     - Offset (um)
+     - Lines
+     - Shapes
+     - Usual length (um)
+   * - M9
+     - VDD
+     - pin
+     - vertical
+     - 1.6
+     - 10
+     - -
+     - 3.92
+     - 106
+     - 106
+     - 260.82
+   * - M9
+     - VSS
+     - pin
+     - vertical
+     - 1.6
+     - 10
+     - -
+     - 8.92
+     - 106
+     - 106
+     - 260.82
+
+Besides these, 526 pin shapes narrower than 0.05 um stand where straps meet the die edge.
+
+.. list-table:: Supply pins of the macros
+   :header-rows: 1
+
+   * - Macro (placed)
+     - Net
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Other steps (um)
+     - First (um)
+     - Lines
+   * - ``fakeram7_256x256`` (32)
+     - VSS
+     - M4
+     - horizontal
+     - 0.096
+     - 0.768
+     - -
+     - 0.048
+     - 110
+   * - ``fakeram7_256x256`` (32)
+     - VDD
+     - M4
+     - horizontal
+     - 0.096
+     - 0.768
+     - -
+     - 0.432
+     - 109
+   * - ``emt_tile`` (8)
+     - VSS
+     - M6
+     - horizontal
+     - 0.288
+     - 2.7
+     - 5.4 (6)
+     - 1.863
+     - 15
+   * - ``emt_tile`` (8)
+     - VDD
+     - M6
+     - horizontal
+     - 0.288
+     - 2.7
+     - 5.4 (6)
+     - 2.247
+     - 15
+
+A macro pin's first centre line is measured from the macro's own origin.
+
+.. list-table:: Bumps
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Columns x rows
+     - Pitch (um)
+     - First centre (um)
+     - Pad (um)
+   * - VDD
+     - 105
+     - 21 x 5
+     - 50
+     - (20, 20)
+     - 16
+   * - VSS
+     - 105
+     - 21 x 5
+     - 50
+     - (45, 45)
+     - 16
+
+.. list-table:: Supply sources
+   :header-rows: 1
+
+   * - Net
+     - Points
+     - Layer
+     - On a wire of the net
+     - At the bump feed points
+   * - VDD
+     - 420
+     - M9
+     - 420
+     - 420 of 420
+   * - VSS
+     - 420
+     - M9
+     - 420
+     - 420 of 420
 
 IR budget and planned power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +956,14 @@ are split between the tiles and the top logic by their planned cells,
 144 x 12,000 / (12,000 + 8 x 21,000) = 9.6 mW. At 0.70 V the block draws
 571 mA, or 5.4 mA per bump of each net. The bank figure is a plan value and
 not taken from the macro's view.
+
+Sign-off's power takes a bank's power from its Liberty view, whose read
+energy gives each bank 3.39 mW on the bench's peak window (2.96 mW internal,
+0.30 mW switching, 0.13 mW leakage; mean of the 32 banks, 3.37 to 3.40 mW, in
+power/instances.tsv of the top's sign-off in run top-002). The specification
+fixes 8 mW a bank at that load, so ``signoff/emt_top.toml`` adds
+8 - 3.39 = 4.61 mW to every bank (``power.macro_mw``), and the top's IR check
+runs at 8 mW a bank.
 
 ``scripts/ir_estimate.tcl`` solves the top grid alone at these powers, with
 each bank's and tile's current entering at its supply pins and the top logic's

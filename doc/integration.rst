@@ -1,70 +1,70 @@
 Integration guide
 =================
 
-``emt_top`` is a hard block of about 1,063 x 261 um in ASAP7. It contains the
-eight stage tiles, the 32 SRAM banks, the move engine, the BIST controller and
-the AXI4-Lite slave, and runs from one supply pair. Keys enter on the west
-edge and results leave on the east edge, and the AXI4-Lite, ``aclk`` and scan
-pins are on the south edge. You place it as one macro, feed it from a bump
-array over its whole area, and connect the ports described in :doc:`interface`.
-How the outline, grid and clocking are derived is explained in
-:doc:`floorplan`.
+``emt_top`` is a hard block in ASAP7. It contains the eight stage tiles, the 32
+SRAM banks, the move engine, the BIST controller and the AXI4-Lite slave, and
+runs from one supply pair. Keys enter on the west edge and results leave on
+the east edge, and the AXI4-Lite, ``aclk`` and scan pins are on the south edge.
+You place it as one macro, feed it from a bump array over its whole area, and
+connect the ports described in :doc:`interface`. How the outline, grid and
+clocking are derived is explained in :doc:`floorplan`.
 
-Views
------
+Figures marked "top run 001", "top run 002" or "tile run 004" were measured in
+those runs (records "Top run 001: from the stock clock tree to a trunk of the
+project's own", "Top run 002: the first pass through routing" and "Tile run
+004: the whole flow and the first full sign-off") and will be measured again
+on the next build.
 
-The views are built under ``build/``, which is not part of the repository.
+Outline and tile row
+--------------------
+
+The block is a rectangle with its origin at the lower left corner. The LEF of
+top run 002 gives 1,063.152 x 260.82 um. The floorplan derives
+1,062.77 x 260.82 um for the next build, whose tile channels are 9.936 um
+instead of up to 10.008 um. The width follows from the tile row and the height
+from the two bank rows, so the block is about four times as wide as tall.
+
+The eight tiles stand in one row, unrotated (R0), between the north and south
+bank rows, with the west column (engine, BIST, AXI4-Lite slave, ingress
+register) to their west and the east strip (egress register) to their east.
+Each tile is 119.88 x 60.48 um. In top run 002 the row spans y = 100.032 to
+160.512 um:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Built by
-     - State
-   * - Synthesised netlist
-     - ``build/emt_top/results/asap7/emt_top/base/1_2_yosys.v``
-     - ``make top-synth``
-     - built
-   * - Placed database
-     - ``build/emt_top/results/asap7/emt_top/base/3_place.odb``
-     - ``make top-place``
-     - in progress
-   * - Final netlist
-     - ``build/signoff/emt_top/layout/final.v``
-     - ``signoff run signoff/emt_top.toml``
-     - needs the routed block
-   * - SPEF, one a corner
-     - ``build/signoff/emt_top/parasitics/``
-     - ``signoff run signoff/emt_top.toml``
-     - needs the routed block
-   * - GDS
-     - ``build/emt_top/results/asap7/emt_top/base/6_final.gds``
-     - no target yet
-     - not built
-   * - LEF
-     -
-     - no target yet
-     - not built
-   * - Liberty at SS, TT and FF
-     -
-     - no target yet
-     - not built
-   * - SDC, functional and shift modes
-     - ``flow/constraints/emt_top_func.sdc``, ``flow/constraints/emt_top_shift.sdc``
-     - committed
-     - current
+   * - Tile
+     - x of lower left corner (um)
+   * - 0
+     - 25.104
+   * - 1
+     - 154.992
+   * - 2
+     - 284.832
+   * - 3
+     - 414.720
+   * - 4
+     - 544.560
+   * - 5
+     - 674.448
+   * - 6
+     - 804.336
+   * - 7
+     - 934.176
 
-The tile's own views, which the top reads, are made by ``make tile-abstract``
-in ``build/emt_tile/abstract/`` (``emt_tile.lef``, ``emt_tile_ss.lib`` and
-``emt_tile_ff.lib``). They are written from the placed tile, before its clock
-tree and routing, so the top derates them by 10%.
+You do not connect to the tiles. They matter to you only as the source of
+the lookup latency along the row and of the supply current under the bumps.
 
 Pins
 ----
 
-Every signal pin is on M4 on the west and east edges and on M5 on the south
-edge, at least two tracks from its neighbour. The north edge has no pins.
+Every signal pin is a 0.084 x 0.024 um rectangle on M4 on the west and east
+edges and a 0.024 x 0.084 um rectangle on M5 on the south edge, at least two
+tracks (0.096 um) from its neighbour. The north edge has no pins. The flow
+gives each group of ports a region of its edge, and the pin placer chooses the
+order inside the region to suit the placement. The order is therefore not
+fixed between builds, and you take it from the LEF of the build that you
+integrate.
 
 .. list-table::
    :header-rows: 1
@@ -73,105 +73,61 @@ edge, at least two tracks from its neighbour. The north edge has no pins.
      - Ports
      - Pins
      - Layer
-     - Span
+     - Region
+     - Placed in top run 002
    * - West
      - ``clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
      - 119
      - M4
-     - y from 80.08 to 180.56 um
+     - the tile row widened by 20 um each way, y = 80.08 to 180.56 um
+     - y = 124.81 to 136.04 um, ``clk`` at 180.49 um
    * - East
      - ``res_*``
      - 37
      - M4
-     - y from 100.08 to 160.56 um, level with the tile row
+     - level with the tile row, y = 100.08 to 160.56 um
+     - y = 128.65 to 132.11 um
    * - South, west end
      - ``axi_*``, ``aclk``, ``aresetn``, ``scan_en``, ``scan_in[8:0]``,
        ``scan_out[8]``
      - 119
      - M5
-     - x from 2 to 23.08 um
+     - x = 2 to 23.08 um
+     - x = 2.03 to 23.05 um
    * - South, east end
      - ``scan_out[7:0]``
      - 8
      - M5
-     - x from 1,055.13 to 1,061.13 um
+     - from 7 um to 1 um inside the core's east edge, x = 1,055.07 to
+       1,061.07 um in top run 002
+     - x = 1,055.15 to 1,055.82 um
 
-Coordinates are from the die's lower left corner. The west span is the tile
-row widened by 20 um each way, because the keys feed the ingress register in
-the west column. Chains 0 to 7 end in tile 7, so their outputs leave under the
-east strip.
+The keys feed the ingress register in the west column, so their region is
+centred on the tile row. Chains 0 to 7 end in tile 7, so their outputs leave
+under the east strip.
 
-Clocks
-------
+Keep-outs and routing layers
+----------------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Period
-     - Edge
-     - Clocks
-   * - ``clk``
-     - 909 ps
-     - west
-     - tiles, banks, move engine, BIST controller, ingress and egress registers
-   * - ``aclk``
-     - 1,818 ps
-     - south
-     - AXI4-Lite slave and its register file
-
-``aclk`` must be divided from ``clk`` outside the block, so that each rising
-edge of ``aclk`` coincides with every second rising edge of ``clk``. At the
-block's ports the two rising edges must lie within 20 ps of each other. No
-synchronizer stands between the domains, and the constraints time every path
-between them with this 20 ps added to the uncertainty. A larger offset is not
-covered by the timing of the command and status hand-over between the
-AXI4-Lite slave and the engine.
-
-In the shift mode both clock ports carry the same 100 MHz shift clock. The
-constraints assume a ``BUFx8_ASAP7_75t_R`` driving each clock port. The block's
-clock insertion delay has not been measured yet, because the clock tree has not
-been built.
-
-Resets
-------
-
-Both resets are active low and synchronous to their own clocks, so the clock
-must run while a reset is low. One rising edge of the clock with the reset low
-is enough, and the two resets may be applied in either order or alone.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Clock
-     - Alone, it
-   * - ``rst_n``
-     - ``clk``
-     - resets the tiles, the move engine and the BIST controller. While it is
-       low, keys are dropped and the AXI4-Lite readies are low. Results of
-       keys taken before the reset may still come out after the first seven
-       edges that sample it low; from the eighth edge on ``res_valid`` stays
-       low until the first key taken after the reset has its result. ``engine_ready`` stays low from its first cycle to the
-       end of the 256-cycle clear that follows, and a pending command ends
-       with result "aborted".
-   * - ``aresetn``
-     - ``aclk``
-     - resets the AXI4-Lite slave and its register file and leaves the
-       pipeline running. A command already handed to the engine completes,
-       its result is lost, and ``STATUS`` shows busy until the engine is idle,
-       then result "none".
-
-Keys presented during the clear after a core reset return hit, occupancy and
-error flag 0, and a start written during the clear is refused with SLVERR. The
-full rules are in the section "Clocks and resets" of :doc:`specification`.
+The block routes its signals on M2 to M7. M8 and M9 carry the supply mesh
+only, and the M9 straps are the block's supply pins. The LEF is an abstract
+in which every layer that the block uses, M1 to M9, is blocked over the whole
+outline, pins aside. You cannot route across the block on any layer, and you
+reach each signal pin from outside its edge on the pin's own layer. The LEF
+defines no halo. The standard-cell rows keep 1.08 um from the edge, but the
+M8 and M9 straps run out to the edge of the outline, so you keep your chip's
+spacing for those layers between the block and its neighbours.
 
 Supplies and bumps
 ------------------
 
 The block has one supply pair, VDD and VSS, with no other domain. Its supply
 pins are the M9 straps of its M8 and M9 mesh, and the block expects to be fed
-from bumps above it:
+from bumps above it. The straps are 1.6 um wide and alternate between VDD and
+VSS every 5 um, so each net has a strap every 10 um. In top run 002 the first
+VDD strap is centred at x = 5 um and the first VSS strap at x = 10 um, and
+each net has 106 straps. The grid as built, layer by layer, is tabulated in
+:doc:`floorplan`, section "Power grid".
 
 .. list-table::
    :header-rows: 1
@@ -183,25 +139,111 @@ from bumps above it:
    * - VDD
      - (20 + 50i, 20 + 50j)
      - 50 um
-     - 105
+     - 105 (21 x 5)
    * - VSS
      - (45 + 50i, 45 + 50j)
      - 50 um
-     - 105
+     - 105 (21 x 5)
 
 Each bump has a 16 um pad, and only bumps whose pad lies on the die are
-counted. Sign-off feeds each bump on M9 at the four points 5 um either side of
-its centre, where two straps of its own net cross under the pad. If your bump
-map differs, change ``flow/top/bumps.tcl`` so that the mesh and the feed
-points follow it. Inside the block the tiles' supply pins are M6 straps, which
-the top reaches from M7. You do not connect to them.
+counted. The grid takes its supply at the four points 5 um either side of each
+bump centre in x and y, where two M9 straps of the bump's own net pass under
+the pad. These 420 points of each net are the sources in the sign-off
+settings, and the grid report finds every one of them on an M9 strap of its
+net. If your bump map differs, change ``flow/top/bumps.tcl`` so that the mesh
+and the feed points follow it. Inside the block the tiles' supply pins are M6
+straps, which the top reaches from M7. You do not connect to them.
 
-The block uses 3% of the supply at 1.25 times its peak workload, which is 2.4%
-at 1.0 times (0.3% in the tiles and 2.1% in the top grid). Any drop in the
-package and the bumps comes on top of this. The planned power is about 400 mW,
-or 571 mA at 0.70 V (5.4 mA a bump). The IR estimate on the top grid gives
-1.2% to 1.4% at 1.0 times the planned power on the floorplans solved so far
-(:doc:`floorplan`, section "IR budget and planned power").
+The block may drop 3% of the supply at 1.25 times its peak workload, which is
+2.4% at 1.0 times (0.3% in the tiles and 2.1% in the top grid). Sign-off
+measured 1.70% per rail on the top grid with its workload (top run 002), and
+the IR map at 1.25 times the planned peak gives 2.19% on VDD and 2.23% on VSS
+for both levels together (top run 002). Any drop in the package and the bumps
+comes on top of this. The planned power is about 400 mW, or 571 mA at 0.70 V
+(5.4 mA a bump).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Waveform
+     - Edge
+     - Clocks
+   * - ``clk``
+     - 909 ps
+     - rises at 0, falls at 454.5 ps
+     - west
+     - tiles, banks, move engine, BIST controller, ingress and egress
+       registers
+   * - ``aclk``
+     - 1,818 ps
+     - rises at 0, falls at 909 ps
+     - south
+     - AXI4-Lite slave and its register file
+
+``aclk`` must be divided from ``clk`` outside the block, so that each rising
+edge of ``aclk`` coincides with every second rising edge of ``clk``. At the
+block's ports the two rising edges must lie within 20 ps of each other. No
+synchronizer stands between the domains, and the constraints time every path
+between them with these 20 ps added to the uncertainty (47 ps for setup and
+30 ps for hold). A larger offset is not covered by the timing of the command
+and status hand-over between the AXI4-Lite slave and the engine. Inside the
+block the two register trees are balanced to each other, so you align the
+edges at the ports and not deeper.
+
+The clock insertion delay is the mean clock arrival at the block's registers.
+Sign-off's clock check reported a mean arrival of 864.6 ps for ``clk`` at SS
+in func mode (top run 002). At
+the clock tree stage of the same run the top's ``clk`` registers averaged
+830.8 ps, its ``aclk`` registers 828.3 ps and the tiles' registers 798.8 ps at
+SS. The FF figure has not been measured on the routed block; the trunk trial
+gave 556 to 579 ps (top run 001). The Liberty views carry the insertion delay
+in every clock-to-output arc.
+
+In the shift mode both clock ports carry the same 100 MHz shift clock. The
+constraints assume a ``BUFx8_ASAP7_75t_R`` driving each clock port.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clocks, so the clock
+must run while a reset is low. One rising edge of the clock with the reset low
+is enough, and the two resets may be applied in either order or alone. The
+core reset reaches tile k k cycles after the port, along a registered line
+beside the tile row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Alone, it
+   * - ``rst_n``
+     - ``clk``
+     - resets the tiles, the move engine and the BIST controller. Keys taken
+       while it is low are dropped, and ``axi_awready``, ``axi_wready`` and
+       ``axi_arready`` are low. Results of keys taken before the reset may still come
+       out after the first seven edges that sample it low. From the eighth
+       edge on ``res_valid`` stays low until the first key taken after the
+       reset has its result. ``engine_ready`` stays low from the reset's
+       first cycle to the end of the 256-cycle clear that follows, and a
+       pending command ends with result "aborted".
+   * - ``aresetn``
+     - ``aclk``
+     - resets the AXI4-Lite slave and its register file and leaves the
+       pipeline running. A command already handed to the engine completes,
+       its result is lost, and ``STATUS`` shows busy until the engine is idle,
+       then result "none".
+
+Keys presented during the clear after a core reset return hit, occupancy and
+error flag 0, and a start written during the clear is refused with SLVERR.
+``BIST_FAIL`` reads 0 after a core reset and keeps its value through an AXI
+reset alone. The full rules are in the section "Clocks and resets" of
+:doc:`specification`.
 
 Scan
 ----
@@ -218,24 +260,23 @@ tied low.
    * - Chain
      - Clock
      - Path
-     - Flops
+     - Flops in top run 002
    * - 0 to 7
      - ``clk``
-     - ``scan_in[i]``, 401 or 402 of the top's ``clk`` flops, chain i of
-       tiles 0 to 7 in order, then 5 or 6 flops of the egress register,
-       ``scan_out[i]``. Chain 0 also takes the reset line's register beside
-       each of tiles 1 to 6 between the tiles.
+     - ``scan_in[i]``, the top's ``clk`` flops in the west column, chain i of
+       tiles 0 to 7 in order, then the egress register, ``scan_out[i]``
      - 4,820, 4,823, 4,814, 4,823, 4,815, 4,822, 4,815 and 4,824
    * - 8
      - ``aclk``
      - ``scan_in[8]``, the top's ``aclk`` flops, ``scan_out[8]``
      - 247
 
-The lengths come from the scan shift simulation of the top's placed netlist
-with the routed tile's (``make scan-shift``), where the traced and the
-simulated lengths agree. A tile's chains hold 551 or 552 flops. A chain never
-mixes clocks. At 100 MHz the longest chain takes 48.2 us to load. Chains 1, 5
-and 8 have an odd length, so they return their input inverted.
+The lengths come from the scan shift simulation (``make scan-shift``), where
+the traced and the simulated lengths agree. A tile's chains hold 551 or 552
+flops. A chain never mixes clocks. At 100 MHz the longest chain takes 48.2 us
+to load. In top run 002 the registers of the reset line sat in chain 0 between
+the tiles. The specification now places them at the tails of the chains
+behind tile 7, which can move a few flops between chains in the next build.
 
 To shift, set ``scan_en`` to 1 and drive the shift clock into both ``clk`` and
 ``aclk``. In functional mode ``scan_en`` must be 0. No capture mode is
@@ -289,40 +330,106 @@ so you add the block's insertion delay when you budget the chip-level path.
      - 910 ps, 0
 
 The key, result and AXI4-Lite budgets are fixed by the specification, and the
-others are the block's own. Because ``rst_n`` fans out to the engine and all
-eight tiles, the outside keeps only a fifth of the period for it. In the shift
+others are the block's own. Because ``rst_n`` feeds tile 0, the reset line,
+the key register and the AXI4-Lite slave, the outside keeps only a fifth of
+the period for it. In the shift
 mode every port has 3,000 ps of the 10 ns cycle on each side.
 
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF
 load. Uncertainty is 27 ps for setup and 10 ps for hold, and 47 ps and 30 ps
 between the two clocks. Cells and nets carry a 5% derate, early and late, and
-the banks and the tiles carry 10%. Timing is signed off at SS (0.63 V, 100 C)
-for setup and hold and at FF (0.77 V, 0 C) for hold.
+the banks carry 10%. Timing is signed off at SS (0.63 V, 100 C) for setup and
+hold and at FF (0.77 V, 0 C) for hold.
 
-Estimates
----------
+Views
+-----
 
-These parts of the delivery rest on estimates, and you should allow for them:
+You build the hand-off views of both levels with ``make views``. It depends
+on the final databases through ``make tile-final`` and ``make top-final``, so
+on a clean checkout it runs both flows first. On finished databases it takes
+about 2 minutes with ``make -j2 views``, which runs at most two OpenROAD
+sessions of four threads at a time. Do not run it with more jobs. The views
+are written to ``build/views/emt_tile/`` and ``build/views/emt_top/`` and are
+not part of the repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Rests on
+   * - View
+     - Files of each level
+     - Written from
+   * - GDS
+     - ``LEVEL.gds``
+     - the final GDS. The top's contains the tile's layout and an empty cell
+       for each bank, because the platform has no layout of the SRAM macro.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - the final database, with every used layer blocked over the outline
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the final database and its parasitics, one OpenROAD session a corner,
+       with the clock ports' drivers left out of the constraints. The top's
+       views read the tile's views of the same corner.
+   * - Netlist
+     - ``LEVEL.v``
+     - the final netlist, without the physical-only cells
+   * - SPEF
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - an extraction of the final database with the platform's OpenRCX rules
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the committed constraints of each mode, read on the final database and
+       its parasitics and written out by OpenSTA
+
+The platform's OpenRCX rules (``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``)
+hold one process corner only, so each level's three SPEF files come from the
+same extraction and are identical. They carry no SS or FF interconnect
+variation. The written SDC files stand alone: each port budget is written
+against the clock pin of the register nearest the mean clock arrival
+(``-reference_pin``), as the committed constraints resolve it on the routed
+block.
+
+``make views`` ends by writing ``build/views/MANIFEST.txt``. It lists each of
+the 22 files with its level, its kind of view, its corner or mode, its size in
+bytes and its SHA-256 checksum. The manifest is written only if every file is
+present, not empty and of the expected kind for its level (a GDS header, the
+LEF macro, the Liberty cell, the Verilog module, the SPEF design and a clock
+in the SDC). Otherwise the step names each bad file, prints a FAIL line and
+stops with a non-zero status.
+
+``make grid-report`` writes the power grid of both final databases as tables
+into ``build/grid/``.
+
+Estimates and omissions
+-----------------------
+
+These parts of the delivery rest on estimates or leave something out, and you
+should allow for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rests on or leaves out
    * - Bank timing at every corner
      - the bank's typical-only Liberty view, with a 10% derate (clock to
-       output 218 ps typical, 196 ps early, 240 ps late)
+       output 218 ps typical, 196 ps early, 240 ps late). Every Liberty view
+       of ``emt_top`` carries this, whatever corner it is written for, so the
+       bank paths in ``emt_top_ss.lib`` and ``emt_top_ff.lib`` are estimates.
    * - The 10 to 200 ps window between bank and tile clocks
      - the same view, see :doc:`floorplan`
-   * - Tile timing seen by the top
-     - tile views written before the tile's clock tree and routing, with a
-       10% derate
-   * - 400 mW in all, 8 mW a bank
-     - the plan, not yet measured by sign-off
-   * - IR drop
-     - the planned power, on floorplans that preceded the current one
-   * - Clock insertion delay
-     - not measured yet
-
-Every Liberty view of ``emt_top`` will carry the banks' typical timing with the
-derate at every corner, whatever corner the view is written for.
+   * - Interconnect at SS and FF
+     - the single corner of the extraction rules, in every SPEF file and in
+       every Liberty view
+   * - ``scan_en`` in the Liberty views
+     - the views are written with ``scan_en`` free, as the flow times the
+       block, so they hold the arcs of both modes. The top's views give
+       ``scan_en`` a hold arc only, because its setup belongs to the shift
+       mode.
+   * - Power
+     - no Liberty view carries power. The 400 mW of the whole block and 8 mW
+       a bank are plan figures. Sign-off measured 18.5 mW for one tile at TT
+       with the sign-off workload (tile run 004).
+   * - Bank layout
+     - the GDS holds no bank layout, only the empty cell named
+       ``fakeram7_256x256``
