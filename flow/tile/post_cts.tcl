@@ -12,7 +12,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
-# Size the inverters in front of the output port buffers
+# Size the inverters in front of the chain output port buffers
 # SDFH has only QN, so each chain output register drives its port buffer
 # through an inverter. Synthesis left INVx1, which took 113 ps into the wire
 # to the east edge and missed the port budget after extraction.
@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set inverter_master [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
 set sized 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(lk|mreq|mrsp)_out_} [$bterm getName]]} continue
   foreach port_iterm [[$bterm getNet] getITerms] {
     if {![$port_iterm isOutputSignal]} continue
     set port_buffer [$port_iterm getInst]
@@ -37,6 +37,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Output ports: $sized inverters sized to INVx3"
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper
