@@ -505,11 +505,11 @@ Scan
 
 Every flop is a mux-D scan flop (``SDFH``, whose output is inverted, so chains
 invert), swapped in after synthesis. The tile has eight chains stitched by
-location from west to east. The top has eight ``clk`` chains, each starting in
-the top logic and passing through tiles 0 to 7 in order, and one ``aclk``
-chain. The top's registers along the tile row (the reset line) join the tails of
-the chains behind tile 7, so that each tile's scan inputs are driven by the
-tile before it, as in the RTL. Chains never mix clocks. Clock
+location from west to east. The top has eight ``clk`` chains and one ``aclk``
+chain. Each ``clk`` chain passes through tiles 0 to 7 in order, straight from
+its ``scan_in`` port, and then through the top's own ``clk`` flops to its
+``scan_out`` port, so that each tile's scan inputs are driven as in the RTL.
+Chains never mix clocks. Clock
 gates are ICGs with their test enable on ``scan_en``. In mode ``shift`` both
 clock ports carry the 100 MHz shift clock and ``scan_en`` is 1. In mode
 ``func`` ``scan_en`` is 0.

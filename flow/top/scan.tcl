@@ -48,14 +48,15 @@ foreach inst [$block getInsts] {
 # Each feeds the next, so wire length alone leaves them anywhere along the
 # row. Each goes to the bus channel at the west end of its tile, next to the
 # tile's rst_n pin, and the next hop is one tile long. The register is found
-# from the pin through its inverter, since synthesis numbers the line's
-# registers from the other end.
+# from the pin through its inverter and any buffers that timing-driven
+# placement put on the net, since synthesis numbers the line's registers
+# from the other end.
 set dbu [$block getDbUnitsPerMicron]
 for {set stage 1} {$stage < 8} {incr stage} {
   set tile [$block findInst u_tile_$stage]
   set net [[$tile findITerm rst_n] getNet]
   set register ""
-  for {set depth 0} {$depth < 4 && $register eq ""} {incr depth} {
+  for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -174,33 +175,29 @@ if {$last_tile eq ""} {
   utl::error FLW 922 "Scan stitch: no tile drives scan_out"
 }
 
-# Deal the row's flops out to the chains from west to east
+# Deal the row's flops out to the chains from east to west
 set row_members [dict create 0 {} 1 {} 2 {} 3 {} 4 {} 5 {} 6 {} 7 {}]
 set keyed {}
 foreach inst [concat {*}[dict values $row_flops]] {
   lappend keyed [list [lindex [$inst getLocation] 0] $inst]
 }
 set index 0
-foreach entry [lsort -integer -index 0 $keyed] {
+foreach entry [lsort -integer -decreasing -index 0 $keyed] {
   dict lappend row_members [expr {$index % 8}] [lindex $entry 1]
   incr index
 }
 
-# Stitch chains 0 to 7
-# The head of each chain runs east to west, so that it ends beside tile 0's
-# scan inputs. The tail runs from tile 7's scan output through its share of
-# the row's flops from west to east, then its band of the egress register, to
-# whatever drove the scan_out port before.
+# Stitch chains 0 to 7 behind tile 7
+# Every top flop follows the tiles, so that each tile's scan inputs are
+# driven as in the synthesized netlist: tile 0's from the ports and each
+# other tile's from the tile before. A chain leaves tile 7 through its band
+# of the egress register, runs back west through its share of the row's
+# flops and its band of the west column, east to west, and ends at its
+# scan_out port on the west column's south edge.
 set column_width [expr {3 * [$block getDbUnitsPerMicron]}]
 set head_bands [scan_bands $head_flops]
 set tail_bands [scan_bands $tail_flops]
 for {set chain 0} {$chain < 8} {incr chain} {
-  set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
-  set entry [$tile_input getNet]
-  $tile_input disconnect
-  set members [lreverse [scan_band_order [lindex $head_bands $chain] $column_width]]
-  $tile_input connect [scan_link $members $entry]
-
   set tile_output [$last_tile findITerm "scan_out\[$chain\]"]
   set exit [$tile_output getNet]
   set sinks {}
@@ -210,22 +207,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   set ports [$exit getBTerms]
-  set tail [concat [dict get $row_members $chain] [scan_band_order [lindex $tail_bands $chain] $column_width]]
-  if {[llength $tail] > 0} {
-    foreach iterm $sinks {
-      $iterm disconnect
-    }
-    foreach bterm $ports {
-      $bterm disconnect
-    }
-    set tail_net [scan_link $tail $exit]
-    foreach iterm $sinks {
-      $iterm connect $tail_net
-    }
-    foreach bterm $ports {
-      $bterm connect $tail_net
-    }
+  set members [concat [scan_band_order [lindex $tail_bands $chain] $column_width] \
+    [dict get $row_members $chain] [lreverse [scan_band_order [lindex $head_bands $chain] $column_width]]]
+  foreach iterm $sinks {
+    $iterm disconnect
   }
-  puts "Scan stitch: chain $chain has [llength $members] top flops ahead of the tiles and [llength $tail] behind,\
+  foreach bterm $ports {
+    $bterm disconnect
+  }
+  set tail_net [scan_link $members $exit]
+  foreach iterm $sinks {
+    $iterm connect $tail_net
+  }
+  foreach bterm $ports {
+    $bterm connect $tail_net
+  }
+  puts "Scan stitch: chain $chain has [llength $members] top flops behind the tiles,\
     [llength [dict get $row_members $chain]] of them along the row"
 }
