@@ -11,12 +11,16 @@ include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench mutants early reset-sim layout-check ir-map scan-shift flat-timing signoff
+.PHONY: ci bench fill-run mutants early reset-sim layout-check ir-map scan-shift flat-timing signoff
 
 # Check the RTL against the testbench at both levels
 bench:
 	signoff run signoff/emt_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
 	signoff run signoff/emt_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tile-bench
+
+# Insert fresh keys until the first full insert, and give the occupancy then
+fill-run:
+	scripts/fill_run.sh
 
 # Judge the testbench by coverage and mutants of the RTL
 mutants:

@@ -30,7 +30,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload", "+test=insert8", "+test=bist", "+test=table", "+test=collide", "+test=ecc", "+test=core_reset", "+test=axi_reset", "+test=axi", "+test=ecc_sweep", "+test=first_free"]
+    "plusargs": ["+test=workload", "+test=insert8", "+test=bist", "+test=table", "+test=collide", "+test=ecc", "+test=core_reset", "+test=axi_reset", "+test=axi", "+test=ecc_sweep", "+test=first_free", "+test=chain_wait"]
   },
   "spec": "doc/specification.rst",
   "model": "model/emt_model.py",

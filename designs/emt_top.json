@@ -60,7 +60,8 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=ecc_sweep",
-      "+test=first_free"
+      "+test=first_free",
+      "+test=chain_wait"
     ]
   },
   "spec": "doc/specification.rst",

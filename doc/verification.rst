@@ -9,16 +9,19 @@ then runs the same bench on the netlists, judges coverage and mutants, and
 checks timing, layout and power. The project's own scripts cover what sign-off
 leaves out: the scan chains, unknown values after reset, timing across the
 hierarchy and the floorplan rules. Each failing case found when the plan was
-reviewed, items R1 to R15 and S1 to S3 of :doc:`design_review`, is covered by
-one of the runs or checks.
+reviewed, items R1 to R15, S1 to S3 and V1 to V3 of :doc:`design_review`, is
+covered by one of the runs or checks.
 
 Testbench
 ---------
 
 The bench ``emt_tb`` (``tb/emt_tb.sv``) drives ``emt_top`` through its ports
-only. Its bank model (``tb/models/fakeram7_256x256.sv``) returns unknown data
-after a write or an idle cycle, as the macro does, and lets the bench preload
-a table image, flip bits in a word and hold bits stuck. The bench keeps its own
+and sees nothing inside the design but the banks. Its bank model
+(``tb/models/fakeram7_256x256.sv``) returns unknown data after a write or an
+idle cycle, as the macro does, and lets the bench preload a table image, flip
+bits in a word and hold bits stuck. It also copies every word that it stores
+and counts every read with its address, so that the bench can follow the
+probes, which the ports do not show. The bench keeps its own
 reference of the hash, the Hsiao code and the table in ``tb/emt_tb_pkg.sv``,
 which checks itself against the CRC of the all-zero key (0xBE9DD10F) before
 each run starts.
@@ -34,7 +37,15 @@ In every run the bench checks:
   command moves entries, which is the drain rule seen from the port;
 * after each command, the result, the moves, ``CYCLES``, ``ERR_LOG`` and the
   whole table in the banks against the expected table;
-* the AXI4-Lite handshake rules before every rising edge of ``aclk``.
+* the AXI4-Lite handshake rules before every rising edge of ``aclk``;
+* that each tile reads its four banks at a key's candidate words in the
+  key's own slot, and reads them in an idle slot only for a probe. Every tile
+  must run each probe of an insert or delete once and in order, at the
+  candidate words of the key that the expected table says is probed (the new
+  key, then each displaced entry), so an engine that designates another
+  victim probes another key and fails;
+* after each insert with moves, that the banks hold each displaced entry in
+  the slot one step along its path and the entry before it in its old slot.
 
 Core resets are judged by the rule in section "Clocks and resets" of
 :doc:`specification`, with the edges of ``clk`` numbered from the first that
@@ -65,23 +76,41 @@ with the bench group only.
      - eight-move inserts with victims from banks 0, 18 and 30 (wrapping to
        bank 5), an insert into a full neighbourhood, and a two-move insert
        whose free slot is in the first victim's bank (figure
-       ``insert8_cycles``, limit 1,000)
-     - R2, R6, S1
+       ``insert8_cycles``, limit 1,000), then walks of up to eight moves,
+       built from the victim pointer so that each reaches the first pair
+       whose entry was not yet displaced. By the end of the run both slots of
+       every bank must have had an entry displaced, as the banks show after
+       each move (about 8,800 cycles)
+     - R2, R6, S1, V1
    * - ``bist``
      - BIST with a key in every cycle, lookups in the empty table afterwards,
-       BIST with a stuck bit in stage 5 bank 2, then with a stuck bit in
-       stage 0 bank 3 only and then without a fault, with no core reset in
-       between, so that ``BIST_FAIL`` shows that each BIST start clears the
-       fail bits of the run before, insert and delete after BIST (figure
-       ``bist_cycles``, limit 5,000)
+       BIST with a stuck bit in stage 5 bank 2, after which ``BIST_FAIL``
+       must read bit 22 alone, also after an AXI reset, then BIST with a stuck
+       bit in stage 0 bank 3 only, during which ``BIST_FAIL`` still reads bit
+       22 and after which it reads bit 3 alone, so that the BIST start clears
+       the fail bits of the run before. ``BIST_FAIL`` must still read bit 3
+       after an insert and a delete and 0 after a core reset. BIST without a
+       fault, insert and delete follow (figure ``bist_cycles``, limit 5,000)
      - R5, R10
    * - ``table``
      - inserts, updates, deletes of present and missing keys, every
        delete and rewrite of one slot beside a used or empty other slot, and
        a key preloaded with one action in two slots (both slots of one word,
        two banks of one stage, two stages), whose update and deletes must
-       take the first copy in candidate order and then the second
-     - R1
+       take the first copy in candidate order and then the second. Two more
+       keys are held twice through the bank models, with different actions.
+       One is inserted again while its copy reads uncorrectable (a double
+       error), the other while its copy reads as another key (one key bit and
+       its three check bits flipped), and the copy is then repaired, so the
+       repaired copy comes second in the first case and first in the other.
+       Lookups, the update and the two deletes must each take the first copy,
+       and after the first delete the second. Last, a key is held twice with
+       its older copy repaired after an uncorrectable read, and an insert
+       displaces the newer copy while the displaced key's probe designates
+       the older one. That probe returns no word, so the insert must end
+       "full" with 0 moves, two probes and no bank word changed, and the
+       newer copy must still serve the key
+     - R1, V3
    * - ``collide``
      - keys colliding in stage 0, banks 0 to 2, commands at each of the 16
        idle-slot phases, updates of keys in stage 0 whose probe reaches tile 0
@@ -122,6 +151,30 @@ with the bench group only.
        positions in turn, inserts that must land exactly there, under bursts
        of keys that keep probes and writes pending in every tile
      - R2
+   * - ``chain_wait``
+     - two updates of keys in stage 0 and two inserts into stage 0 whose
+       response from tile 1 reaches tile 0 before tile 0 has had an idle
+       slot for its own probe. The run measures the delay from the ``CTRL``
+       write to the probe's read of tile 0's banks once with every slot idle,
+       where tile ``k`` must read one cycle after tile ``k - 1``, and places
+       the idle slots from it. Each tile must read its banks in its planned
+       slot. Tile 1's response is in its response register at the latest
+       four cycles after its bank edge, and tile 0 takes its idle slot two
+       cycles before its own bank edge, so the first must come before the
+       second in each case. The result, the written stage 0 slot and the
+       table must be those of stage 0
+     - R2
+
+The ``fill`` run is left out of the sign-off list, because gate-level
+simulation repeats every listed run. It inserts fresh keys into the empty
+table, with no lookups, until the first insert ends "full", and prints the
+number of inserts and the entries stored then, also as a share of the 16,384
+slots. You run it with ``make fill-run`` (``scripts/fill_run.sh``), which
+builds the bench with Verilator at ``-O2`` and ends with ``FILL PASS`` or
+``FILL FAIL`` and the figures. The occupancy at the
+first full insert must reach a floor of 99.0% (``--min-percent``). The floor
+is a regression limit below the 99.55% measured with the current victim rule,
+not a requirement of the specification.
 
 Of the counterexamples that the protocol models found, the
 drain one is covered by the drain check in ``insert8`` and ``collide``, whose
@@ -133,8 +186,8 @@ last of them. The delay from the ``CTRL`` write to the probe at tile 0 is not
 specified, so the last slot is placed at each of 24 offsets from the write.
 For any delay below 24 cycles, tile 0 has just missed that slot at one of the
 offsets. Every update must end "updated" with 0 moves and the new action in
-place. Whether tile 0 really received the
-response before its own probe had merged cannot be seen at the ports.
+place. ``chain_wait`` makes the case on purpose and times it from the bank
+reads.
 
 The bench runs in Verilator, which has two states, so an unknown value from a
 bank cannot be seen there. The four-state reset simulation below covers it.
@@ -143,10 +196,7 @@ The stage tile has no bench of its own. Its sign-off runs every run of this
 bench with the tile at ``dut.u_tile_0``.
 
 Some of the tile's logic cannot be seen from the top's ports, so the tile's
-mutant check has survivors that no run of this bench can catch. The hit and
-free fields of the response record (hit, hit location, free, free location)
-are merged along the chain, but tile 0's are left open at the top and the move
-engine works from the returned word's kind and location alone. The reset value
+mutant check has survivors that no run of this bench can catch. The reset value
 of the tile's fail bits is never read, because every BIST run sends a start
 before its collect. The read registers' clock gates only save power, because
 a read register is used only in the cycle after its bank was read.

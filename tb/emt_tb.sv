@@ -374,6 +374,12 @@ module emt_tb;
       fail($sformatf("key %026x of cycle %0d: hit %0d action %04x occupancy %0d error %0d, expected %0d %04x %0d %0d",
                      flight[at].key, from, res_hit, res_action, res_occupancy, res_ecc_error, total.hit, total.action,
                      total.occupancy, total.error));
+    if (watching && from >= watch_from && flight[at].key == watch_key) begin
+      watch_checked++;
+      if (!res_hit || res_action != watch_action)
+        fail($sformatf("key %026x of cycle %0d: hit %0d action %04x, expected hit with the first copy's action %04x",
+                       flight[at].key, from, res_hit, res_action, watch_action));
+    end
     if (flight[at].drain) begin
       drain_checked++;
       if (!res_hit || res_action != flight[at].drain_action)
@@ -429,6 +435,8 @@ module emt_tb;
     bit [103:0] key;
     at = now % 64;
     flight[at].valid = 1'b0;
+    slot_cycle[at] = now;
+    slot_busy[at] = 1'b0;
     if (!key_slot_used(now)) begin
       key_valid = 1'b0;
       key_data = mirror::random_key();
@@ -436,6 +444,7 @@ module emt_tb;
       return;
     end
     key = pick_key();
+    slot_busy[at] = 1'b1;
     key_valid = 1'b1;
     key_data = key;
     key_tag = 12'($urandom);
@@ -520,6 +529,8 @@ module emt_tb;
   int        expect_moves;
   bit [31:0] expect_fails;
   int        command_start;
+  int        command_code;
+  bit        quiet;
   insert_t   last_insert;
 
   // AXI rules before each aclk edge
@@ -540,6 +551,99 @@ module emt_tb;
       if (axi_awready !== axi_wready) fail("axi_awready and axi_wready differ");
     end
   end
+
+  // Bank reads
+  // The chains cannot be seen at the top's ports, so the bench follows the
+  // probes through the bank models. A tile reads its four banks for every
+  // key, and for a probe in the idle slot that the probe takes, so a read
+  // in an idle slot is a probe (BIST aside) and its indices name the key.
+  bit          slot_busy [64];
+  int          slot_cycle [64];
+  int unsigned reads_seen [32];
+  bit          reads_watched;
+  int          plan_seen;
+  int          probes_done [8];
+  int          probe_edge [8];
+  bit          displaced [32][2];
+  int          displacements;
+  bit [255:0]  table_before [32][256];
+  bit          watching;
+  bit [103:0]  watch_key;
+  bit [14:0]   watch_action;
+  int          watch_from;
+  int          watch_checked;
+
+  // Start counting the probes of a new command
+  function automatic void sync_plan();
+    if (plan_seen == probe_plan) return;
+    plan_seen = probe_plan;
+    for (int k = 0; k < 8; k++) begin
+      probes_done[k] = 0;
+      probe_edge[k] = NEVER;
+    end
+  endfunction
+
+  // Check a probe read against the next key that the command probes
+  function automatic void probe_read(int k, int edge_at, bit [3:0] banks);
+    bit [255:0] all;
+    bit [103:0] key;
+    sync_plan();
+    if (banks != 4'hF) begin
+      fail($sformatf("tile %0d reads banks %b at edge %0d in an idle slot, where a probe reads all four", k, banks,
+                     edge_at));
+      return;
+    end
+    if (probes_done[k] >= probe_keys.size()) begin
+      fail($sformatf("tile %0d reads its banks at edge %0d in an idle slot, after the %0d probes expected", k, edge_at,
+                     probe_keys.size()));
+      return;
+    end
+    key = probe_keys[probes_done[k]];
+    all = mirror::key_indices(key);
+    for (int b = 0; b < 4; b++)
+      if (read_addr[4 * k + b] != mirror::index_of(all, 4 * k + b)) begin
+        fail($sformatf("probe %0d in tile %0d reads bank %0d at 0x%02x, expected 0x%02x for key %026x", probes_done[k],
+                       k, b, read_addr[4 * k + b], mirror::index_of(all, 4 * k + b), key));
+        break;
+      end
+    probe_edge[k] = edge_at;
+    probes_done[k]++;
+  endfunction
+
+  // Check a lookup read against its key
+  function automatic void lookup_read(int k, int from, bit [3:0] banks);
+    bit [255:0] all;
+    all = flight[from % 64].indices;
+    if (!flight[from % 64].valid || flight[from % 64].cycle != from) return;
+    for (int b = 0; b < 4; b++)
+      if (!banks[b] || read_addr[4 * k + b] != mirror::index_of(all, 4 * k + b)) begin
+        fail($sformatf("tile %0d reads bank %0d %s for the key of cycle %0d, expected index 0x%02x", k, b,
+                       banks[b] ? $sformatf("at 0x%02x", read_addr[4 * k + b]) : "not at all", from,
+                       mirror::index_of(all, 4 * k + b)));
+        break;
+      end
+  endfunction
+
+  // Sort the reads of the edge just passed by tile and slot
+  task automatic watch_banks();
+    int edge_at;
+    int from;
+    bit [31:0] banks;
+    edge_at = cycle - 1;
+    for (int n = 0; n < 32; n++) begin
+      banks[n] = read_count[n] != reads_seen[n];
+      reads_seen[n] = read_count[n];
+    end
+    if (!judging || !rst_n || clear_zero || !reads_watched || command_code == CMD_BIST) return;
+    for (int k = 0; k < 8; k++) begin
+      from = edge_at - 3 - 6 * k;
+      if (from < 1 || slot_cycle[from % 64] != from) continue;
+      if (slot_busy[from % 64]) lookup_read(k, from, banks[4 * k +: 4]);
+      else if (banks[4 * k +: 4] != 0) probe_read(k, edge_at, banks[4 * k +: 4]);
+    end
+  endtask
+
+  always @(negedge clk) watch_banks();
 
   // Timed steps live in a class so that the simulator keeps one copy of
   // each task instead of expanding every call in place
@@ -782,7 +886,6 @@ module emt_tb;
     // the last of them comes offset cycles after the edge, and the next
     // follows 24 cycles later.
     task automatic start_behind_idle(bit [103:0] key, bit [14:0] action, int offset);
-      bit [1:0] resp;
       int edge_at;
       if (!log_known) adopt_log();
       write_key(key, action);
@@ -795,23 +898,52 @@ module emt_tb;
       planned_to = edge_at + offset + 24;
       idle_phase = planned_to % 16;
       key_mode = KEYS_PLANNED;
-      while (cycle < edge_at) to_aclk_edge();
-
-      last_insert = mirror::insert_key(key, action);
-      expect_result = last_insert.result;
-      expect_moves = 0;
+      start_at_edge(key, action, edge_at);
       if (expect_result != RES_UPDATED)
         fail($sformatf("the expected table gives result %0d for an update of %026x", expect_result, key));
+    endtask
+
+    // Start an insert with its CTRL write taken at a planned aclk edge
+    task automatic start_at_edge(bit [103:0] key, bit [14:0] action, int edge_at);
+      bit [1:0] resp;
+      while (cycle < edge_at) to_aclk_edge();
+      last_insert = mirror::insert_key(key, action);
+      expect_result = last_insert.result;
+      expect_moves = last_insert.moves;
       volatile_key = key;
       volatile_action = action;
       drain_active = 1'b1;
+      command_code = CMD_INSERT;
       axi_write(REG_CTRL, CMD_INSERT, 4'hF, resp, 1'b1);
-      if (resp != 2'b00) fail($sformatf("start of an update answered %0d, expected OKAY", resp));
+      if (resp != 2'b00) fail($sformatf("start of an insert answered %0d, expected OKAY", resp));
       if (write_accept_cycle - edge_at > 4)
         fail($sformatf("CTRL write taken at edge %0d, %0d cycles after the planned edge", write_accept_cycle,
                        write_accept_cycle - edge_at));
       command_start = write_accept_cycle;
       command_pending = 1'b1;
+    endtask
+
+    // Start an insert whose probe passes tile 0 with no idle slot there
+    // until the response from tile 1 has arrived. With every slot idle, the
+    // probe reads tile k's banks at edge first + k. Here tile k gets the
+    // slot of key cycle first - 1 - 5k, which reaches its banks at edge
+    // first + 2 + k, while tile 0 saw that slot before the probe came. Tile
+    // 0's next idle slot is the one of key cycle first + 40.
+    task automatic start_ahead_of_tile_0(bit [103:0] key, bit [14:0] action, int delay, output int first);
+      int edge_at;
+      if (!log_known) adopt_log();
+      write_key(key, action);
+
+      // Plan the slots from two latencies ahead
+      to_aclk_edge();
+      edge_at = cycle + 2 * LATENCY;
+      first = edge_at + delay;
+      idle_planned.delete();
+      for (int k = 1; k < 8; k++) idle_planned[first - 1 - 5 * k] = 1'b1;
+      planned_to = first + 40;
+      idle_phase = planned_to % 16;
+      key_mode = KEYS_PLANNED;
+      start_at_edge(key, action, edge_at);
     endtask
 
     // Start a command and predict it
@@ -825,8 +957,7 @@ module emt_tb;
         CMD_INSERT: begin
           last_insert = mirror::insert_key(key, action);
           expect_result = last_insert.result;
-          if (expect_result == RES_INSERTED) expect_moves = last_insert.moves;
-          if (expect_result == RES_UPDATED) expect_moves = 0;
+          expect_moves = last_insert.moves;
         end
         CMD_DELETE: expect_result = mirror::delete_key(key);
         default: begin
@@ -840,6 +971,7 @@ module emt_tb;
       volatile_key = key;
       volatile_action = action;
       drain_active = code != CMD_BIST;
+      command_code = code;
       axi_write(REG_CTRL, 32'(code), 4'hF, resp);
       if (resp != 2'b00) fail($sformatf("start of command %0d answered %0d, expected OKAY", code, resp));
       command_start = write_accept_cycle;
@@ -871,6 +1003,8 @@ module emt_tb;
       end
       check_log(what);
       check_table(what);
+      if (command_code == CMD_INSERT || command_code == CMD_DELETE) check_probes(what);
+      if (command_code == CMD_INSERT && expect_result == RES_INSERTED) check_moves(what);
       case (expect_result)
         RES_INSERTED, RES_UPDATED: begin
           if (!present.exists(volatile_key)) present_keys.push_back(volatile_key);
@@ -880,7 +1014,41 @@ module emt_tb;
         RES_BIST_PASS, RES_BIST_FAIL: mirror::present_rebuild();
         default: ;
       endcase
-      note($sformatf("%s: result %0d, moves %0d, %0d cycles", what, status_result(status), status[11:8], span));
+      if (!quiet) note($sformatf("%s: result %0d, moves %0d, %0d cycles", what, status_result(status), status[11:8], span));
+    endtask
+
+    // Check that every tile ran each probe of the command
+    task automatic check_probes(string what);
+      sync_plan();
+      for (int k = 0; k < 8; k++)
+        if (probes_done[k] != probe_keys.size()) begin
+          fail($sformatf("%s: tile %0d ran %0d probes, expected %0d", what, k, probes_done[k], probe_keys.size()));
+          break;
+        end
+    endtask
+
+    // Find each displaced entry in the banks one step along its path, and
+    // count the victim pair that it left
+    task automatic check_moves(string what);
+      bit [13:0] loc;
+      bit [13:0] next_loc;
+      bit [103:0] arrived;
+      slot_t info;
+      slot_t moved;
+      for (int i = 0; i < last_insert.moves; i++) begin
+        loc = last_insert.path_loc[i];
+        next_loc = i + 1 < last_insert.moves ? last_insert.path_loc[i + 1] : last_insert.target;
+        arrived = i == 0 ? volatile_key : last_insert.path_key[i - 1];
+        info = bank_slot(loc);
+        moved = bank_slot(next_loc);
+        if (!info.valid || info.key != arrived || !moved.valid || moved.key != last_insert.path_key[i]) begin
+          fail($sformatf("%s: move %0d does not show in the banks: %s holds %026x, %s holds %026x", what, i + 1,
+                         mirror::location_text(loc), info.key, mirror::location_text(next_loc), moved.key));
+        end else begin
+          displaced[loc[13:9]][loc[0]] = 1'b1;
+          displacements++;
+        end
+      end
     endtask
 
     task automatic run_command(int code, bit [103:0] key, bit [14:0] action, string what, output int span,
@@ -915,7 +1083,10 @@ module emt_tb;
       mirror::present_rebuild();
     endtask
 
+    // Wait for the keys that must hit throughout the last command to leave,
+    // because a flip may take away the entry that they expect
     task automatic flip_bits(int n, bit [7:0] index, bit [255:0] mask);
+      while (drain_in_flight()) @(negedge clk);
       @(posedge clk);
       #(quarter_ns);
       flip_addr[n] = index;
@@ -925,6 +1096,11 @@ module emt_tb;
       @(posedge clk);
       mirror::present_rebuild();
     endtask
+
+    function automatic bit drain_in_flight();
+      foreach (flight[i]) if (flight[i].valid && flight[i].drain) return 1'b1;
+      return 1'b0;
+    endfunction
 
     task automatic set_stuck(int n, bit [7:0] index, bit [255:0] mask, bit [255:0] value, bit on);
       @(posedge clk);
@@ -953,6 +1129,7 @@ module emt_tb;
         end
       end
       clear_zero = 1'b0;
+      reads_watched = 1'b1;
       if (read_accept_cycle - reset_end < 256)
         fail($sformatf("%s: engine ready %0d cycles after the reset, before a clear of 256 cycles", what,
                        read_accept_cycle - reset_end));
@@ -968,6 +1145,7 @@ module emt_tb;
       @(negedge clk);
       while ((aclk == 1'b0) != on_aclk_edge) @(negedge clk);
       rst_n = 1'b0;
+      reads_watched = 1'b0;
       if (on_aclk_edge) note($sformatf("rst_n low from edge %0d, a rising edge of aclk", cycle));
       else note($sformatf("rst_n low from edge %0d, between rising edges of aclk", cycle));
     endtask
@@ -984,6 +1162,8 @@ module emt_tb;
       log_known = 1'b0;
       if (command_pending) expect_result = RES_ABORTED;
       command_pending = 1'b0;
+      command_code = 0;
+      mirror::plan_probes();
       drain_active = 1'b0;
     endtask
 
@@ -1290,6 +1470,60 @@ module emt_tb;
 
       $display("FIGURE insert8_cycles %0d", worst);
       if (worst > 1000) fail($sformatf("eight-move insert took %0d cycles, limit 1000", worst));
+
+      phase("walks from the victim pointer until every slot of every bank was displaced");
+      displace_all(16);
+      check_displaced("insert8");
+    endtask
+
+    function automatic bit pair_displaced(int position);
+      return displaced[position % 32][(position / 32) % 2];
+    endfunction
+
+    // Walk from the pointer over the pairs not yet displaced. Position
+    // pointer + 32 * slot bit counts the designations round 64 pairs. A walk
+    // of m moves displaces the m pairs from its first and skips the next,
+    // so each walk is sized to reach the first pair still missing, and a
+    // full walk skips nine pairs where none is missing.
+    task automatic displace_all(int limit);
+      int span;
+      int position;
+      int gap;
+      int length;
+      int moves;
+      for (int walk = 0; walk < limit && displaced_count() < 64 && (errors == 0 || keep_going); walk++) begin
+        position = victim_pointer + 32 * victim_slot;
+        gap = 0;
+        while (pair_displaced(position + gap)) gap++;
+        length = 0;
+        while (gap + length < 8 && !pair_displaced(position + gap + length)) length++;
+        if (gap >= 9) moves = 9;
+        else if (gap == 8) moves = 7;
+        else moves = gap + length;
+        walk_insert(moves, 0, $sformatf("%s from stage %0d bank %0d slot %0d", moves > 8 ? "full walk" :
+                                        $sformatf("walk of %0d moves", moves), position % 32 / 4, position % 4,
+                                        position / 32), span);
+      end
+    endtask
+
+    function automatic int displaced_count();
+      int count;
+      count = 0;
+      foreach (displaced[n, slot]) if (displaced[n][slot]) count++;
+      return count;
+    endfunction
+
+    // Check that both slots of every bank had their entry displaced
+    task automatic check_displaced(string what);
+      string first;
+      first = "";
+      foreach (displaced[n, slot])
+        if (!displaced[n][slot] && first == "") first = $sformatf("stage %0d bank %0d slot %0d", n / 4, n % 4, slot);
+      note($sformatf("%s: %0d moves displaced entries from %0d of 64 victim pairs", what, displacements,
+                     displaced_count()));
+      if (displaced_count() != 64)
+        fail($sformatf("%s: %0d of 64 victim pairs never had an entry displaced, first %s", what, 64 - displaced_count(),
+                       first));
     endtask
 
     // BIST with traffic, then a stuck bit
@@ -1325,6 +1559,14 @@ module emt_tb;
       key_mode = KEYS_FULL;
       run_command(CMD_BIST, '0, '0, "BIST with a stuck bit", span, 6000);
       set_stuck(22, 8'h5A, '0, '0, 1'b0);
+      if (expect_fails != 32'h0040_0000) fail($sformatf("the expected fail map is %08x, not stage 5 bank 2 alone", expect_fails));
+      expect_read(REG_BIST_FAIL, 32'h0040_0000, "fail map of stage 5 bank 2 alone");
+
+      phase("AXI reset alone keeps the fail map");
+      key_mode = KEYS_IDLE16;
+      idle_phase = 13;
+      axi_reset(2);
+      expect_read(REG_BIST_FAIL, 32'h0040_0000, "fail map after an AXI reset");
 
       // No core reset comes between these runs, so only the BIST start can
       // clear the fail bits that the run before left set
@@ -1332,10 +1574,24 @@ module emt_tb;
       mask = '0;
       mask[200] = 1'b1;
       set_stuck(3, 8'hC3, mask, '0, 1'b1);
-      key_mode = KEYS_IDLE16;
-      idle_phase = 13;
-      run_command(CMD_BIST, '0, '0, "BIST with a stuck bit after a failed BIST", span, 6000);
+      start_command(CMD_BIST, '0, '0);
+      repeat (200) @(negedge clk);
+      expect_status(1, -1, "STATUS while the next BIST runs");
+      expect_read(REG_BIST_FAIL, 32'h0040_0000, "fail map while the next BIST runs");
+      finish_command("BIST with a stuck bit after a failed BIST", span, 6000);
       set_stuck(3, 8'hC3, '0, '0, 1'b0);
+      if (expect_fails != 32'h0000_0008) fail($sformatf("the expected fail map is %08x, not stage 0 bank 3 alone", expect_fails));
+
+      phase("fail map kept through commands, cleared by a core reset");
+      key = mirror::fresh_key();
+      add_focus(key);
+      run_command(CMD_INSERT, key, random_action(), "insert after a failed BIST", span);
+      run_command(CMD_DELETE, key, '0, "delete after a failed BIST", span);
+      expect_read(REG_BIST_FAIL, 32'h0000_0008, "fail map after an insert and a delete");
+      core_reset(4, 1'b1);
+      wait_ready("clear after a core reset with a fail map set");
+      expect_read(REG_BIST_FAIL, 32'h0, "fail map after a core reset");
+      check_table("clear after a core reset with a fail map set");
 
       phase("BIST without a fault after failed BISTs");
       run_command(CMD_BIST, '0, '0, "BIST without a fault after failed BISTs", span, 6000);
@@ -1421,7 +1677,259 @@ module emt_tb;
       image[11][mirror::index_of(all, 11)][255:128] = mirror::make_entry(first, random_action());
       image[20][mirror::index_of(all, 20)][127:0] = image[11][mirror::index_of(all, 11)][255:128];
       held_twice(first, "in two stages");
+
+      phase("key inserted again while its copy reads uncorrectable, that copy then repaired");
+      twice_by_double_error();
+
+      phase("key inserted again while its copy reads as another key, that copy then repaired");
+      twice_by_fourfold_error();
+
+      phase("walk whose displaced key meets its own older copy");
+      walk_into_own_copy();
       repeat (100) @(negedge clk);
+    endtask
+
+    // Read a slot from the banks as a lookup sees it
+    function automatic slot_t bank_slot(bit [13:0] loc);
+      bit [255:0] word;
+      word = mirror::stuck_view(loc[13:9], loc[8:1], shadow[loc[13:9]][loc[8:1]]);
+      return mirror::decode_slot(word[128 * loc[0] +: 128]);
+    endfunction
+
+    // Look a key up eight times and check the action of each result
+    task automatic expect_lookups(bit [103:0] key, bit [14:0] action, string what);
+      int saved_mode;
+      saved_mode = key_mode;
+      watch_key = key;
+      watch_action = action;
+      watch_checked = 0;
+      watch_from = cycle;
+      watching = 1'b1;
+      key_queue.delete();
+      repeat (8) key_queue.push_back(key);
+      key_mode = KEYS_QUEUE;
+      while (key_queue.size() > 0) @(negedge clk);
+      key_mode = KEYS_NONE;
+      repeat (LATENCY + 4) @(negedge clk);
+      watching = 1'b0;
+      key_mode = saved_mode;
+      if (watch_checked < 8) fail($sformatf("%s: %0d results checked, expected 8", what, watch_checked));
+    endtask
+
+    // Serve a key held in two slots from the copy first in candidate order,
+    // then from the other once the first is deleted
+    task automatic check_two_copies(bit [103:0] key, bit [13:0] loc_a, bit [13:0] loc_b, string where);
+      int span;
+      bit [13:0] first_loc;
+      bit [13:0] second_loc;
+      bit [14:0] action;
+      slot_t first;
+      slot_t second;
+      slot_t info;
+
+      // order the copies by stage, bank and slot
+      first_loc = loc_a;
+      second_loc = loc_b;
+      if ({loc_a[13:9], loc_a[0]} > {loc_b[13:9], loc_b[0]}) begin
+        first_loc = loc_b;
+        second_loc = loc_a;
+      end
+      @(negedge clk);
+      first = bank_slot(first_loc);
+      second = bank_slot(second_loc);
+      if (key == '0 || !first.valid || first.key != key || !second.valid || second.key != key || first.action == second.action) begin
+        fail($sformatf("%s: the banks do not hold two copies with distinct actions at %s and %s", where,
+                       mirror::location_text(first_loc), mirror::location_text(second_loc)));
+        return;
+      end
+      note($sformatf("%s: first copy at %s, second at %s", where, mirror::location_text(first_loc),
+                     mirror::location_text(second_loc)));
+      mirror::present_rebuild();
+      add_focus(key);
+      expect_lookups(key, first.action, {"lookup of a key held twice ", where});
+
+      // update the first copy alone
+      do action = random_action(); while (action == first.action || action == second.action);
+      run_command(CMD_INSERT, key, action, {"update of a key held twice ", where}, span);
+      info = bank_slot(first_loc);
+      if (!info.valid || info.action != action)
+        fail($sformatf("%s: the first copy holds action %04x after the update, expected %04x", where, info.action, action));
+      info = bank_slot(second_loc);
+      if (!info.valid || info.action != second.action)
+        fail($sformatf("%s: the second copy holds action %04x after the update, expected %04x", where, info.action,
+                       second.action));
+      expect_lookups(key, action, {"lookup after the update of a key held twice ", where});
+
+      // delete the first copy, then the second serves the key
+      run_command(CMD_DELETE, key, '0, {"delete of a key held twice ", where}, span);
+      info = bank_slot(first_loc);
+      if (info.valid) fail($sformatf("%s: the first copy is still valid after a delete", where));
+      info = bank_slot(second_loc);
+      if (!info.valid || info.action != second.action)
+        fail($sformatf("%s: the second copy did not survive the delete of the first", where));
+      mirror::present_rebuild();
+      expect_lookups(key, second.action, {"lookup after the first delete of a key held twice ", where});
+      run_command(CMD_DELETE, key, '0, {"delete of the second copy of a key held twice ", where}, span);
+      info = bank_slot(second_loc);
+      if (info.valid) fail($sformatf("%s: the second copy is still valid after its delete", where));
+      run_command(CMD_DELETE, key, '0, {"delete of a key held twice ", where, ", both copies gone"}, span);
+      if (expect_result != RES_NOT_FOUND) fail($sformatf("%s: the expected table still holds the key", where));
+    endtask
+
+    // Insert a key, make its slot uncorrectable and insert it again into an
+    // earlier free slot, then repair the first slot. The repaired copy comes
+    // second in candidate order.
+    task automatic twice_by_double_error();
+      int span;
+      bit [103:0] key;
+      bit [103:0] blocker;
+      bit [255:0] all;
+      bit [255:0] mask;
+      bit [13:0] early;
+      bit [13:0] late;
+      key = mirror::fresh_key();
+      all = mirror::key_indices(key);
+      early = mirror::location(0, mirror::index_of(all, 0), 0);
+      late = mirror::location(14, mirror::index_of(all, 14), 0);
+      image[0][early[8:1]] = '0;
+      image[14][late[8:1]] = '0;
+      blocker = mirror::place_entry(0, early[8:1], 0);
+      mirror::fill_candidates(key, 14);
+      preload_table();
+      add_focus(key);
+      add_focus(blocker);
+      run_command(CMD_INSERT, key, random_action(), "insert into stage 3 bank 2", span);
+      if (last_insert.target != late) fail($sformatf("insert into %s, expected %s", mirror::location_text(last_insert.target),
+                                                     mirror::location_text(late)));
+      run_command(CMD_DELETE, blocker, '0, "delete that frees stage 0 bank 0 slot 0", span);
+      mask = double_error(0);
+      flip_bits(14, late[8:1], mask);
+      run_command(CMD_INSERT, key, random_action(), "insert while the first copy reads uncorrectable", span);
+      if (last_insert.target != early) fail($sformatf("second insert into %s, expected %s",
+                                                      mirror::location_text(last_insert.target), mirror::location_text(early)));
+      flip_bits(14, late[8:1], mask);
+      check_two_copies(key, early, late, "after a double error, repaired copy second");
+    endtask
+
+    // Insert a key, turn its slot into another key's valid entry by a
+    // fourfold error (one key bit and its three check bits), insert it again
+    // into a later slot, then undo the error. The repaired copy comes first.
+    task automatic twice_by_fourfold_error();
+      int span;
+      int bit_at;
+      bit [103:0] moved_key;
+      bit [255:0] moved_all;
+      bit [255:0] fourfold;
+      bit [13:0] early_loc;
+      bit [13:0] late_loc;
+      moved_key = mirror::fresh_key();
+      moved_all = mirror::key_indices(moved_key);
+      early_loc = mirror::location(4, mirror::index_of(moved_all, 4), 0);
+      late_loc = mirror::location(20, mirror::index_of(moved_all, 20), 0);
+      image[4][early_loc[8:1]] = '0;
+      image[20][late_loc[8:1]] = '0;
+      mirror::fill_candidates(moved_key, 4);
+      preload_table();
+      add_focus(moved_key);
+      run_command(CMD_INSERT, moved_key, random_action(), "insert into stage 1 bank 0", span);
+      if (last_insert.target != early_loc) fail($sformatf("insert into %s, expected %s", mirror::location_text(last_insert.target),
+                                                      mirror::location_text(early_loc)));
+
+      // key bits 0 to 55 have columns of weight 3
+      bit_at = $urandom_range(55);
+      fourfold = '0;
+      fourfold[bit_at] = 1'b1;
+      for (int k = 0; k < 8; k++) fourfold[120 + k] = check_mask[k][bit_at];
+      flip_bits(4, early_loc[8:1], fourfold);
+      mirror::fill_candidates(moved_key, 20);
+      preload_table();
+      run_command(CMD_INSERT, moved_key, random_action(), "insert while the first copy reads as another key", span);
+      if (last_insert.target != late_loc) fail($sformatf("second insert into %s, expected %s",
+                                                     mirror::location_text(last_insert.target), mirror::location_text(late_loc)));
+      flip_bits(4, early_loc[8:1], fourfold);
+      check_two_copies(moved_key, early_loc, late_loc, "after a fourfold error, repaired copy first");
+    endtask
+
+    // Hold a key twice, its older copy repaired after an uncorrectable read,
+    // and insert a key that displaces the newer copy. The displaced key's
+    // probe designates the older copy, which is never a victim because it
+    // matches, so the probe returns no word and the insert ends full.
+    task automatic walk_into_own_copy();
+      int span;
+      int pair;
+      int changed;
+      bit slot_bit;
+      bit [103:0] key;
+      bit [103:0] held;
+      bit [255:0] all;
+      bit [255:0] mask;
+      bit [14:0] new_action;
+      bit [14:0] old_action;
+      bit [13:0] new_loc;
+      bit [13:0] old_loc;
+      slot_t info;
+
+      // Keep both copies' pairs short of the pointer's wrap
+      while (victim_pointer > 29 && (errors == 0 || keep_going))
+        run_command(CMD_INSERT, mirror::fresh_key(), random_action(), "insert to move the victim pointer", span);
+
+      // The held key's insert takes the designation at the pointer, the new
+      // key's the next pair, and the held key's own probe the pair after
+      pair = victim_pointer + 1;
+      slot_bit = victim_slot;
+      key = mirror::fresh_key();
+      held = mirror::key_at(pair, mirror::index_of(mirror::key_indices(key), pair));
+      all = mirror::key_indices(held);
+      new_loc = mirror::location(pair, mirror::index_of(all, pair), slot_bit);
+      old_loc = mirror::location(pair + 1, mirror::index_of(all, pair + 1), slot_bit);
+      old_action = random_action();
+      do new_action = random_action(); while (new_action == old_action);
+
+      // Place the older copy uncorrectable, behind a free slot with every
+      // earlier candidate taken
+      mirror::fill_candidates(held, pair);
+      image[pair][new_loc[8:1]][128 * slot_bit +: 128] = '0;
+      if (mirror::slot_free(pair, new_loc[8:1], 1 - slot_bit))
+        void'(mirror::place_entry(pair, new_loc[8:1], 1 - slot_bit));
+      image[pair + 1][old_loc[8:1]][128 * slot_bit +: 128] = mirror::make_entry(held, old_action);
+      mask = double_error(slot_bit);
+      image[pair + 1][old_loc[8:1]] ^= mask;
+      preload_table();
+      add_focus(held);
+      add_focus(key);
+      run_command(CMD_INSERT, held, new_action, "insert while the older copy reads uncorrectable", span);
+      if (last_insert.target != new_loc)
+        fail($sformatf("insert beside an uncorrectable copy into %s, expected %s",
+                       mirror::location_text(last_insert.target), mirror::location_text(new_loc)));
+
+      // Repair the older copy, then take every free candidate of both keys
+      flip_bits(pair + 1, old_loc[8:1], mask);
+      mirror::fill_candidates(key, 32);
+      mirror::fill_candidates(held, 32);
+      preload_table();
+      info = bank_slot(old_loc);
+      if (!info.valid || info.key != held || info.action != old_action)
+        fail($sformatf("the older copy at %s does not read back after its repair", mirror::location_text(old_loc)));
+      if (victim_pointer != pair || victim_slot != slot_bit)
+        fail($sformatf("victim pointer %0d slot %0d, expected %0d slot %0d", victim_pointer, victim_slot, pair, slot_bit));
+
+      // The walk must stop at the older copy with the table unchanged
+      @(negedge clk);
+      table_before = shadow;
+      start_command(CMD_INSERT, key, random_action());
+      if (expect_result != RES_FULL || last_insert.probes != 2)
+        fail($sformatf("the expected table gives result %0d after %0d probes, expected full after 2", expect_result,
+                       last_insert.probes));
+      finish_command("insert whose displaced key meets its own older copy", span);
+      changed = 0;
+      foreach (shadow[n, a]) if (shadow[n][a] != table_before[n][a]) changed++;
+      note($sformatf("walk into the older copy at %s: %0d bank words changed", mirror::location_text(old_loc), changed));
+      if (changed != 0) fail($sformatf("%0d bank words changed by an insert that ends full", changed));
+      info = bank_slot(old_loc);
+      if (!info.valid || info.key != held || info.action != old_action)
+        fail($sformatf("the older copy at %s changed", mirror::location_text(old_loc)));
+      mirror::present_rebuild();
+      expect_lookups(held, new_action, "lookup of the key held twice after the full insert");
     endtask
 
     // Update and delete a key preloaded in two slots, one copy at a time
@@ -1794,6 +2302,127 @@ module emt_tb;
       run_command(CMD_INSERT, pick_present(), random_action(), "update, keys in long bursts", span);
     endtask
 
+    // Responses that reach tile 0 before its own probe has run
+    task automatic run_chain_wait();
+      int span;
+      int delay;
+      int first;
+      int early;
+      int edge_at;
+      bit [14:0] action;
+      bit [7:0] index;
+      bit [103:0] stored [3];
+      bit [103:0] key;
+      key_mode = KEYS_IDLE16;
+      idle_phase = 4;
+      present_share = 30;
+      focus_share = 50;
+      early = 0;
+
+      phase("keys in stage 0 bank 0 slot 0");
+      foreach (stored[i]) begin
+        do index = 8'($urandom); while (!mirror::slot_free(0, index, 0) || !mirror::slot_free(0, index, 1));
+        stored[i] = mirror::place_entry(0, index, 0);
+        add_focus(stored[i]);
+      end
+      preload_table();
+
+      // The delay from the CTRL write to the probe is not specified. With
+      // every slot idle each tile runs the probe as soon as it holds it, so
+      // the delay is measured there once and the idle slots are planned
+      // from it.
+      phase("delay from the CTRL write to the probe, every slot idle");
+      if (!log_known) adopt_log();
+      action = random_action();
+      key_mode = KEYS_NONE;
+      write_key(stored[0], action);
+      to_aclk_edge();
+      edge_at = cycle + 2 * LATENCY;
+      start_at_edge(stored[0], action, edge_at);
+      finish_command("update to measure the probe delay", span);
+      delay = probe_edge[0] == NEVER ? -1 : probe_edge[0] - edge_at;
+      note($sformatf("probe reads tile 0's banks %0d cycles after the edge planned for the CTRL write", delay));
+      if (delay < 1 || delay > 40) begin
+        fail($sformatf("probe delay of %0d cycles measured at tile 0's banks", delay));
+        return;
+      end
+      for (int k = 1; k < 8; k++)
+        if (probe_edge[k] != probe_edge[0] + k)
+          fail($sformatf("with every slot idle the probe reads tile %0d's banks at edge %0d, expected %0d", k,
+                         probe_edge[k], probe_edge[0] + k));
+
+      phase("updates of stage 0 keys, the response from tile 1 before tile 0's probe");
+      for (int i = 1; i < 3 && (errors == 0 || keep_going); i++) begin
+        start_ahead_of_tile_0(stored[i], random_action(), delay, first);
+        finish_command("update of a stage 0 key behind tile 1's response", span);
+        check_behind_tile_1(first, "update behind tile 1's response", early);
+      end
+
+      phase("inserts into stage 0, the response from tile 1 before tile 0's probe");
+      for (int i = 0; i < 2 && (errors == 0 || keep_going); i++) begin
+        do key = mirror::fresh_key(); while (!mirror::slot_free(0, mirror::index_of(mirror::key_indices(key), 0), 0));
+        add_focus(key);
+        start_ahead_of_tile_0(key, random_action(), delay, first);
+        if (expect_result != RES_INSERTED || expect_moves != 0 || last_insert.target[13:9] != 0)
+          fail($sformatf("the expected table gives result %0d at %s", expect_result, mirror::location_text(last_insert.target)));
+        finish_command("insert into stage 0 behind tile 1's response", span);
+        check_behind_tile_1(first, "insert behind tile 1's response", early);
+      end
+      note($sformatf("%0d of 4 probe responses reached tile 0 before its own probe took an idle slot", early));
+      if (early != 4) fail($sformatf("only %0d of 4 probe responses reached tile 0 before its own probe", early));
+    endtask
+
+    // Check where the planned probe ran and that its stage 0 slot was
+    // written. Tile 1's response is in its response register four edges
+    // after its bank edge at the latest (read, correction and output
+    // registers), and tile 0 takes its idle slot two edges before its own
+    // bank edge.
+    task automatic check_behind_tile_1(int first, string what, inout int early);
+      slot_t info;
+      for (int k = 1; k < 8; k++)
+        if (probe_edge[k] != first + 2 + k)
+          fail($sformatf("%s: the probe reads tile %0d's banks at edge %0d, expected %0d in its planned idle slot", what,
+                         k, probe_edge[k], first + 2 + k));
+      if (probe_edge[0] != planned_to + 3)
+        fail($sformatf("%s: the probe reads tile 0's banks at edge %0d, expected %0d in its first idle slot", what,
+                       probe_edge[0], planned_to + 3));
+      note($sformatf("%s: probe at tile 1's banks at edge %0d, at tile 0's at edge %0d", what, probe_edge[1],
+                     probe_edge[0]));
+      if (probe_edge[0] != NEVER && probe_edge[1] != NEVER && probe_edge[1] + 4 < probe_edge[0] - 2) early++;
+      else fail($sformatf("%s: tile 1's response did not reach tile 0 before its own probe", what));
+      info = bank_slot(last_insert.target);
+      if (last_insert.target[13:9] != 0 || !info.valid || info.key != volatile_key || info.action != volatile_action)
+        fail($sformatf("%s: %s holds %026x action %04x, expected the key %026x with action %04x", what,
+                       mirror::location_text(last_insert.target), info.key, info.action, volatile_key, volatile_action));
+    endtask
+
+    // Inserts of fresh keys until the first one ends full
+    task automatic run_fill();
+      int span;
+      int inserts;
+      int entries;
+      key_mode = KEYS_NONE;
+      quiet = 1'b1;
+
+      phase("inserts of fresh keys until one ends full");
+      inserts = 0;
+      do begin
+        run_command(CMD_INSERT, mirror::fresh_key(), random_action(), "fill insert", span);
+        inserts++;
+        if (inserts % 1000 == 0)
+          note($sformatf("%0d inserts, %0d entries, %0d moves", inserts, mirror::image_entries(), moves_done));
+      end while (expect_result != RES_FULL && (errors == 0 || keep_going));
+      quiet = 1'b0;
+
+      entries = mirror::image_entries();
+      note($sformatf("first full insert after %0d inserts: %0d entries of 16384 slots (%0.2f%%)", inserts, entries,
+                     100.0 * real'(entries) / 16384.0));
+      $display("FIGURE fill_inserts %0d", inserts);
+      $display("FIGURE fill_entries %0d", entries);
+      $display("FIGURE fill_percent %0.2f", 100.0 * real'(entries) / 16384.0);
+      if (entries != inserts - 1) fail($sformatf("%0d entries after %0d inserts, one full", entries, inserts));
+    endtask
+
     // Core resets
     task automatic run_core_reset();
       int span;
@@ -2131,6 +2760,7 @@ module emt_tb;
       volatile_key = key;
       volatile_action = 15'h0123;
       drain_active = 1'b1;
+      command_code = CMD_INSERT;
       reg_read(REG_STATUS, old_status);
       fork
         axi_write(REG_CTRL, CMD_INSERT, 4'hF, resp);
@@ -2182,6 +2812,14 @@ module emt_tb;
     commands_run = 0;
     moves_done = 0;
     window_results = 0;
+    command_code = 0;
+    quiet = 1'b0;
+    reads_watched = 1'b0;
+    plan_seen = -1;
+    displacements = 0;
+    watching = 1'b0;
+    foreach (displaced[n, slot]) displaced[n][slot] = 1'b0;
+    for (int i = 0; i < 64; i++) slot_cycle[i] = 0;
     for (int n = 0; n < 32; n++) begin
       flip_count[n] = 0;
       stuck_on[n] = 1'b0;
@@ -2198,6 +2836,9 @@ module emt_tb;
       "axi": watchdog_cycles = 8000;
       "ecc_sweep": watchdog_cycles = 35000;
       "first_free": watchdog_cycles = 30000;
+      "insert8": watchdog_cycles = 20000;
+      "table": watchdog_cycles = 11000;
+      "fill": watchdog_cycles = 8000000;
       default: watchdog_cycles = 8000;
     endcase
     trace_results = $test$plusargs("trace_results");
@@ -2231,6 +2872,8 @@ module emt_tb;
       "axi": steps.run_axi();
       "ecc_sweep": steps.run_ecc_sweep();
       "first_free": steps.run_first_free();
+      "chain_wait": steps.run_chain_wait();
+      "fill": steps.run_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

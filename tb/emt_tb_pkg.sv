@@ -3,10 +3,13 @@
 package emt_tb_pkg;
 
   // Bank model hooks
-  // The bank models read the fault and preload settings below, and copy every
-  // word they store into shadow so that the bench can follow the banks.
+  // The bank models read the fault and preload settings below, copy every
+  // word they store into shadow and count their reads, so that the bench can
+  // follow the banks.
   bit [255:0]  shadow        [32][256];
   bit          bank_found    [32];
+  int unsigned read_count    [32];
+  bit [7:0]    read_addr     [32];
   int unsigned flip_count    [32];
   bit [7:0]    flip_addr     [32];
   bit [255:0]  flip_mask     [32];
@@ -94,6 +97,8 @@ package emt_tb_pkg;
   bit [255:0] image [32][256];
   int         victim_pointer;
   bit         victim_slot;
+  bit [103:0] probe_keys [$];
+  int         probe_plan;
   bit         log_valid;
   bit [13:0]  log_location;
   int         log_count;
@@ -453,6 +458,15 @@ package emt_tb_pkg;
         result.kind = 1;
         result.loc = location(victim_bank, index_of(all, victim_bank), victim_slot_bit);
       end
+
+      // A designated slot that holds the probed key is never a victim, so
+      // the probe then returns no word
+      info = image_slot(victim_bank, index_of(all, victim_bank), victim_slot_bit);
+      if (result.kind == 1 && info.valid && info.key == key) begin
+        result.kind = 0;
+        result.unc = '0;
+        return result;
+      end
       for (int s = 0; s < 2; s++) begin
         info = image_slot(result.loc[13:9], result.loc[8:1], s);
         result.unc[s] = info.unc;
@@ -470,31 +484,31 @@ package emt_tb_pkg;
         end
     endfunction
 
-    // Designate the next victim bank: the first from the pointer that the
-    // path does not use
-    static function int next_victim(inout int pointer, inout bit slot_now, input bit [31:0] path_banks,
-                                       output bit slot_used);
+    // Designate the victim pair at the pointer. The slot bit toggles only
+    // where the pointer wraps, so 64 designations in a row name every slot.
+    static function int next_victim(inout int pointer, inout bit slot_now, output bit slot_used);
       int chosen;
       chosen = pointer;
-      for (int step = 0; step < 32; step++) begin
-        chosen = (pointer + step) % 32;
-        if (!path_banks[chosen]) break;
-      end
       slot_used = slot_now;
-      pointer = (chosen + 1) % 32;
-      slot_now = !slot_now;
+      pointer = (pointer + 1) % 32;
+      if (pointer == 0) slot_now = !slot_now;
       return chosen;
     endfunction
 
-    static function int designate(bit [31:0] path_banks, output bit slot_used);
-      return next_victim(victim_pointer, victim_slot, path_banks, slot_used);
+    static function int designate(output bit slot_used);
+      return next_victim(victim_pointer, victim_slot, slot_used);
+    endfunction
+
+    // Start the list of keys that the next command probes, in order
+    static function void plan_probes();
+      probe_keys.delete();
+      probe_plan++;
     endfunction
 
     // Insert
     static function insert_t insert_key(bit [103:0] key, bit [14:0] action);
       insert_t outcome;
       probe_t found;
-      bit [31:0] path_banks;
       bit [103:0] current;
       bit slot_bit;
       int bank;
@@ -503,12 +517,13 @@ package emt_tb_pkg;
       outcome.moves = 0;
       outcome.probes = 0;
       outcome.result = RES_FULL;
-      path_banks = '0;
+      plan_probes();
       current = key;
       for (int step = 0; step <= 8; step++) begin
-        bank = designate(path_banks, slot_bit);
+        bank = designate(slot_bit);
         found = probe(current, step != 0, bank, slot_bit);
         outcome.probes++;
+        probe_keys.push_back(current);
         log_probe(found);
         if (step == 0 && found.hit) begin
           image_write(found.hit_loc, make_entry(key, action));
@@ -528,12 +543,11 @@ package emt_tb_pkg;
           outcome.target = found.free_loc;
           return outcome;
         end
-        if (step == 8) break;
+        if (step == 8 || found.kind == 0) break;
         info = image_slot(bank, found.loc[8:1], slot_bit);
         outcome.path_loc[step] = found.loc;
         outcome.path_key[step] = info.key;
         outcome.path_action[step] = info.action;
-        path_banks[bank] = 1'b1;
         current = info.key;
       end
       return outcome;
@@ -542,6 +556,8 @@ package emt_tb_pkg;
     // Delete
     static function int delete_key(bit [103:0] key);
       probe_t found;
+      plan_probes();
+      probe_keys.push_back(key);
       found = probe(key, 1'b0, 0, 0);
       log_probe(found);
       if (!found.hit) return RES_NOT_FOUND;
@@ -553,6 +569,7 @@ package emt_tb_pkg;
     static function bit [31:0] bist_clear();
       bit [31:0] fails;
       fails = '0;
+      plan_probes();
       for (int n = 0; n < 32; n++) begin
         for (int a = 0; a < 256; a++) image[n][a] = '0;
         if (stuck_on[n] && stuck_mask[n] != '0) fails[n] = 1'b1;
@@ -601,21 +618,18 @@ package emt_tb_pkg;
       int pointer;
       bit slot_now;
       bit slot_used;
-      bit [31:0] banks;
       bit [103:0] current;
       int bank;
       slot_t info;
       pointer = victim_pointer;
       slot_now = victim_slot;
-      banks = '0;
       current = key;
       path.delete();
       for (int step = 0; step < moves && step < 8; step++) begin
         fill_candidates(current, 32);
-        bank = next_victim(pointer, slot_now, banks, slot_used);
+        bank = next_victim(pointer, slot_now, slot_used);
         info = image_slot(bank, index_of(key_indices(current), bank), slot_used);
         path.push_back(info.key);
-        banks[bank] = 1'b1;
         current = info.key;
       end
       if (moves > 8) begin
@@ -640,6 +654,20 @@ package emt_tb_pkg;
               present_keys.push_back(info.key);
             end
           end
+    endfunction
+
+    // Count the valid slots of the expected table
+    static function int image_entries();
+      int count;
+      slot_t info;
+      count = 0;
+      for (int n = 0; n < 32; n++)
+        for (int a = 0; a < 256; a++)
+          for (int s = 0; s < 2; s++) begin
+            info = image_slot(n, 8'(a), s);
+            if (info.valid) count++;
+          end
+      return count;
     endfunction
 
     // Evaluate one stage of a lookup

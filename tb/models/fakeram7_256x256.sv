@@ -10,7 +10,8 @@ module fakeram7_256x256 (
 );
 
   // The bench sets preloads and faults in emt_tb_pkg, and follows every
-  // stored word through its shadow copy there.
+  // stored word through its shadow copy and every read through its count
+  // there.
   import emt_tb_pkg::*;
 
   reg [255:0] mem [0:255];
@@ -52,6 +53,10 @@ module fakeram7_256x256 (
         rd_out <= 256'bx;
       end else begin
         rd_out <= mirror::stuck_view(bank, addr_in, mem[addr_in]);
+        if (bank >= 0) begin
+          read_count[bank] <= read_count[bank] + 1;
+          read_addr[bank] <= addr_in;
+        end
       end
     end else begin
       rd_out <= 256'bx;

@@ -120,6 +120,7 @@ Icarus Verilog.
 |---|---|
 | `make ci` | the test command: runs everything that continuous integration runs |
 | `make bench` | the testbench on the RTL, at both levels, through `signoff` |
+| `make fill-run` | the bench's fill run: fresh keys into the empty table until the first full insert, with the occupancy then |
 | `make tile-place`, `make top-place` | each level through global placement |
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make tile-check` | holds the placed tile to its floorplan and scan targets |
