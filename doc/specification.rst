@@ -517,6 +517,11 @@ clock ports carry the 100 MHz shift clock and ``scan_en`` is 1. In mode
 RTL freeze
 ----------
 
-The RTL that implements this specification is frozen at commit ``64b3ad9``.
-A later change to it needs a reason from a report, a review or a failing test,
+The RTL that implements this specification is frozen at commit ``6c7b75c``.
+It was first frozen at ``64b3ad9``, and four changes followed from the first
+pass's reports and the review of the victim rule: the response chain without
+its hit and free fields, the occupancy count as a tree, the victim rule with
+the slot bit toggled at the pointer's wrap and no matching slot as victim,
+and the fail map and error log sampled in the ``aclk`` domain. A later
+change to the RTL needs a reason from a report, a review or a failing test,
 and this specification changes first where the behaviour at the ports does.

@@ -105,8 +105,13 @@ one of the project's scripts measures it.
 
 ## RTL freeze
 
-The RTL is frozen at commit `64b3ad9`. A later change to `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen again at commit `6c7b75c`, after four changes to the
+first freeze (`64b3ad9`), each named with its reason in its commit: the
+response chain without its unused hit and free fields, the occupancy count
+as a tree, the victim rule that designates every slot of every bank, and the
+fail map and error log sampled in the `aclk` domain. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Using it
 
