@@ -16,7 +16,7 @@ set first_tile ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "emt_tile"} continue
   set net [[$inst findITerm "scan_in\[0\]"] getNet]
-  for {set depth 0} {$depth < 4 && [llength [$net getBTerms]] == 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength [$net getBTerms]] == 0} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -44,6 +44,44 @@ foreach inst [$block getInsts] {
     set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
   }
 }
+# Take out the buffers that timing-driven placement put on a net and its
+# fanout, through inverters, and return how many
+proc drop_placer_buffers {net} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {![$iterm isInputSignal] || [llength [$cell getITerms]] > 4} continue
+      if {[string match BUF* $master] && [regexp {^(wire|place|load_slew|split)[0-9]+$} [$cell getName]]} {
+        lappend buffers $cell
+        lappend nets [[$cell findITerm Y] getNet]
+      } elseif {[string match INV* $master]} {
+        lappend nets [[$cell findITerm Y] getNet]
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  return [llength $buffers]
+}
+
 # Place the reset line's registers beside the tiles that they reset
 # Each feeds the next, so wire length alone leaves them anywhere along the
 # row. Each goes to the bus channel at the west end of its tile, next to the
@@ -76,6 +114,13 @@ for {set stage 1} {$stage < 8} {incr stage} {
   set box [$tile getBBox]
   $register setLocation [expr {[$box xMin] + $dbu}] [expr {[$box yMax] + 2 * $dbu}]
   puts "Reset line: [$register getName] placed beside [$tile getName]"
+
+  # Take out the buffers that timing-driven placement put behind the register
+  # They were placed for where the register stood before, and led tile 7's
+  # reset register to the egress register by way of tile 6 (-154 ps at SS).
+  # Repair after this hook buffers the nets again where they end up.
+  set dropped [drop_placer_buffers [[$register findITerm QN] getNet]]
+  puts "Reset line: $dropped placement buffers taken out behind [$register getName]"
 }
 
 # Flops along the tile row, such as the reset line's, join the tails of the
@@ -157,7 +202,7 @@ set last_tile ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "emt_tile"} continue
   set net [[$inst findITerm "scan_out\[0\]"] getNet]
-  for {set depth 0} {$depth < 4 && [llength [$net getBTerms]] == 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength [$net getBTerms]] == 0} {incr depth} {
     set sink ""
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
@@ -199,6 +244,7 @@ set head_bands [scan_bands $head_flops]
 set tail_bands [scan_bands $tail_flops]
 for {set chain 0} {$chain < 8} {incr chain} {
   set tile_output [$last_tile findITerm "scan_out\[$chain\]"]
+  drop_placer_buffers [$tile_output getNet]
   set exit [$tile_output getNet]
   set sinks {}
   foreach iterm [$exit getITerms] {
