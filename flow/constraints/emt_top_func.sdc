@@ -30,21 +30,15 @@ set_timing_derate -late 1.10 -cell_delay $banks
 
 # Scan enable
 # The flow sets EMT_TOP_FLOW to leave scan_en free, so that hold repair also
-# sees the shift paths. Their setup is dropped there: scan_en reaches the far
-# tiles across the 1 mm row, and each chain runs back from tile 7 to the west
-# column, which mode shift times at the shift clock. A scan input is
-# selected only with scan_en at 1, which this mode holds at 0, so no shift
-# path is a functional path here.
+# sees the shift paths. Its setup paths are dropped there: scan_en reaches
+# the far tiles across the 1 mm row, which is timed in mode shift at the shift
+# clock, and it is held at 0 in this mode.
 if {![info exists ::env(EMT_TOP_FLOW)]} {
   # Hold scan_en low outside test
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Leave the setup of scan_en and the scan inputs to mode shift
+  # Leave scan_en's setup to mode shift
   set_false_path -setup -from [get_ports scan_en]
-  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-  if {[llength $scan_flops] > 0} {
-    set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SI"]
-  }
 }
 
 # Port groups

@@ -66,13 +66,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/scan.tcl
-
-# Drop the buffers that timing-driven placement adds on its way
-# The scan hook then moves the reset line's registers beside their tiles,
-# and the buffers kept from before led tile 7's reset register to the egress
-# register by way of tile 6 (-154 ps at SS). Repair after the hook buffers
-# the nets as they end up.
-export GPL_KEEP_OVERFLOW = 0
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
