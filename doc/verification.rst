@@ -267,11 +267,11 @@ follows one lookup at a time through both stages.
      - no error
      - no error
      - 782,706
-     - 25 s
+     - 18 s
    * - ``chain-no-wait``
      - counterexample
      - "probe response misses a stage"
-     - 22,815
+     - 21,838
      - 1 s
    * - ``chain-two-outstanding``
      - counterexample
@@ -281,25 +281,25 @@ follows one lookup at a time through both stages.
    * - ``pipeline``
      - no error
      - no error
-     - 1,825,138
-     - 104 s
+     - 3,650,276
+     - 178 s
    * - ``pipeline-drain-minimal``
      - no error
      - no error
-     - 1,770,370
-     - 102 s
+     - 3,540,740
+     - 172 s
    * - ``pipeline-drain-below-minimal``
      - counterexample
      - "a present key misses"
-     - 1,252,050
-     - 58 s
+     - 2,329,997
+     - 88 s
    * - ``pipeline-drain-rule-minus-one``
      - no error
      - no error
-     - 1,811,746
-     - 111 s
+     - 3,623,492
+     - 181 s
 
-The figures are from one run on two threads. The drain rule
+The figures are from one run on two threads, with the victim rule that toggles the slot bit at the pointer's wrap, which doubled the pipeline model's states. The drain rule
 ``6 * (|a - b| + 1)`` of the specification is safe but not tight. A lookup can
 miss only when the new copy lies in an earlier stage than the old one, and the
 smallest safe drain is then ``6 * (a - b) - 1`` cycles. The chain model shows
