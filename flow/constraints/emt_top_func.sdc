@@ -41,6 +41,17 @@ if {![info exists ::env(EMT_TOP_FLOW)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# Leave the scan inputs' setup to mode shift
+# The scan flops' Liberty checks SI against CLK whatever SE is, while this
+# mode holds scan_en at 0, so every flop's mux passes D and no value on SI is
+# ever captured here. Each clk chain returns from tile 7 to the west column
+# over 1 mm, which mode shift times at the 10 ns shift clock, and which read
+# -179 ps at 909 ps after the tree. Hold on SI stays timed in both modes.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SI"]
+}
+
 # Port groups
 set key_inputs [get_ports key_*]
 set result_outputs [get_ports res_*]
