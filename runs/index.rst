@@ -139,3 +139,13 @@ something.
      -
      -
      - flat-002-routed
+   * - tile 005, closure
+     - tile
+     - GDS and views, sign-off with every check passing before the record
+     - +4.1 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 4,093 (61.3%)
+     - tile-005-closure
