@@ -64,8 +64,10 @@ for {set half 0} {$half < 2} {incr half} {
     for {set stage [expr {2 * $quarter}]} {$stage < 2 * $quarter + 2} {incr stage} {
       set leaf [clock_buffer $block $trunk_master tile_clock_$stage $level2 [lindex $leaf_x $stage] $channel_y]
       [[lindex $tiles $stage] findITerm clk] connect $leaf
-      dict set bank_feeds $stage [clock_buffer $block $trunk_master bank_clock_feed_$stage $level2 \
-        [lindex $leaf_x $stage] $channel_y]
+      foreach row {north south} {
+        dict set bank_feeds $stage $row [clock_buffer $block $trunk_master bank_clock_feed_${row}_$stage $level2 \
+          [lindex $leaf_x $stage] $channel_y]
+      }
     }
   }
 }
@@ -79,17 +81,19 @@ puts "Clock trunk: $count repeaters to the root at [format %.1f $root_x] um, 8 t
 # tile's own insertion delay keeps its registers after them. One BUFx4 for
 # two banks took 233 ps to reach the far bank's pin. Hung on the tile's own
 # clock pin net, which at tile 7 also carried the east strip's chain, the far
-# banks came up to 20.9 ps after their tile's registers at FF, so each tile's
-# four banks get a feed of their own from the same trunk buffer.
+# banks came up to 20.9 ps after their tile's registers at FF, so each bank
+# row of a tile gets a feed of its own from the same trunk buffer. One feed
+# for all four banks read 0.34 ns of slew at the far buffers.
 set banks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-  if {![regexp {u_bank_([0-7])_[0-3]} [$inst getName] -> stage]} {
+  if {![regexp {u_bank_([0-7])_([0-3])} [$inst getName] -> stage bank]} {
     utl::error FLW 931 "Clock trunk: no stage in bank name [$inst getName]"
   }
+  set row [expr {$bank < 2 ? "north" : "south"}]
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set name "bank_clock_[regsub -all {[][/.\\]+} [$inst getName] _]"
-  set bank_net [clock_buffer $block $bank_master $name [dict get $bank_feeds $stage] \
+  set bank_net [clock_buffer $block $bank_master $name [dict get $bank_feeds $stage $row] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   [$inst findITerm clk] connect $bank_net
   incr banks
@@ -130,7 +134,7 @@ dict for {group registers} $groups {
     incr sum_y [lindex [$inst getLocation] 1]
   }
   set y [expr {$sum_y / [llength $registers] / double($dbu)}]
-  set source [dict get $bank_feeds [expr {$group eq "east" ? 7 : $group}]]
+  set source [dict get $bank_feeds [expr {$group eq "east" ? 7 : $group}] north]
   set x [expr {[lindex [[lindex $registers 0] getLocation] 0] / double($dbu)}]
   for {set index 0} {$index < $group_delays} {incr index} {
     set source [clock_buffer $block $delay_master row_${group}_clock_delay_$index $source $x $y]

@@ -34,14 +34,56 @@ foreach inst [$block getInsts] {
 }
 puts "Clock setup: $moved registers along the row and in the east strip detached"
 
-# Size every clock gate up
+# Size every clock gate up and give it leaf buffers
 # The gates come from the RTL as ICGx1, which the flow may not resize, and
-# an engine gate then drove its twenty leaf buffers at 0.46 ns of slew.
+# an engine gate then drove its twenty leaf buffers at 0.46 ns of slew. The
+# tree builder's own leaves behind the gates spanned up to 60 um and still
+# saw 0.45 ns at their inputs, since a gate's registers spread over the west
+# column's height. So each gate, sized to ICGx4, drives leaf buffers of 24
+# registers at most, cut from south to north, each placed at the centre of
+# its registers, as in the tile.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaf_size 24
 set gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  $inst swapMaster $gate_master
+set leaves_made 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  $gate swapMaster $gate_master
   incr gates
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend registers [list $x $y $iterm]
+    }
+  }
+  set registers [lsort -integer -index 1 $registers]
+  set count [llength $registers]
+  set leaves [expr {($count + $leaf_size - 1) / $leaf_size}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set first [expr {$leaf * $count / $leaves}]
+    set last [expr {($leaf + 1) * $count / $leaves - 1}]
+    set name "[regsub -all {[][/.\\]+} [$gated_net getName] _]_leaf_$leaf"
+    set leaf_net [odb::dbNet_create $block ${name}_clock]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach register [lrange $registers $first $last] {
+      lassign $register x y iterm
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set members [expr {$last - $first + 1}]
+    $buffer setLocation [expr {$sum_x / $members}] [expr {$sum_y / $members}]
+    $buffer setPlacementStatus PLACED
+    incr leaves_made
+  }
 }
-puts "Clock setup: $gates clock gates sized to ICGx4"
+puts "Clock setup: $gates clock gates sized to ICGx4, $leaves_made leaf buffers behind them"
