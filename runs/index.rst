@@ -141,7 +141,7 @@ something.
      - flat-002-routed
    * - tile 005, closure
      - tile
-     - GDS and views, sign-off with every check passing before the record
+     - GDS and views, SIGNOFF PASS
      - +4.1 (sign-off)
      - 0
      - +8.8 (sign-off)

@@ -90,7 +90,11 @@ differed from those recorded for run 004::
    figures: ... synth_cells=22458 ... cell_area_um2=4092.9 ... power_mw=18.282 period_ns=0.909
             setup_slack_ns=0.004062 hold_slack_ns=0.008804 timed_endpoints=19970
 
-The rows were removed and the run repeated with ``--record``.
+The rows were removed and the run repeated with ``--record``, which ended::
+
+   SIGNOFF PASS emt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures went into ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
