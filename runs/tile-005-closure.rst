@@ -120,6 +120,9 @@ The figures went into ``runs/signoff.csv``.
    * - Register clock arrival at SS, mean and spread
      - 171 ps
      - 171.4 ps, 151.7 to 198.7 ps
+   * - Static IR drop, sign-off
+     - 0.25% (1.76 mV)
+     - 0.28% (1.97 mV)
    * - Gate-level runs, mutants
      - 22 of 22, 26 of 30
      - 24 of 24, both mutant items pass
