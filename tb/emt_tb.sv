@@ -998,7 +998,9 @@ module emt_tb;
       if (data[31:16] != 0 || data == 0 || int'(data) > span)
         fail($sformatf("%s: CYCLES reads %0d, expected 1 to %0d", what, data, span));
       if (expect_result == RES_BIST_PASS || expect_result == RES_BIST_FAIL) begin
-        expect_read(REG_BIST_FAIL, expect_fails, what);
+        reg_read(REG_BIST_FAIL, data);
+        if (data != expect_fails) fail($sformatf("%s: 0x%03x reads %08x, expected %08x", what, REG_BIST_FAIL, data, expect_fails));
+        note($sformatf("%s: fail map %08x, %0d of 32 banks pass", what, data, 32 - $countones(data)));
         check_bist_window(what);
       end
       check_log(what);
