@@ -41,6 +41,10 @@ step top-layout python3 scripts/check_layout.py top $top/6_final.odb
 step flat-timing scripts/flat_timing.sh
 step ir-map make ir-map
 
+# Build the hand-off views and describe the grid as built
+step views make views
+step grid-report make grid-report
+
 # Count the verdicts
 expected=$(grep -c '^step ' "$0")
 passed=$(grep -l passed "$out"/*.verdict 2>/dev/null | wc -l)

@@ -55,7 +55,8 @@ figures are in `runs/signoff.csv`.
 | SLVT share | 25% a level | tile 3.2%, top 0% | layout check |
 | Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup -53.7 ps at SS, hold -31.5 ps at FF; window 5.3 to 122.0 ps at SS, -20.9 to 87.2 ps at FF (11 of 32 banks outside) | `runs/flat-002-routed.rst` |
 | Scan shift through every chain | every chain whole | tile 8 chains of 551 and 552, top 8 chains of 4,814 to 4,824 and one of 247 | `make scan-shift` |
-| No control output unknown after reset | none | none in 989 and 541 checked cycles | `make reset-sim` |
+| No control output unknown after reset | none | none in 989 and 541 checked cycles | `make grid-report` | tables of both levels' power grids as built, from the final databases, in `build/grid/` |
+| `make reset-sim` |
 
 ## Open
 
