@@ -263,8 +263,9 @@ tied low.
      - Flops in top run 002
    * - 0 to 7
      - ``clk``
-     - ``scan_in[i]``, the top's ``clk`` flops in the west column, chain i of
-       tiles 0 to 7 in order, then the egress register, ``scan_out[i]``
+     - ``scan_in[i]``, chain i of tiles 0 to 7 in order, then the top's
+       ``clk`` flops: a band of the egress register, a share of the reset
+       line and a band of the west column, ``scan_out[i]``
      - 4,820, 4,823, 4,814, 4,823, 4,815, 4,822, 4,815 and 4,824
    * - 8
      - ``aclk``
@@ -274,9 +275,8 @@ tied low.
 The lengths come from the scan shift simulation (``make scan-shift``), where
 the traced and the simulated lengths agree. A tile's chains hold 551 or 552
 flops. A chain never mixes clocks. At 100 MHz the longest chain takes 48.2 us
-to load. In top run 002 the registers of the reset line sat in chain 0 between
-the tiles. The specification now places them at the tails of the chains
-behind tile 7, which can move a few flops between chains in the next build.
+to load. Each tile's scan inputs are driven as in the RTL: tile 0's from the
+``scan_in`` ports and each other tile's from the tile before it.
 
 To shift, set ``scan_en`` to 1 and drive the shift clock into both ``clk`` and
 ``aclk``. In functional mode ``scan_en`` must be 0. No capture mode is

@@ -149,3 +149,13 @@ something.
      - 0
      - 4,093 (61.3%)
      - tile-005-closure
+   * - top 003, closure
+     - top
+     - detailed route (in progress when recorded)
+     - +5.1 (global route)
+     - 0
+     - -3.1 (FF, global route)
+     - 0
+     - not routed yet
+     - 
+     - top-003-closure
