@@ -531,12 +531,12 @@ def check_netlist(design, design_name, traced, failures):
         if members and set(roots) != {clocks[chain]}:
             failures.append(f"netlist chain {chain} clocked by {clock_text or 'nothing'}, only {clocks[chain]} wanted")
         if design_name == "emt_top" and not record["error"]:
+            # A clk chain runs through the tiles in order, then through the top's flops
             owners = [owner for owner, _ in record["segments"]]
-            passed = [owner for owner in owners if owner != "top"]
-            wanted = [] if clocks[chain] == "aclk" else tile_order
-            if not owners or owners[0] != "top" or passed != wanted:
+            wanted = ["top"] if clocks[chain] == "aclk" else tile_order + ["top"]
+            if owners != wanted:
                 failures.append(f"netlist chain {chain} passes {' '.join(owners)}, "
-                                f"a start in the top and then {' '.join(wanted) or 'no tile'} wanted")
+                                f"{' '.join(wanted)} wanted")
 
     # Every scan flop on exactly one chain
     scan_flops = [number for number, (_, cell_type, _, _) in enumerate(design.cells) if SCAN_FLOP.match(cell_type)]

@@ -42,7 +42,7 @@ sign-off figures below are those of run 002, on the first freeze.
 | Top setup at SS, hold at FF, routed | 0 ps | -53.7 ps, -25.2 ps (run 002) | top run 002 |
 | Top static IR drop | 2.1% at 1.0 x peak | 1.70% per rail with the Liberty's bank power (run 002); not yet run with 8 mW a bank | top run 002 |
 | Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19%, VSS 2.23% (run 002) | `make ir-map` |
-| Channels between tiles | 10 um | 9.936 um planned; measured 9.960 to 10.008 um in run 002 | layout check |
+| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 003 |
 | Aspect ratio of the top | about 3:1 | 4.07:1, derived in the floorplan document | layout check |
 | SLVT share | 25% a level | tile 3.5%, top 0% | layout check |
 | Scan shift through every chain | every chain whole | tile 8 chains of 551 and 552 (run 004 netlist) | `make scan-shift` |
