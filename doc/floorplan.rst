@@ -175,7 +175,7 @@ as fill.
 The tables below are printed by ``scripts/grid_report.tcl`` (``make
 grid-report``), which measures the grid from the special wires and pins of
 VDD and VSS in a final database. They come from the final tile database of
-tile run 004 and are to be printed again on each new final database.
+tile run 005.
 
 Power grid of ``emt_tile`` as built in ``6_final.odb``. The die is 119.88 x 60.48 um and the core starts at (2.16, 1.35) um. An offset is the first centre line's distance from the core's lower left corner.
 
@@ -534,12 +534,11 @@ of its centre. Sign-off reads these points as the sources of its drop
 analysis, and the report checks each of them against the M9 wires of its net.
 
 The tables below are printed by ``scripts/grid_report.tcl`` (``make
-grid-report``) from the final top database of top run 002, and are to be
-printed again on each new final database. In top run 002 VSS has one M7
-strap more than the regular ones, at x = 149.97 um in the channel between
-tiles 0 and 1, which gives the two unequal steps.
+grid-report``) from the final top database of top run 003. VSS has one M7
+strap more than the regular ones, in the channel between tiles 0 and 1,
+which gives its two unequal steps.
 
-Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260.82 um and the core starts at (1.08, 1.08) um. An offset is the first centre line's distance from the core's lower left corner.
+Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260.82 um and the core starts at (1.08, 1.08) um. An offset is the first centre line's distance from the core's lower left corner.
 
 .. list-table:: Straps and rails
    :header-rows: 1
@@ -565,7 +564,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - 0.27
      - 479
      - 3518
-     - 5.94
+     - 5.886
    * - M1
      - VSS
      - followpin
@@ -576,7 +575,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - 0
      - 480
      - 3535
-     - 5.94
+     - 5.886
    * - M2
      - VDD
      - followpin
@@ -587,7 +586,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - 0.27
      - 479
      - 3518
-     - 5.94
+     - 5.886
    * - M2
      - VSS
      - followpin
@@ -598,7 +597,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - 0
      - 480
      - 3535
-     - 5.94
+     - 5.886
    * - M3
      - VDD
      - drcfill
@@ -608,7 +607,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - -
      - 0.27
      - 479
-     - 31458
+     - 31466
      - 0.09
    * - M3
      - VSS
@@ -619,7 +618,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - -
      - 0
      - 480
-     - 31702
+     - 31710
      - 0.09
    * - M5
      - VDD
@@ -630,7 +629,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - -
      - 0.492
      - 393
-     - 756
+     - 755
      - 96.706
    * - M5
      - VSS
@@ -697,7 +696,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - 3.92
      - 26
      - 26
-     - 1063.152
+     - 1062.774
    * - M8
      - VSS
      - stripe
@@ -708,7 +707,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1063.152 x 260
      - 8.92
      - 25
      - 25
-     - 1063.152
+     - 1062.774
    * - M9
      - VDD
      - stripe
@@ -745,38 +744,38 @@ The grid has no rings.
    * - V1
      - 0.018 x 0.018
      - 0.036 x 0.036
-     - 1 x 165 (4505), 1 x 166 (909), 1 x 610 (877), 3 other shapes
+     - 1 x 163 (4585), 1 x 166 (877), 1 x 610 (877), 2 other shapes
      - 7053
    * - V2
      - 0.018 x 0.018
      - 0.036 x 0.036
-     - 1 x 3 (63160)
-     - 63160
+     - 1 x 3 (63176)
+     - 63176
    * - V3
      - 0.018 x 0.024
      - 0.052 x 0.058
-     - 1 x 2 (63160)
-     - 63160
+     - 1 x 2 (63176)
+     - 63176
    * - V4
      - 0.024 x 0.024
      - 0.058 x 0.058
-     - 1 x 2 (148788)
-     - 148788
+     - 1 x 2 (149680)
+     - 149680
    * - V4
      - 0.024 x 0.024
      - -
-     - 1 x 1 (438)
-     - 438
+     - 1 x 1 (218)
+     - 218
    * - V5
      - 0.024 x 0.288
      - 0.058 x 0.322
-     - 1 x 2 (29390)
-     - 29390
+     - 1 x 2 (29402)
+     - 29402
    * - V6
      - 0.032 x 0.032
      - 0.078 x 0.078
-     - 4 x 7 (9981), 4 x 5 (26), 4 x 2 (15), 1 other shapes
-     - 10033
+     - 4 x 7 (9955), 4 x 6 (26), 4 x 3 (26), 1 other shapes
+     - 10022
    * - V7
      - 0.032 x 0.032
      - 0.078 x 0.078
