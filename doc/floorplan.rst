@@ -996,6 +996,45 @@ floorplan with a placeholder tile of 116.64 x 58.32 um and a 40 um west column.
 Both floorplans carry 105 bumps of each net. The estimate has not been run to
 the end on the current outline yet.
 
+IR drop as built
+~~~~~~~~~~~~~~~~
+
+``make ir-map`` solves both grids as built on their final databases at 1.25
+times the specification's peak workload (8 mW a bank, so 10 mW at 1.25
+times, and the planned logic power), draws each rail of the top
+(``runs/emt_top_ir_vdd.png`` and ``runs/emt_top_ir_vss.png``) and adds the
+worst drop of each level. Sign-off's own ``ir`` check solves each level at
+1.0 times with the power of its workload, every bank at 8 mW. The figures
+come from tile run 005 and top run 003.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top at 1.25 x
+     - Tile at 1.25 x
+     - Sum at 1.25 x
+     - Limit
+     - Top sign-off, 1.0 x
+     - Tile sign-off, 1.0 x
+   * - VDD
+     - 12.30 mV, 1.76%
+     - 3.04 mV, 0.43%
+     - 2.19%
+     - 3%
+     - 1.65% (limit 2.1%)
+     - 0.27% (limit 0.3%)
+   * - VSS
+     - 13.10 mV, 1.87%
+     - 2.84 mV, 0.41%
+     - 2.28%
+     - 3%
+     - 1.69% (limit 2.1%)
+     - 0.28% (limit 0.3%)
+
+The worst top drop lands at tile 7's supply pins for VDD and at tile 1's for
+VSS, in the middle of the row between the bump rows.
+
 Clocking
 --------
 

@@ -9,20 +9,18 @@ You place it as one macro, feed it from a bump array over its whole area, and
 connect the ports described in :doc:`interface`. How the outline, grid and
 clocking are derived is explained in :doc:`floorplan`.
 
-Figures marked "top run 001", "top run 002" or "tile run 004" were measured in
-those runs (records "Top run 001: from the stock clock tree to a trunk of the
-project's own", "Top run 002: the first pass through routing" and "Tile run
-004: the whole flow and the first full sign-off") and will be measured again
-on the next build.
+Figures marked "top run 003" or "tile run 005" come from the builds that
+the views describe (records "Top run 003: closure on the refrozen RTL" and
+"Tile run 005: closure on the refrozen RTL"). Figures marked with an earlier
+run were measured there and have not been measured again.
 
 Outline and tile row
 --------------------
 
-The block is a rectangle with its origin at the lower left corner. The LEF of
-top run 002 gives 1,063.152 x 260.82 um. The floorplan derives
-1,062.77 x 260.82 um for the next build, whose tile channels are 9.936 um
-instead of up to 10.008 um. The width follows from the tile row and the height
-from the two bank rows, so the block is about four times as wide as tall.
+The block is a rectangle with its origin at the lower left corner, 1,062.77
+x 260.82 um in the LEF of top run 003, with tile channels of 9.912 to
+9.960 um. The width follows from the tile row and the height from the two
+bank rows, so the block is about four times as wide as tall.
 
 The eight tiles stand in one row, unrotated (R0), between the north and south
 bank rows, with the west column (engine, BIST, AXI4-Lite slave, ingress
@@ -74,33 +72,26 @@ integrate.
      - Pins
      - Layer
      - Region
-     - Placed in top run 002
+     - Placed in top run 003
    * - West
      - ``clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
      - 119
      - M4
      - the tile row widened by 20 um each way, y = 80.08 to 180.56 um
-     - y = 124.81 to 136.04 um, ``clk`` at 180.49 um
+     - y = 124.70 to 136.04 um, ``clk`` at 180.48 um
    * - East
      - ``res_*``
      - 37
      - M4
      - level with the tile row, y = 100.08 to 160.56 um
-     - y = 128.65 to 132.11 um
+     - y = 128.64 to 132.10 um
    * - South, west end
      - ``axi_*``, ``aclk``, ``aresetn``, ``scan_en``, ``scan_in[8:0]``,
-       ``scan_out[8]``
-     - 119
+       ``scan_out[8:0]``
+     - 127
      - M5
      - x = 2 to 23.08 um
-     - x = 2.03 to 23.05 um
-   * - South, east end
-     - ``scan_out[7:0]``
-     - 8
-     - M5
-     - from 7 um to 1 um inside the core's east edge, x = 1,055.07 to
-       1,061.07 um in top run 002
-     - x = 1,055.15 to 1,055.82 um
+     - x = 2.02 to 23.04 um, ``scan_out`` at 11.52 to 12.29 um
 
 The keys feed the ingress register in the west column, so their region is
 centred on the tile row. Chains 0 to 7 end in tile 7, so their outputs leave
@@ -260,21 +251,21 @@ tied low.
    * - Chain
      - Clock
      - Path
-     - Flops in top run 002
+     - Flops in top run 003
    * - 0 to 7
      - ``clk``
      - ``scan_in[i]``, chain i of tiles 0 to 7 in order, then the top's
        ``clk`` flops: a band of the egress register, a share of the reset
        line and a band of the west column, ``scan_out[i]``
-     - 4,820, 4,823, 4,814, 4,823, 4,815, 4,822, 4,815 and 4,824
+     - 4,759, 4,768, 4,767, 4,768, 4,760, 4,767, 4,767 and 4,768
    * - 8
      - ``aclk``
      - ``scan_in[8]``, the top's ``aclk`` flops, ``scan_out[8]``
-     - 247
+     - 310
 
 The lengths come from the scan shift simulation (``make scan-shift``), where
-the traced and the simulated lengths agree. A tile's chains hold 551 or 552
-flops. A chain never mixes clocks. At 100 MHz the longest chain takes 48.2 us
+the traced and the simulated lengths agree. A tile's chains hold 544 or 545
+flops. A chain never mixes clocks. At 100 MHz the longest chain takes 47.7 us
 to load. Each tile's scan inputs are driven as in the RTL: tile 0's from the
 ``scan_in`` ports and each other tile's from the tile before it.
 

@@ -151,11 +151,21 @@ something.
      - tile-005-closure
    * - top 003, closure
      - top
-     - detailed route (in progress when recorded)
-     - +5.1 (global route)
+     - GDS, sign-off FAIL on slack and electrical
+     - -74.3 (sign-off)
+     - -87.5
+     - -47.4 (FF, sign-off)
      - 0
-     - -3.1 (FF, global route)
      - 0
-     - not routed yet
-     - 
+     - 150,529 with macros (55%)
      - top-003-closure
+   * - flat 003
+     - top and eight tiles
+     - flat timing, top run 003 and tile run 005
+     - -36.9
+     - -398.7
+     - -47.4 (FF)
+     -
+     -
+     -
+     - flat-003-routed

@@ -82,7 +82,43 @@ Stage reports, one corner a session (``func``):
      - 0 (9.2% of resources)
 
 Detailed routing started at global route's state above, with no overflow:
-setup met at SS and one key input 3.1 ps short of hold at FF.
+setup met at SS and one key input 3.1 ps short of hold at FF. It took 111
+minutes (21,209 violations after the first pass, 0 at the end), and the
+final stage 5 minutes.
+
+Routed top and sign-off
+-----------------------
+
+``signoff run signoff/emt_top.toml -j 10`` on the routed top passed every
+check that run 002 failed on the scan chains, the clock trees and the IR at
+8 mW a bank:
+
+* equiv and rtl: nothing fails under the pending rows, with every tile scan
+  input wired as in the RTL; 130 of 33,169 compare points (engine store
+  registers) rest on 20,000 random cycles.
+* ir: 1.65% on VDD and 1.69% on VSS against 2.1%, with every bank at 8 mW.
+* gatesim 24 of 24 (the BIST run on the final netlist: 2,592 cycles, 32 of
+  32 banks passing), LVS, routing, mutants, coverage, bench, exceptions
+  (with the scan-input exception of mode func), sdc, constrained.
+
+Still failing:
+
+* slack: hold at FF -47.4 ps over 205 endpoints (3.55 ns in all), from the
+  AXI command and key registers (``aclk``) into the engine (``clk``), and
+  -11.6 ps at TT over 16; setup at SS -74.3 ps over 4 endpoints, from
+  ``rst_n`` into ``u_axi.core_reset_q`` through three hold buffers.
+* electrical: ``scan_out[0]`` and ``scan_out[1]`` meet a flop with no port
+  buffer, and 6 pins over 0.32 ns of slew by up to 8 ps (an SI pin of the
+  AXI error log's sample and data pins near it).
+
+The layout check measured the register trees after routing: ``aclk``
+registers 792 to 807 ps (mean 799.5) and ``clk`` registers 762 to 877 ps
+(mean 846.9) at SS, so ``aclk`` ends 47 ps before ``clk``, where the trees
+were within 7.5 ps on the estimated wires after the tree stage. The routed
+clock wires of the ``aclk`` return path along the south bus channel are
+faster than the estimate, and hold repair before routing then saw no miss
+on the crossing. The next pass balances the two trees again on the global
+route's wires, and puts a port buffer on every ``scan_out``.
 
 A routed ECO was tried before this run, on run 002's final database: hold
 repair with buffers, legalisation of the new cells only, an incremental
