@@ -111,6 +111,21 @@ Still failing:
   buffer, and 6 pins over 0.32 ns of slew by up to 8 ps (an SI pin of the
   AXI error log's sample and data pins near it).
 
+* clocks (open under its rows): port skew 59.6 ps at SS against 45.5 ps at
+  ``reset_line_n[7]``, the reset register beside tile 1, one of 162 port
+  registers; clock slew 84.5 ps at TT against ASAP7's 60 ps at 56 of 3,570
+  clock pins, the engine's gated leaves of 24 registers on BUFx12f.
+* record: the figures differ from run 002's in ``runs/signoff.csv``.
+* equiv, rtl and levels: only their rows of ``signoff/pending``, which no
+  longer have a miss under them and are gone.
+
+The verdict::
+
+   SIGNOFF FAIL emt_top (not signed off): 23 passed; failed: equiv, rtl, slack, electrical, levels, record; open: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+DRC found no judged marker on 578 windows (381,724 markers in 17 rules that
+stock blocks break too), in 40 minutes of the run's 41.
+
 The layout check measured the register trees after routing: ``aclk``
 registers 792 to 807 ps (mean 799.5) and ``clk`` registers 762 to 877 ps
 (mean 846.9) at SS, so ``aclk`` ends 47 ps before ``clk``, where the trees

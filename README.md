@@ -11,41 +11,49 @@ entries in idle pipeline slots, and a March C- controller tests every bank.
 The stage tile `emt_tile` is hardened once and placed eight times by the top
 level `emt_top`.
 
-![Placed stage tile: hash (green) at the west, read registers (red) along the north and south bank edges, ECC (orange) beside them](runs/emt_tile_place.png)
+![Routed top: eight tiles in a row between the north and south bank rows, the move engine and AXI slave in the west column](runs/emt_top_route.png)
 
 ## Status
 
-The stage tile is signed off. Tile run 005 on the RTL frozen at `6c7b75c`
-ended in SIGNOFF PASS with 27 checks passing (`runs/tile-005-closure.rst`,
-figures in `runs/signoff.csv`). The top level is not signed off: its run 003
-on that tile has been through placement, the clock trees and global routing
-with timing nearly met (`runs/top-003-closure.rst`), and its routed database
-and sign-off are recorded there as they finish. Until then the top's
-sign-off figures below are those of run 002, on the first freeze.
+The stage tile is signed off; the top level is not. Tile run 005 on the
+RTL frozen at `6c7b75c` ended in SIGNOFF PASS with 27 checks passing
+(`runs/tile-005-closure.rst`). Top run 003 on that tile is routed, with
+GDS, and its sign-off passes equivalence, the IR drop at 8 mW a bank, LVS,
+the gate-level runs and the clock trees, but fails slack and electrical:
+the `aclk` registers end 47 ps before the `clk` registers after routing,
+so 205 crossing paths miss hold at FF by up to 47.4 ps, four paths from
+`rst_n` miss setup by 74.3 ps through hold buffers, and two `scan_out` ports
+lack a port buffer (`runs/top-003-closure.rst`). Every figure below comes
+from these two runs and from the checks run on their final databases, as
+the Run column says; sign-off figures are in `runs/signoff.csv`. The
+hand-off views of both levels are built from these databases (`make views`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 key a cycle | 1.000 | bench `workload` |
 | Eight-move insert, one idle slot in 16 | 1,000 cycles | 570 | bench `insert8` |
-| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on the tile's final netlist | bench `bist`, tile gatesim in run 005 |
+| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 005 and top run 003 |
 | Stage key-to-hit latency | 7 cycles | 6 | specification, bench latency 50 |
-| Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100% at the top; mutants 30 of 30 and 20 of 20 at the top; both tile mutant items pass | `signoff run --only lock,design,bench,coverage,mutants`, tile sign-off |
+| Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100%; mutants 30 of 30 and 20 of 20 at the top; both tile mutant items pass | sign-off at both levels |
 | Table occupancy at the first full insert | none set | 99.55% of 16,384 slots (99.40% under the old victim rule) | `make fill-run` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile run 005 |
 | Tile cells | 42,000 | 22,458 at synthesis, 28,748 routed | tile run 005 |
 | Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 005 |
 | Tile utilization | 62% | 61.3% | layout check, tile run 005 |
 | Tile static IR drop, bench workload | 0.3% at 1.0 x peak | 0.28% (1.97 mV) | tile run 005 |
-| Tile DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS passes | tile run 005 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passing; failing slack, electrical, clocks (open), and record, equiv, rtl and levels on rows of `signoff/pending` that no longer have a miss under them | top run 003 |
 | Top's own cells | 24,000 | 10,945 at synthesis | top run 003 |
-| Top setup at SS, hold at FF, after global route | 0 ps | +5.1 ps, -3.1 ps (one key input) | top run 003 |
-| Top setup at SS, hold at FF, routed | 0 ps | -53.7 ps, -25.2 ps (run 002) | top run 002 |
-| Top static IR drop | 2.1% at 1.0 x peak | 1.70% per rail with the Liberty's bank power (run 002); not yet run with 8 mW a bank | top run 002 |
-| Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19%, VSS 2.23% (run 002) | `make ir-map` |
+| Top setup at SS, routed | 0 ps | -74.3 ps (`rst_n` into the AXI slave), 4 endpoints | top run 003 |
+| Top hold at FF and TT, routed | 0 ps | -47.4 ps at FF over 205 endpoints, -11.6 ps at TT over 16 (`aclk` into `clk`) | top run 003 |
+| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% | top run 003 |
+| Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19%, VSS 2.28% (top 1.76% and 1.87%, tile 0.43% and 0.41%) | `make ir-map`, `runs/emt_top_ir_vdd.png` |
+| DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker (36 windows of the tile, 578 of the top), LVS passes, gatesim 24 of 24 at each level | tile run 005, top run 003 |
 | Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 003 |
 | Aspect ratio of the top | about 3:1 | 4.07:1, derived in the floorplan document | layout check |
 | SLVT share | 25% a level | tile 3.5%, top 0% | layout check |
-| Scan shift through every chain | every chain whole | tile 8 chains of 551 and 552 (run 004 netlist) | `make scan-shift` |
+| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup -36.9 ps at SS, hold -47.4 ps at FF; window 21.8 to 116.3 ps at SS, -4.3 to 80.9 ps at FF (9 of 32 banks outside) | `runs/flat-003-routed.rst` |
+| Hold inside a tile, flat | 0 ps | +6.8 ps at FF, +20.8 ps at SS | `runs/flat-003-routed.rst` |
+| Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-sim` |
 
 ## Open
@@ -53,20 +61,35 @@ sign-off figures below are those of run 002, on the first freeze.
 Each item is also a row of `signoff/pending`, where the sign-off command or
 one of the project's scripts measures it.
 
-- The top's routed database, its sign-off, flat timing across both levels,
-  the IR maps at 8 mW a bank and the hand-off views on the final databases
-  come from top run 003, which was still in detailed routing when these
-  figures were written.
+- Top hold across `aclk` and `clk`: the register trees were balanced at SS
+  and FF on estimated wires (within 7.5 ps), but after routing the `aclk`
+  registers are clocked 47 ps before the `clk` registers (layout check), and
+  205 paths from the AXI registers into the engine miss hold at FF by up to
+  47.4 ps. The balance needs the global route's wires, and the misses left
+  after routing a routed hold ECO.
+- Top setup from `rst_n` into `u_axi.core_reset_q`: -74.3 ps through three
+  hold buffers that repair added for the port's hold at FF.
+- Top clocks: the reset register beside tile 1 is clocked 59.6 ps before
+  the mean of the port registers at SS (limit 45.5 ps), and 56 of the
+  engine's gated clock pins see 84.5 ps of slew at TT against ASAP7's 60 ps;
+  the leaves behind the clock gates need fewer registers or larger buffers.
+- Top electrical: `scan_out[0]` and `scan_out[1]` have no port buffer since
+  the chains were stitched behind tile 7, and six data pins are up to 8 ps
+  over the 0.32 ns slew limit.
+- Flat timing: the bank-to-tile window of R15 holds at SS for all 32 banks,
+  but at FF nine banks are clocked up to 4.3 ps after some of their tile's
+  read registers; and tile 0's response word reaches the engine 36.9 ps late
+  at SS when both levels are timed flat, where the top's sign-off on the
+  tile's view meets it.
 - The top is 4.07 times as wide as tall, against about three times. The
   floorplan document derives why: the tile outline, eight tiles in a row with
-  channels below 10 um and a bank row on each side leave no other ratio
+  channels below 10 um and a bank row on each side allow no other ratio
   within the outline frozen with the RTL (at most 280,000 um2), and 3:1
   would take 376,500 um2.
 - A routed buffering ECO for the top was tried on run 002's database in a
-  fresh session, and its detailed route rerouted every net (302,380
-  violations at 10% of its first pass, 17.7 GB), so it was stopped. The
-  tile's routed repair by threshold voltage stands, and the top has no
-  routed ECO stage yet.
+  fresh session; its detailed route rerouted every net (302,380 violations
+  at 10% of its first pass) and was stopped. The top has no routed ECO stage
+  yet; the tile's routed repair by threshold voltage stands.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
