@@ -18,14 +18,18 @@ level `emt_top`.
 The stage tile is signed off; the top level is not. Tile run 005 on the
 RTL frozen at `6c7b75c` ended in SIGNOFF PASS with 27 checks passing
 (`runs/tile-005-closure.rst`). Top run 003 on that tile is routed, with
-GDS, and its sign-off passes equivalence, the IR drop at 8 mW a bank, LVS,
-the gate-level runs and the clock trees, but fails slack and electrical:
+GDS, and its sign-off passes equivalence, the IR drop at 8 mW a bank, DRC,
+LVS and the gate-level runs, but fails slack and electrical, and two clock
+items stay open:
 the `aclk` registers end 47 ps before the `clk` registers after routing,
 so 205 crossing paths miss hold at FF by up to 47.4 ps, four paths from
 `rst_n` miss setup by 74.3 ps through hold buffers, and two `scan_out` ports
 lack a port buffer (`runs/top-003-closure.rst`). Every figure below comes
 from these two runs and from the checks run on their final databases, as
-the Run column says; sign-off figures are in `runs/signoff.csv`. The
+the Run column says: tile run 005 was built with the flow of commit
+`335d40f` and top run 003 with that of `23aab64`, both on the RTL of
+`6c7b75c`. The tile's sign-off figures are in `runs/signoff.csv`; the top's
+there are still run 002's, until it passes and is recorded. The
 hand-off views of both levels are built from these databases (`make views`).
 
 | Target | Limit | Measured | Run |
