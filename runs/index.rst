@@ -169,3 +169,13 @@ something.
      -
      -
      - flat-003-routed
+   * - BIST 001
+     - tile and top final netlists
+     - March C- in the sign-off's gate-level runs, 4 of 4 at each level
+     -
+     -
+     -
+     -
+     -
+     -
+     - bist-001-final-netlists
