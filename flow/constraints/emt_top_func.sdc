@@ -16,6 +16,17 @@ set_clock_uncertainty -setup 47 -from [get_clocks aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -hold 30 -from [get_clocks aclk] -to [get_clocks clk]
 
+# Keep a margin on the crossing in the flow
+# The flow times estimated clock wires, and once routed the aclk registers
+# moved 47 ps against the clk registers. Repair in the flow therefore keeps
+# 25 ps of hold and 20 ps of setup more on every path between the clocks.
+if {[info exists ::env(EMT_TOP_FLOW)]} {
+  set_clock_uncertainty -setup 67 -from [get_clocks clk] -to [get_clocks aclk]
+  set_clock_uncertainty -setup 67 -from [get_clocks aclk] -to [get_clocks clk]
+  set_clock_uncertainty -hold 55 -from [get_clocks clk] -to [get_clocks aclk]
+  set_clock_uncertainty -hold 55 -from [get_clocks aclk] -to [get_clocks clk]
+}
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -31,8 +31,27 @@ for {set stage 0} {$stage < 8} {incr stage} {
   lappend pins [get_property [get_pins u_tile_$stage/clk] arrival_max_rise]
 }
 set tiles [expr {[tcl::mathop::+ {*}$pins] / 8 + ($tile_min + $tile_max) / 2}]
+set arrivals [list pins $pins tiles $tiles clk [mean_clock_arrival clk] aclk [mean_clock_arrival aclk]]
+for {set stage 0} {$stage < 8} {incr stage} {
+  lappend arrivals tile_$stage [expr {[lindex $pins $stage] + ($tile_min + $tile_max) / 2}]
+}
 
-# Write the tile pins, the tiles' registers and the top's registers on each clock
+# Add the mean arrival at each group of registers along the row
+foreach net [get_nets -quiet row_clock_*_clock] {
+  regexp {^row_clock_(.+)_clock$} [get_full_name $net] -> group
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "Clock measure: no registers on [get_full_name $net]"
+  }
+  lappend arrivals row_$group [expr {$sum / $count}]
+}
+
+# Write the arrivals
 set file [open $::env(RESULTS_DIR)/4_0_arrivals_$corner.txt w]
-puts $file [list pins $pins tiles $tiles clk [mean_clock_arrival clk] aclk [mean_clock_arrival aclk]]
+puts $file $arrivals
 close $file

@@ -66,6 +66,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/scan.tcl
+
+# Repair keeps a quarter of the slew limit and a fifth of the capacitance
+# limit in hand, since six data pins ended up to 8 ps over 0.32 ns once
+# routed.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
@@ -84,6 +90,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# Setup repair keeps 40 ps in hand. Timed flat, tile 0's response word
+# reached the engine 26 ps later than on the tile's view, where it met
+# setup by a few picoseconds only.
+export SETUP_SLACK_MARGIN = 40
 export EMT_TOP_SDC = $(SDC_FILE)
 
 # Final

@@ -27,6 +27,7 @@ for {set stage 0} {$stage < 8} {incr stage} {
   lappend tiles [$block findInst u_tile_$stage]
 }
 set channel_y [expr {[[[lindex $tiles 0] getBBox] yMax] / double($dbu) + 2.0}]
+set south_y [expr {[[[lindex $tiles 0] getBBox] yMin] / double($dbu) - 2.0}]
 set leaf_x {}
 foreach tile $tiles {
   lappend leaf_x [expr {[[$tile getBBox] xMin] / double($dbu) + 1.0}]
@@ -68,6 +69,9 @@ for {set half 0} {$half < 2} {incr half} {
         dict set bank_feeds $stage $row [clock_buffer $block $trunk_master bank_clock_feed_${row}_$stage $level2 \
           [lindex $leaf_x $stage] $channel_y]
       }
+      set box [[lindex $tiles $stage] getBBox]
+      dict set bank_feeds $stage south [clock_buffer $block $trunk_master bank_clock_south_$stage \
+        [dict get $bank_feeds $stage south] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $south_y]
     }
   }
 }
@@ -83,7 +87,11 @@ puts "Clock trunk: $count repeaters to the root at [format %.1f $root_x] um, 8 t
 # clock pin net, which at tile 7 also carried the east strip's chain, the far
 # banks came up to 20.9 ps after their tile's registers at FF, so each bank
 # row of a tile gets a feed of its own from the same trunk buffer. One feed
-# for all four banks read 0.34 ns of slew at the far buffers.
+# for all four banks read 0.34 ns of slew at the far buffers. The banks'
+# clock pins sit at their far edges, so the south row's feed crossed the tile
+# and ran 200 um to its banks at 0.29 ns of slew, and the south banks came 40
+# to 50 ps after the north ones at FF. Their feed now has a repeater in the
+# south bus channel, midway between the two banks.
 set banks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
@@ -102,16 +110,13 @@ puts "Clock trunk: $banks bank clock pins on buffers from their tiles' bank feed
 global_connect
 
 # Clock the registers along the row and in the east strip from the trunk
-# Each group hangs on a buffer behind a chain of delay buffers from the bank
-# feed of the tile nearest it, which is clocked with the tile's clock pin.
-# The chain matches the tile's mean clock tree path, so that these registers are clocked with the tiles' registers and the
-# top's. Without the chain on the reset line, its last register launched
-# 98 ps before the egress register captured, and hold repair put five delay
-# cells on that path, which then missed setup by 238 ps in flat timing.
-set view [read [open $::env(TILE_LIB_SLOW)]]
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_min
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_max
-set group_delays [expr {int(round((($tile_min + $tile_max) / 2 - 30.0) / 16.0))}]
+# Each group hangs on a buffer from the bank feed of the tile nearest it,
+# which is clocked with the tile's clock pin, and the balance below puts
+# delay buffers ahead of it until the group is clocked with its tile's
+# registers. Without such a chain on the reset line, its last register
+# launched 98 ps before the egress register captured, and hold repair put
+# five delay cells on that path, which then missed setup by 238 ps in flat
+# timing.
 set groups {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -136,13 +141,11 @@ dict for {group registers} $groups {
   set y [expr {$sum_y / [llength $registers] / double($dbu)}]
   set source [dict get $bank_feeds [expr {$group eq "east" ? 7 : $group}] north]
   set x [expr {[lindex [[lindex $registers 0] getLocation] 0] / double($dbu)}]
-  for {set index 0} {$index < $group_delays} {incr index} {
-    set source [clock_buffer $block $delay_master row_${group}_clock_delay_$index $source $x $y]
-  }
   set net [clock_buffer $block $trunk_master row_clock_$group $source $x $y]
   foreach inst $registers {
     [$inst findITerm CLK] connect $net
   }
+  dict set row_heads $group [list $source [list [[$block findInst row_clock_$group] findITerm A]]]
   puts "Clock trunk: [llength $registers] registers of group $group on tile clock pins"
 }
 global_connect
@@ -164,7 +167,6 @@ proc move_loads {net keep} {
   return $loads
 }
 set west_x [expr {[[[lindex $tiles 0] getBBox] xMin] / double($dbu) - 4.0}]
-set south_y [expr {[[[lindex $tiles 0] getBBox] yMin] / double($dbu) - 2.0}]
 set last_x [expr {$west_x + ($count - 1) * 130.0}]
 set clk_loads [move_loads $port_net tile_clock_trunk_0]
 set source $trunk
@@ -189,6 +191,23 @@ foreach iterm $aclk_loads {
   $iterm connect $source
 }
 global_connect
+
+# Give the trunks double width and spacing
+# Routed, the trunk nets in the crowded north channel came out slower than
+# their estimate and the lone aclk trunk in the south channel faster, so the
+# aclk registers were clocked 47 ps before the clk registers, where the
+# estimate had them within 7.5 ps. Spaced wires couple less with their
+# neighbours, and wide ones halve the resistance that the estimate misses.
+create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$name in {clk aclk} || [regexp {^(tile_clock|bank_clock_feed|bank_clock_south|register_clock_return|aclk_out|aclk_return)_.*_clock$} $name]} {
+    assign_ndr -ndr clock_trunk -net $name
+    incr trunk_nets
+  }
+}
+puts "Clock trunk: $trunk_nets trunk nets at double width and spacing"
 
 # Measure the clock arrivals at SS and FF, each in a session of its own
 # In the flow's session, with both corners loaded, the mean arrival at the
@@ -241,49 +260,90 @@ proc delay_chain {block master large_master root_net loads count base} {
 # paths, which its Liberty view gives. A delay buffer shrinks more from SS to
 # FF than the trunk's wires, so one count of buffers cannot close the gap at
 # both corners. Balanced at SS alone, aclk came 37 ps before clk at FF, and
-# the crossing missed hold there. Each round takes the count that leaves the
-# smaller of the two corners' worst gaps, at the delay per buffer seen so far
-# at each corner.
-set arrivals [clock_arrivals]
-puts "Clock balance: tile pins at SS [dict get $arrivals SS pins]"
-puts "Clock balance: tile pins at FF [dict get $arrivals FF pins]"
-foreach {clock target_key root_net loads} [list clk tiles [[lindex $clk_loads 0] getNet] $clk_loads \
-    aclk clk [[lindex $aclk_loads 0] getNet] $aclk_loads] {
-  set step [dict create SS 20.0 FF 11.0]
-  set added 0
+# the crossing missed hold there. Each round takes, for every tree, the count
+# that leaves the smaller of the two corners' worst gaps, at the delay per
+# buffer seen so far at each corner. The groups along the row are balanced
+# the same way against their own tile, since the count that their chains got
+# from the tile's view alone left the reset line's first register 59.6 ps
+# before the port registers' mean at SS.
+proc balance_trees {block delay_master trunk_master trees arrivals} {
   for {set round 0} {$round < 3} {incr round} {
-    set gaps {}
-    foreach corner {SS FF} {
-      set corner_arrivals [dict get $arrivals $corner]
-      dict set gaps $corner [expr {[dict get $corner_arrivals $target_key] - [dict get $corner_arrivals $clock]}]
-      puts [format "Clock balance: %s at %s, %s registers %.1f ps, %s %.1f ps" $round $corner $clock \
-        [dict get $corner_arrivals $clock] $target_key [dict get $corner_arrivals $target_key]]
-    }
-    set count 0
-    set best [expr {max(abs([dict get $gaps SS]), abs([dict get $gaps FF]))}]
-    for {set trial 1} {$trial < 40} {incr trial} {
-      set worst [expr {max(abs([dict get $gaps SS] - $trial * [dict get $step SS]), \
-        abs([dict get $gaps FF] - $trial * [dict get $step FF]))}]
-      if {$worst < $best} {
-        set best $worst
-        set count $trial
+    set added {}
+    dict for {key tree} $trees {
+      lassign $tree target root_net loads steps
+      set gaps {}
+      foreach corner {SS FF} {
+        set corner_arrivals [dict get $arrivals $corner]
+        dict set gaps $corner [expr {[dict get $corner_arrivals $target] - [dict get $corner_arrivals $key]}]
       }
+      puts [format "Clock balance: round %d, %s %.1f ps to %s at SS, %.1f ps at FF" $round $key \
+        [dict get $gaps SS] $target [dict get $gaps FF]]
+      set count 0
+      set best [expr {max(abs([dict get $gaps SS]), abs([dict get $gaps FF]))}]
+      for {set trial 1} {$trial < 40} {incr trial} {
+        set worst [expr {max(abs([dict get $gaps SS] - $trial * [dict get $steps SS]), \
+          abs([dict get $gaps FF] - $trial * [dict get $steps FF]))}]
+        if {$worst < $best} {
+          set best $worst
+          set count $trial
+        }
+      }
+
+      # Stop short of either corner's gap in the first round
+      # The delay per buffer is only a guess until one round is measured, and
+      # a chain that overshoots cannot be taken back.
+      set short [expr {int(min([dict get $gaps SS] / [dict get $steps SS], [dict get $gaps FF] / [dict get $steps FF]))}]
+      if {$round == 0 && $short >= 1} {
+        set count [expr {min($count, $short)}]
+      }
+      if {$count < 1} continue
+      set loads [delay_chain $block $delay_master $trunk_master $root_net $loads $count ${key}_delay_${round}]
+      dict set trees $key [list $target $root_net $loads $steps]
+      dict set added $key $count
     }
-    if {$count < 1} break
-    set loads [delay_chain $block $delay_master $trunk_master $root_net $loads $count ${clock}_delay_${round}]
+    if {[dict size $added] == 0} break
     global_connect
     set before $arrivals
     set arrivals [clock_arrivals]
-    foreach corner {SS FF} {
-      set moved [expr {[dict get $arrivals $corner $clock] - [dict get $before $corner $clock]}]
-      dict set step $corner [expr {max(3.0, $moved / $count)}]
+    dict for {key count} $added {
+      lassign [dict get $trees $key] target root_net loads steps
+      foreach corner {SS FF} {
+        set moved [expr {[dict get $arrivals $corner $key] - [dict get $before $corner $key]}]
+        dict set steps $corner [expr {max(3.0, $moved / $count)}]
+      }
+      dict set trees $key [list $target $root_net $loads $steps]
     }
-    incr added $count
   }
-  puts [format "Clock balance: %d delay buffers on %s, gap left %.1f ps at SS and %.1f ps at FF" $added $clock \
-    [expr {[dict get $arrivals SS $target_key] - [dict get $arrivals SS $clock]}] \
-    [expr {[dict get $arrivals FF $target_key] - [dict get $arrivals FF $clock]}]]
+  dict for {key tree} $trees {
+    set target [lindex $tree 0]
+    puts [format "Clock balance: %s left %.1f ps from %s at SS and %.1f ps at FF" $key \
+      [expr {[dict get $arrivals SS $target] - [dict get $arrivals SS $key]}] $target \
+      [expr {[dict get $arrivals FF $target] - [dict get $arrivals FF $key]}]]
+  }
+  return $arrivals
 }
+
+# Balance clk and the row groups to the tiles, then aclk to clk
+# Where the register tree is deeper than the tiles' trunk, the delay goes
+# ahead of the trunk's root instead, which the banks and the row groups
+# follow.
+set arrivals [clock_arrivals]
+puts "Clock balance: tile pins at SS [dict get $arrivals SS pins]"
+puts "Clock balance: tile pins at FF [dict get $arrivals FF pins]"
+set root_input [[$block findInst tile_clock_root] findITerm A]
+if {[dict get $arrivals SS tiles] + [dict get $arrivals FF tiles] >= [dict get $arrivals SS clk] + [dict get $arrivals FF clk]} {
+  set trees [dict create clk [list tiles [[lindex $clk_loads 0] getNet] $clk_loads [dict create SS 20.0 FF 11.0]]]
+} else {
+  set trees [dict create tiles [list clk [$root_input getNet] [list $root_input] [dict create SS 20.0 FF 11.0]]]
+}
+dict for {group head} $row_heads {
+  lassign $head root_net loads
+  dict set trees row_$group [list tile_[expr {$group eq "east" ? 7 : $group}] $root_net $loads \
+    [dict create SS 15.5 FF 9.0]]
+}
+set arrivals [balance_trees $block $delay_master $trunk_master $trees $arrivals]
+set trees [dict create aclk [list clk [[lindex $aclk_loads 0] getNet] $aclk_loads [dict create SS 20.0 FF 11.0]]]
+set arrivals [balance_trees $block $delay_master $trunk_master $trees $arrivals]
 file delete $::env(RESULTS_DIR)/4_0_trunk.odb
 
 # Read the constraints again on the built trees

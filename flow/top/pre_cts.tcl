@@ -39,14 +39,72 @@ puts "Clock setup: $moved registers along the row and in the east strip detached
 # an engine gate then drove its twenty leaf buffers at 0.46 ns of slew. The
 # tree builder's own leaves behind the gates spanned up to 60 um and still
 # saw 0.45 ns at their inputs, since a gate's registers spread over the west
-# column's height. So each gate, sized to ICGx4, drives leaf buffers of 24
-# registers at most, cut from south to north, each placed at the centre of
-# its registers, as in the tile.
+# column and the bank gaps below tile 0. Cut by height alone, a leaf of 24
+# registers still spanned 118 um, and the tree builder's branch below it
+# reached 84.5 ps of slew at TT against 60. So each gate, sized to ICGx4,
+# drives leaf buffers of 24 registers at most within 50 um of half
+# perimeter, cut in halves across the longer side of their spread, each
+# placed at the centre of its registers.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leaf_size 24
+set leaf_span [expr {50 * [$block getDbUnitsPerMicron]}]
+
+# Split registers in halves until each part fits a leaf
+proc leaf_groups {registers size span} {
+  set xs [lmap register $registers {lindex $register 0}]
+  set ys [lmap register $registers {lindex $register 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $registers] <= $size && $width + $height <= $span} {
+    return [list $registers]
+  }
+  set axis [expr {$width > $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $registers]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [leaf_groups [lrange $sorted $half end] $size $span]]
+}
+
+# Hang groups of a net's sinks on buffers, and return the buffers' inputs
+proc hang_buffers {block master net sinks size span base} {
+  set inputs {}
+  set index 0
+  foreach group [leaf_groups $sinks $size $span] {
+    set name ${base}_$index
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+# Add a branch level where a gate has many leaves
+# With 18 leaves spread over 150 um on one gate, the tree builder drove them
+# over two levels of long wires, and the far leaves' inputs saw 0.33 ns of
+# slew at FF. Branch buffers of six leaves each, placed among their leaves,
+# leave it a few sinks to reach.
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set gates 0
 set leaves_made 0
+set branches_made 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   $gate swapMaster $gate_master
@@ -59,31 +117,12 @@ foreach gate [$block getInsts] {
       lappend registers [list $x $y $iterm]
     }
   }
-  set registers [lsort -integer -index 1 $registers]
-  set count [llength $registers]
-  set leaves [expr {($count + $leaf_size - 1) / $leaf_size}]
-  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-    set first [expr {$leaf * $count / $leaves}]
-    set last [expr {($leaf + 1) * $count / $leaves - 1}]
-    set name "[regsub -all {[][/.\\]+} [$gated_net getName] _]_leaf_$leaf"
-    set leaf_net [odb::dbNet_create $block ${name}_clock]
-    $leaf_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm Y] connect $leaf_net
-    set sum_x 0
-    set sum_y 0
-    foreach register [lrange $registers $first $last] {
-      lassign $register x y iterm
-      $iterm disconnect
-      $iterm connect $leaf_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set members [expr {$last - $first + 1}]
-    $buffer setLocation [expr {$sum_x / $members}] [expr {$sum_y / $members}]
-    $buffer setPlacementStatus PLACED
-    incr leaves_made
+  set base [regsub -all {[][/.\\]+} [$gated_net getName] _]
+  set leaves [hang_buffers $block $leaf_master $gated_net $registers $leaf_size $leaf_span ${base}_leaf]
+  incr leaves_made [llength $leaves]
+  if {[llength $leaves] > 6} {
+    set branches [hang_buffers $block $branch_master $gated_net $leaves 6 [expr {2 * $leaf_span}] ${base}_branch]
+    incr branches_made [llength $branches]
   }
 }
-puts "Clock setup: $gates clock gates sized to ICGx4, $leaves_made leaf buffers behind them"
+puts "Clock setup: $gates clock gates sized to ICGx4, $leaves_made leaf buffers and $branches_made branch buffers behind them"

@@ -265,8 +265,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
   foreach iterm $sinks {
     $iterm connect $tail_net
   }
+
+  # Give a bare scan_out port its own buffer
+  # The chain's last flop also drives logic, and without a port buffer
+  # sign-off's port check fails on scan_out[0] and scan_out[1].
   foreach bterm $ports {
-    $bterm connect $tail_net
+    set port_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$port_buffer findITerm A] connect $tail_net
+    [$port_buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    set box [$bterm getBBox]
+    $port_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + $dbu}]
+    $port_buffer setPlacementStatus PLACED
   }
   puts "Scan stitch: chain $chain has [llength $members] top flops behind the tiles,\
     [llength [dict get $row_members $chain]] of them along the row"

@@ -1,0 +1,327 @@
+# Top routed ECO
+
+# Settings
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set input [file join $::env(RESULTS_DIR) [setting EMT_ECO_INPUT 5_route.odb]]
+set output [file join $::env(RESULTS_DIR) [setting EMT_ECO_OUTPUT 5_route_eco.odb]]
+set sdc [setting EMT_ECO_SDC [setting EMT_TOP_SDC $::env(SDC_FILE)]]
+set hold_margin [setting EMT_ECO_HOLD_MARGIN 10]
+set setup_margin [setting EMT_ECO_SETUP_MARGIN 0]
+set slew_margin [setting EMT_ECO_SLEW_MARGIN 5]
+set spef [file join $::env(RESULTS_DIR) routed_eco.spef]
+set started [clock seconds]
+
+# Load both corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+if {![file exists $input]} {
+  puts "Routed ECO: FAIL, no input database $input"
+  exit 1
+}
+read_db $input
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Count the signal nets that have pins to join but no wires
+proc unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Check that the input is routed
+set open [unrouted_nets $block]
+if {[llength $open] > 0} {
+  puts "Routed ECO: input nets without wires: [lrange $open 0 9]"
+  puts "Routed ECO: FAIL, [llength $open] nets of the input are not routed"
+  exit 1
+}
+
+# Extract the routed wires and read them at each corner
+# The extraction rules hold one corner, so the same parasitics serve both.
+# Each corner reads them in its own right: read once for both, the fast
+# corner's hold came out several picoseconds off sign-off's.
+define_process_corner -ext_model_index 0 X
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+extract_wires $spef
+
+# Read the functional constraints on the built trees
+# The SDC measures the clock arrival for its port budgets as it is read, so
+# it follows the extraction. scan_en is held low, as in sign-off.
+unset -nocomplain ::env(EMT_TOP_FLOW)
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Report slack at both corners, and slew and load limits
+proc report_state {title} {
+  set state {}
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      dict set state $check $corner [expr {[sta::worst_slack_scene $corner $side] * 1e12}]
+    }
+  }
+  dict set state setup_endpoints [sta::endpoint_violation_count max]
+  dict set state hold_endpoints [sta::endpoint_violation_count min]
+  dict set state slew [sta::max_slew_violation_count]
+  dict set state capacitance [sta::max_capacitance_violation_count]
+  puts "Routed ECO: $title, extracted wires"
+  foreach check {setup hold} {
+    puts [format "Routed ECO:   %-5s WNS SS %8.1f ps, FF %8.1f ps, %d endpoints failing" $check \
+      [dict get $state $check slow] [dict get $state $check fast] [dict get $state ${check}_endpoints]]
+  }
+  puts "Routed ECO:   [dict get $state slew] pins over the slew limit,\
+    [dict get $state capacitance] over the load limit"
+  report_checks -path_delay min -group_path_count 3 -format end -digits 1
+  report_checks -path_delay max -group_path_count 3 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  return $state
+}
+proc worst {state check} {
+  return [tcl::mathfunc::min {*}[dict values [dict get $state $check]]]
+}
+set before [report_state "before"]
+
+# Leave a clean input as it is
+if {[worst $before hold] >= 0 && [worst $before setup] >= 0
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+  file copy -force $input $output
+  puts "Routed ECO: PASS, nothing to repair, input copied to $output\
+    in [expr {[clock seconds] - $started}] s"
+  exit 0
+}
+
+# Keep the clock network as built
+# The clock nets and the buffers and inverters that drive only clock nets
+# are set dont_touch. Registers, clock gates and macros stay free, since
+# repair may buffer their data pins, but their masters' sizes are barred:
+# a resized register would send its clock net back to the router. The flags
+# are cleared before the database is written.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets $net 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets $net 1
+  }
+}
+set clock_cells {}
+set clock_sinks {}
+dict for {net unused} $clock_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set clock_sinks [$iterm getInst] 1
+    }
+  }
+}
+set families {}
+dict for {inst unused} $clock_sinks {
+  set tree_cell 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $clock_nets [$iterm getNet]]} {
+      set tree_cell 0
+    }
+  }
+  if {$tree_cell} {
+    $inst setDoNotTouch 1
+    dict set clock_cells $inst 1
+  } elseif {[regexp {^(.+?)x[0-9p]+f?(_ASAP7_.*)$} [[$inst getMaster] getName] -> family flavour]} {
+    dict set families "${family}x*$flavour" 1
+  }
+}
+puts "Routed ECO: [dict size $clock_nets] clock nets and [dict size $clock_cells] tree cells kept,\
+  sizes of [join [dict keys $families] { }] barred"
+
+# Take the fill out and note every cell's master
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Open the global route for changes
+# In a new session the global router holds no routes of its own. It
+# watches the cells and nets that the repair touches, takes their wires
+# away and routes them alone at the end. Congestion is allowed there:
+# otherwise it would take the wires of every net through a full region too.
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental
+
+# Repair slew, setup and hold
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [dict keys $families]
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Find the new and resized cells
+set added 0
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    lappend changed $inst
+  }
+}
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+puts "Routed ECO: $added cells added, $resized resized, $removed removed"
+
+# Legalise the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $changed {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement {*}[setting DETAIL_PLACEMENT_ARGS ""]
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Route the changed nets globally
+global_route -end_incremental -allow_congestion
+
+# Check that only the changed nets lost their wires
+set reroute [unrouted_nets $block]
+set clock_reroute 0
+dict for {net unused} $clock_nets {
+  if {[$net getWire] eq "NULL"} {
+    incr clock_reroute
+  }
+}
+puts "Routed ECO: [llength $reroute] nets to route, $clock_reroute of them on the clock"
+if {$clock_reroute > 0} {
+  puts "Routed ECO: FAIL, the repair touched $clock_reroute clock nets"
+  exit 1
+}
+
+# Hold every wired net as it is
+# Read back from the database, the wired nets came out of the router's
+# first pass with some 300,000 violations, so they are made special for the
+# detailed route: the router then takes their wires as fixed shapes and
+# routes the other nets alone. Their guides are taken off too, since track
+# assignment lays a wire along every guide it is given.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "Routed ECO: [llength $held] wired nets held"
+write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+
+# Route the changed nets in detail
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -droute_end_iter [setting DETAILED_ROUTE_END_ITERATION 64] -verbose 1]
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+set route_start [clock seconds]
+detailed_route {*}$route_args
+set route_time [expr {[clock seconds] - $route_start}]
+set violations [detailed_route_num_drvs]
+foreach net $held {
+  $net clearSpecial
+}
+set open [unrouted_nets $block]
+puts "Routed ECO: detailed route of [llength $reroute] nets took $route_time s,\
+  $violations violations, [llength $open] nets open"
+
+# Fill again
+filler_placement $::env(FILL_CELLS)
+global_connect
+set placement_errors [catch {check_placement -verbose} message]
+if {$placement_errors} {
+  puts "Routed ECO: $message"
+}
+
+# Release the clock network
+dict for {net unused} $clock_nets {
+  $net setDoNotTouch 0
+}
+dict for {inst unused} $clock_cells {
+  $inst setDoNotTouch 0
+}
+
+# Report on the new wires and write the database
+extract_wires $spef
+set after [report_state "after"]
+write_db $output
+puts "Routed ECO: wrote $output"
+
+# Judge the stage
+set misses {}
+if {$violations > 0} {
+  lappend misses "$violations routing violations"
+}
+if {[llength $open] > 0} {
+  lappend misses "[llength $open] nets open"
+}
+if {$placement_errors} {
+  lappend misses "placement not legal"
+}
+foreach check {setup hold} {
+  if {[worst $after $check] < 0} {
+    lappend misses [format "%s WNS %.1f ps" $check [worst $after $check]]
+  }
+}
+foreach check {slew capacitance} {
+  if {[dict get $after $check] > 0} {
+    lappend misses "[dict get $after $check] $check violations"
+  }
+}
+set figures [format "hold WNS %.1f to %.1f ps, setup WNS %.1f to %.1f ps, slew violations %d to %d,\
+  %d cells added, %d resized, %d nets routed in %d s, %d violations, %d s in all" \
+  [worst $before hold] [worst $after hold] [worst $before setup] [worst $after setup] \
+  [dict get $before slew] [dict get $after slew] $added $resized [llength $reroute] \
+  $route_time $violations [expr {[clock seconds] - $started}]]
+if {[llength $misses] > 0} {
+  puts "Routed ECO: FAIL, [join $misses {, }]; $figures"
+  exit 1
+}
+puts "Routed ECO: PASS, $figures"
