@@ -179,3 +179,13 @@ something.
      -
      -
      - bist-001-final-netlists
+   * - tile release
+     - tile
+     - tile run 005 under ``signoff run --release``: SIGNOFF PASS, 28 checks
+     - +4.1 (sign-off)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,250 (die)
+     - release-tile
