@@ -35,13 +35,14 @@ TOP_SHARED := $(wildcard $(TOP_ROOT)/flow/scripts/scan_*.tcl)
 # Record how long each stage took
 TOP_TIMED = /usr/bin/time -f "%e s" -o $(TOP_LOGS)/$(1).time
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-ir-estimate top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-report top-ir-estimate top-clean
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_RESULTS)/5_route_eco.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 top-ir-estimate: $(TOP_WORK)/ir/drop.txt
 
@@ -120,11 +121,20 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	@echo "top-route: detailed route"
 	$(call TOP_TIMED,route) $(TOP_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Routed ECO: slew, setup and hold repair on the extracted wires, with only
+# the changed nets routed again
+$(TOP_RESULTS)/5_route_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/routed_eco.tcl $(TOP_SDC)
+	@echo "top-eco: routed ECO"
+	$(call TOP_TIMED,eco) $(TOP_LATE_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/routed_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_routed_eco EMT_ECO_INPUT=5_route.odb EMT_ECO_OUTPUT=5_route_eco.odb
+
 # Final database, parasitics and GDS with the tile's GDS merged in
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.mk $(TOP_TILE_GDS) \
+# The platform uses no metal fill, so the fill step is the ECO's database.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route_eco.odb $(TOP_STAMPS)/final.mk $(TOP_TILE_GDS) \
     $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/rename_nets.tcl
 	@echo "top-final: final database and GDS"
-	$(call TOP_TIMED,final) $(TOP_LATE_ORFS) do-finish
+	cp $(TOP_RESULTS)/5_route_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(call TOP_TIMED,final) $(TOP_LATE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/rename_nets.tcl RUN_LOG_NAME_STEM=6_rename_nets
 	$(call TOP_TIMED,gds) $(TOP_LATE_ORFS) do-gds
 	$(call TOP_REPORT,6_final)
