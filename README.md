@@ -128,6 +128,7 @@ Icarus Verilog.
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make tile-check` | holds the placed tile to its floorplan and scan targets |
 | `make tile-final`, `make top-final`, `make tile-views` | each level to GDS, and the tile's views one corner a session |
+| `make top-eco` | the top's routed ECO: slew, setup and hold repair on the extracted wires, only the changed nets routed again (part of `make top-final`) |
 | `make views` | the hand-off views of both final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
