@@ -1059,31 +1059,53 @@ registers along the row and in the east strip, are therefore taken off the
 clock before the tree builder runs, and it builds the register trees of the
 west column alone, for ``clk`` and for ``aclk``.
 
+Before it, the pre-tree hook sizes every clock gate to ``ICGx4`` and hangs
+the gate's registers on leaf buffers (``BUFx12f``) of at most 24 registers
+within 50 um of half perimeter, cut in halves across the longer side of their
+spread. A gate with more than six leaves drives them through branch buffers
+(``BUFx16f``) of six leaves each. Leaves cut by height alone spanned up to
+118 um, and their branches reached 84.5 ps of slew at TT (top run 003). The
+tree builder then buffers each gate, branch and leaf net.
+
 After it, the post-tree hook adds:
 
 * a trunk from the ``clk`` port along the north bus channel, with a repeater
   every 130 um, to a root at the middle of the tile row, and a mirrored tree of
   three levels from the root to the eight tile clock pins. All buffers are
   ``BUFx16f`` in the north bus channel, so the branches are mirror images;
-* a buffer at every bank clock pin, driven from its tile's clock pin;
-* a buffer from the nearest tile clock pin for each register along the row
-  (the reset line), and for the east strip a buffer behind a chain of delay
-  buffers that matches the tile's mean clock tree path;
+* for each tile, a bank feed for each bank row from the trunk buffer beside
+  the tile's clock pin, with a repeater in the south bus channel for the
+  south row, and a ``BUFx12f`` at every bank clock pin;
+* a buffer from the north bank feed of the nearest tile for the registers
+  along the row (the reset line) and for the east strip;
 * for the ``clk`` register tree, a return path from the last trunk repeater
   back to the west column with the same repeaters and spacing, and for
   ``aclk`` an out-and-back path of the same kind along the south bus channel.
   A chain of small delay buffers alone shrank to 55% of its SS delay at FF,
   while the trunk's wires keep 74%, and registers balanced at SS that way came
   93 ps before the tiles' at FF;
-* delay buffers at the roots of both register trees, in rounds measured at SS
-  in an OpenROAD session of their own, until the mean clock arrival at the
-  top's ``clk`` registers matches that at the tiles' registers (the tile pin's
-  arrival plus the mean of the tile's clock tree paths from its Liberty view),
-  and ``aclk`` matches ``clk``.
+* a non-default rule of double spacing on every trunk, feed and return net
+  and on both clock ports' nets. In top run 003 the routed trunk in the
+  crowded north channel came out slower than its estimate and the lone
+  ``aclk`` trunk in the south channel faster, so the ``aclk`` registers were
+  clocked 47 ps before the ``clk`` registers, where the estimate had them
+  within 7.5 ps. Top run 004 gave these nets double width as well, and the
+  detailed router was left with about 100 markers of the rule that M3 and M4
+  shapes be rectangles, where the wide wires met pins;
+* delay buffers in rounds measured at SS and FF, each corner in an OpenROAD
+  session of its own, taking at each round the count that leaves the smaller
+  of the two corners' gaps. The top's ``clk`` registers are matched to the
+  tiles' registers (the tile pin's arrival plus the mean of the tile's clock
+  tree paths from its Liberty view), with the delay ahead of the trunk's root
+  where the register tree is the later one. Each group along the row and the
+  east strip is matched to its own tile, and ``aclk`` to ``clk``. The first
+  round stops short of either corner's gap, since a chain that overshoots
+  cannot be taken back.
 
-In the trial of this structure the tile clock pins came within 16 ps of each
-other at SS. At SS the top's ``clk`` registers, ``aclk`` registers and the
-tiles' registers averaged 830, 825 and 798 ps, and at FF 565, 556 and 579 ps.
+The flow's own constraints add 25 ps of hold and 20 ps of setup uncertainty to
+every path between ``clk`` and ``aclk``, so that repair before routing covers
+what the estimated clock wires miss. Sign-off times the crossing with the
+figures above.
 
 Bank clocks
 ~~~~~~~~~~~
@@ -1126,13 +1148,16 @@ the top's wire between a tile edge and a bank pin:
      - 196 - 200 = -4 ps
 
 The bank clock pins are taken off the clock net before clock tree synthesis.
-After it, every bank gets a ``BUFx12f`` at its clock pin, driven from the net
-at its tile's clock pin. A bank then sees the tile pin's clock plus the wire
-to its buffer and the buffer, and the tile's own insertion delay keeps its
-registers later. A first trial drove the two banks of a row from one ``BUFx4``
-at the tile corner, which took 233 ps to reach the far bank's pin. The
-constraints are read again with the trees in place before timing is repaired.
-The window can only be seen in flat timing across both levels.
+After it, every bank gets a ``BUFx12f`` at its clock pin, driven from its
+row's feed, which leaves the trunk buffer beside the tile's clock pin. A bank
+then sees the tile pin's clock plus its feed and buffer, and the tile's own
+insertion delay keeps its registers later. A first trial drove the two banks
+of a row from one ``BUFx4`` at the tile corner, which took 233 ps to reach the
+far bank's pin. The banks' clock pins sit at their far edges, so the south
+row's feed crosses the tile, and without its repeater in the south bus
+channel it ran 200 um at 0.29 ns of slew, and the south banks came 40 to 50 ps
+after the north ones at FF (top run 003). The window can only be seen in flat
+timing across both levels.
 
 Differences from the plan
 -------------------------

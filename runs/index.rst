@@ -189,3 +189,13 @@ something.
      - 0
      - 7,250 (die)
      - release-tile
+   * - top 004, trunk rule
+     - top
+     - detailed route stopped after pass 6 (89 violations on the widened trunk nets)
+     - +20.5 (global route)
+     - 0
+     - +3.0 (FF, global route)
+     - 0
+     - 89 (router)
+     - not read
+     - top-004-trunk-rule

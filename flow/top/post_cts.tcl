@@ -192,13 +192,15 @@ foreach iterm $aclk_loads {
 }
 global_connect
 
-# Give the trunks double width and spacing
+# Give the trunks double spacing
 # Routed, the trunk nets in the crowded north channel came out slower than
 # their estimate and the lone aclk trunk in the south channel faster, so the
 # aclk registers were clocked 47 ps before the clk registers, where the
 # estimate had them within 7.5 ps. Spaced wires couple less with their
-# neighbours, and wide ones halve the resistance that the estimate misses.
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# neighbours. Double width as well left some 90 markers of the rule that M3
+# and M4 shapes be rectangles, where the wide wires met pins, which the
+# detailed router did not clear in six passes.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
   set name [$net getName]
