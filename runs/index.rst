@@ -199,3 +199,13 @@ something.
      - 89 (router)
      - not read
      - top-004-trunk-rule
+   * - top 003e, routed ECO
+     - top
+     - routed ECO on run 003, sign-off stopped in DRC: LVS FAIL (109 shorts)
+     - -16.0 (sign-off)
+     - -18.1
+     - met (sign-off)
+     - 0
+     - not run
+     - not read
+     - top-003e-routed-eco

@@ -123,18 +123,19 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Routed ECO: slew, setup and hold repair on the extracted wires, with only
 # the changed nets routed again
+# The final stage does not read it yet: on run 003 its database failed LVS
+# with 109 shorts, since nets whose pins moved to a new buffer kept their old
+# wires.
 $(TOP_RESULTS)/5_route_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/routed_eco.tcl $(TOP_SDC)
 	@echo "top-eco: routed ECO"
 	$(call TOP_TIMED,eco) $(TOP_LATE_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/routed_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_routed_eco EMT_ECO_INPUT=5_route.odb EMT_ECO_OUTPUT=5_route_eco.odb
 
 # Final database, parasitics and GDS with the tile's GDS merged in
-# The platform uses no metal fill, so the fill step is the ECO's database.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route_eco.odb $(TOP_STAMPS)/final.mk $(TOP_TILE_GDS) \
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.mk $(TOP_TILE_GDS) \
     $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/rename_nets.tcl
 	@echo "top-final: final database and GDS"
-	cp $(TOP_RESULTS)/5_route_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(call TOP_TIMED,final) $(TOP_LATE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+	$(call TOP_TIMED,final) $(TOP_LATE_ORFS) do-finish
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/rename_nets.tcl RUN_LOG_NAME_STEM=6_rename_nets
 	$(call TOP_TIMED,gds) $(TOP_LATE_ORFS) do-gds
 	$(call TOP_REPORT,6_final)
