@@ -1107,6 +1107,11 @@ every path between ``clk`` and ``aclk``, so that repair before routing covers
 what the estimated clock wires miss. Sign-off times the crossing with the
 figures above.
 
+Top run 003, whose database is the top's routed result, was built before the
+branch buffers, the compact leaves, the south repeaters, the balanced row
+groups and the trunk rule. Its leaves were cut by height, its row groups had
+chains counted from the tile's view, and its trunks had no rule of their own.
+
 Bank clocks
 ~~~~~~~~~~~
 

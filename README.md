@@ -15,22 +15,32 @@ level `emt_top`.
 
 ## Status
 
-The stage tile is signed off; the top level is not. Tile run 005 on the
-RTL frozen at `6c7b75c` ended in SIGNOFF PASS with 27 checks passing
-(`runs/tile-005-closure.rst`). Top run 003 on that tile is routed, with
-GDS, and its sign-off passes equivalence, the IR drop at 8 mW a bank, DRC,
-LVS and the gate-level runs, but fails slack and electrical, and two clock
-items stay open:
-the `aclk` registers end 47 ps before the `clk` registers after routing,
-so 205 crossing paths miss hold at FF by up to 47.4 ps, four paths from
-`rst_n` miss setup by 74.3 ps through hold buffers, and two `scan_out` ports
-lack a port buffer (`runs/top-003-closure.rst`). Every figure below comes
-from these two runs and from the checks run on their final databases, as
-the Run column says: tile run 005 was built with the flow of commit
-`335d40f` and top run 003 with that of `23aab64`, both on the RTL of
-`6c7b75c`. The tile's sign-off figures are in `runs/signoff.csv`; the top's
-there are still run 002's, until it passes and is recorded. The
-hand-off views of both levels are built from these databases (`make views`).
+The stage tile is signed off, also under the release bars; the top level is
+not. Tile run 005 on the RTL frozen at `6c7b75c` ended in SIGNOFF PASS with
+27 checks passing (`runs/tile-005-closure.rst`), and `signoff run --release`
+on it passed 28 checks from commit `86ddc9e` (`runs/release-tile.rst`). Top
+run 003 on that tile is routed, with GDS, and its sign-off passes
+equivalence, the IR drop at 8 mW a bank, DRC, LVS and the gate-level runs,
+but fails slack and electrical, and two clock items stay open: the `aclk`
+registers end 47 ps before the `clk` registers after routing, so 205
+crossing paths miss hold at FF by up to 47.4 ps, four paths from `rst_n`
+miss setup by 74.3 ps through hold buffers, and two `scan_out` ports lack a
+port buffer (`runs/top-003-closure.rst`).
+
+Top run 004 (`runs/top-004-trunk-rule.rst`) carried the fixes for all of
+these and met every target after global route, but its detailed route did
+not converge, because the trunks' double width broke the rule that M3 and
+M4 shapes be rectangles where they met pins. The rule now gives double
+spacing alone, which has not been routed yet. A routed ECO stage closed
+run 003's hold and slew misses but its database failed LVS with 109 shorts
+(`runs/top-003e-routed-eco.rst`), so the final stage does not use it.
+
+Every figure below comes from tile run 005 (flow of commit `335d40f`), top
+run 003 (flow of commit `23aab64`), both on the RTL of `6c7b75c`, and from
+the checks run on their final databases, as the Run column says. The tile's
+sign-off figures are in `runs/signoff.csv`; the top's there are still run
+002's, until it passes and is recorded. The hand-off views of both levels
+are built from these databases (`make views`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +50,7 @@ hand-off views of both levels are built from these databases (`make views`).
 | Stage key-to-hit latency | 7 cycles | 6 | specification, bench latency 50 |
 | Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100%; mutants 30 of 30 and 20 of 20 at the top; both tile mutant items pass | sign-off at both levels |
 | Table occupancy at the first full insert | none set | 99.55% of 16,384 slots (99.40% under the old victim rule) | `make fill-run` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile run 005 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 under `--release` | tile run 005, tile release run |
 | Tile cells | 42,000 | 22,458 at synthesis, 28,748 routed | tile run 005 |
 | Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 005 |
 | Tile utilization | 62% | 61.3% | layout check, tile run 005 |
@@ -69,37 +79,51 @@ one of the project's scripts measures it.
   and FF on estimated wires (within 7.5 ps), but after routing the `aclk`
   registers are clocked 47 ps before the `clk` registers (layout check), and
   205 paths from the AXI registers into the engine miss hold at FF by up to
-  47.4 ps. The balance needs the global route's wires, and the misses left
-  after routing a routed hold ECO.
+  47.4 ps. The coupling on the crowded north trunk did it. From run 004 on,
+  every trunk net carries double spacing, and the flow keeps 25 ps of hold
+  more on the crossing; run 004 balanced `aclk` within 1.7 ps of `clk` at SS
+  and 7.2 ps at FF after the tree, but was not routed to the end.
 - Top setup from `rst_n` into `u_axi.core_reset_q`: -74.3 ps through three
-  hold buffers that repair added for the port's hold at FF.
+  hold buffers that repair added before routing for the crossing's hold
+  (`rst_n` is timed on `clk`, the register on `aclk`). Once routed, `aclk`
+  came 47 ps early and the buffers' delay was no longer needed.
 - Top clocks: the reset register beside tile 1 is clocked 59.6 ps before
   the mean of the port registers at SS (limit 45.5 ps), and 56 of the
-  engine's gated clock pins see 84.5 ps of slew at TT against ASAP7's 60 ps;
-  the leaves behind the clock gates need fewer registers or larger buffers.
+  engine's gated clock pins see 84.5 ps of slew at TT against ASAP7's 60 ps.
+  From run 004 on, the row groups are balanced to their own tile by
+  measurement (within 18.1 ps at SS and 19.8 ps at FF after the tree), and
+  the leaves behind the clock gates are compact, with no register clock pin
+  over 60 ps at TT after the tree; neither is routed yet.
 - Top electrical: `scan_out[0]` and `scan_out[1]` have no port buffer since
   the chains were stitched behind tile 7, and six data pins are up to 8 ps
-  over the 0.32 ns slew limit.
+  over the 0.32 ns slew limit. The scan hook buffers every bare `scan_out`
+  port and repair keeps a 25% slew margin from run 004 on.
 - Flat timing: the bank-to-tile window of R15 holds at SS for all 32 banks,
   but at FF nine banks are clocked up to 4.3 ps after some of their tile's
   read registers; and tile 0's response word reaches the engine 36.9 ps late
   at SS when both levels are timed flat, where the top's sign-off on the
-  tile's view meets it.
+  tile's view meets it by a few picoseconds. The south banks' feeds get a
+  repeater in the south bus channel and setup repair a 40 ps margin from
+  run 004 on.
 - The top is 4.07 times as wide as tall, against about three times. The
   floorplan document derives why: the tile outline, eight tiles in a row with
   channels below 10 um and a bank row on each side allow no other ratio
   within the outline frozen with the RTL (at most 280,000 um2), and 3:1
   would take 376,500 um2.
-- A routed buffering ECO for the top was tried on run 002's database in a
-  fresh session; its detailed route rerouted every net (302,380 violations
-  at 10% of its first pass) and was stopped. The top has no routed ECO stage
-  yet; the tile's routed repair by threshold voltage stands.
+- The routed ECO stage (`make top-eco`) repairs on the extracted wires and
+  routes only the changed nets again. On run 003 it closed hold at every
+  corner and every slew miss and left setup at -16.0 ps, but its database
+  failed LVS with 109 shorts, since nets whose sinks moved behind new hold
+  buffers kept their old wires. The final stage does not use it until that
+  is fixed and proved by LVS.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
 - `make signoff` builds both levels from a clean checkout and runs every
   check, but it has not run end to end in one go: the figures above come from
   the stages and checks run one by one, as each run record says.
+- Release 1.0 has not been cut. The tile passes `signoff run --release`; the
+  top does not pass sign-off.
 
 ## RTL freeze
 
@@ -128,7 +152,7 @@ Icarus Verilog.
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make tile-check` | holds the placed tile to its floorplan and scan targets |
 | `make tile-final`, `make top-final`, `make tile-views` | each level to GDS, and the tile's views one corner a session |
-| `make top-eco` | the top's routed ECO: slew, setup and hold repair on the extracted wires, only the changed nets routed again (part of `make top-final`) |
+| `make top-eco` | the top's routed ECO: slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` does not use it, since its database failed LVS on run 003 |
 | `make views` | the hand-off views of both final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
