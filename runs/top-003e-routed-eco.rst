@@ -62,13 +62,18 @@ two-corner session and sign-off read no miss.
 Cause of the shorts
 -------------------
 
-A net whose sink was moved behind a new hold buffer kept its old wire. For
-example ``key_data[96]`` now reaches only the new ``hold6014``, but its wire
-still ends on the pin of ``hold3082``, which the ECO moved to ``net6006``.
-The incremental global route in a fresh session took away the wires of new
-nets and of nets on moved cells, not of every net whose pins changed, and the
-check that only changed nets lost their wires cannot see a net that should
-have lost its wire and did not. The stage must take the wire off every net
-whose pin set differs from the input's before the incremental route ends, and
-be proved with LVS. Until then ``make top-final`` reads the detailed route's
-database, and ``make top-eco`` stands apart.
+Not found yet. Among the shorts, ``key_data[96]`` now reaches only the new
+``hold6014``, and ``net6006`` the old ``hold3082``, so the first suspect was
+a net whose sinks moved behind a new buffer keeping its old wire. A second
+run of the stage took the wires off all 232 wired nets whose pins had
+changed or moved before the incremental route ended: the same 560 nets were
+routed again, to 0 violations, setup came out at -21.8 ps, and LVS (sign-off
+on a copy of the configuration that points at that database, ``--only
+lvs,slack,electrical``) still found 115 shorts, among them the same
+``key_data[96]`` to ``net6000``, and the same 8 shapes missing from the GDS at
+the same places. Shorts among old nets alone (``_00000_`` to ``_00009_`` to
+``_00015_`` to ``_00141_``) point rather at the way the stage holds the other
+wires during the detailed route: each is moved to a special net of its own
+and back afterwards. That change was taken out again, since it did not cure
+the fault. Until the stage passes LVS, ``make top-final`` reads the detailed
+route's database, and ``make top-eco`` stands apart.

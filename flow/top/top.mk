@@ -124,8 +124,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # Routed ECO: slew, setup and hold repair on the extracted wires, with only
 # the changed nets routed again
 # The final stage does not read it yet: on run 003 its database failed LVS
-# with 109 shorts, since nets whose pins moved to a new buffer kept their old
-# wires.
+# with 109 shorts.
 $(TOP_RESULTS)/5_route_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/routed_eco.tcl $(TOP_SDC)
 	@echo "top-eco: routed ECO"
 	$(call TOP_TIMED,eco) $(TOP_LATE_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/routed_eco.tcl \

@@ -113,9 +113,10 @@ one of the project's scripts measures it.
 - The routed ECO stage (`make top-eco`) repairs on the extracted wires and
   routes only the changed nets again. On run 003 it closed hold at every
   corner and every slew miss and left setup at -16.0 ps, but its database
-  failed LVS with 109 shorts, since nets whose sinks moved behind new hold
-  buffers kept their old wires. The final stage does not use it until that
-  is fixed and proved by LVS.
+  failed LVS with 109 shorts. Taking the wires off every net whose pins
+  changed did not cure them; the way the stage holds the other nets' wires
+  during its detailed route is the next suspect. The final stage does not
+  use it until it passes LVS.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
