@@ -71,9 +71,11 @@ routed again, to 0 violations, setup came out at -21.8 ps, and LVS (sign-off
 on a copy of the configuration that points at that database, ``--only
 lvs,slack,electrical``) still found 115 shorts, among them the same
 ``key_data[96]`` to ``net6000``, and the same 8 shapes missing from the GDS at
-the same places. Shorts among old nets alone (``_00000_`` to ``_00009_`` to
-``_00015_`` to ``_00141_``) point rather at the way the stage holds the other
-wires during the detailed route: each is moved to a special net of its own
-and back afterwards. That change was taken out again, since it did not cure
+the same places. Shorts among old nets alone point rather at the way the stage holds the
+other wires during the detailed route, where each is moved to a special net
+of its own and back afterwards: ``_00000_`` (pins near 2 and 17 um east, 126
+to 130 um north) is shorted to ``_00009_``, ``_00015_`` and ``_00141_``
+(pins 37 to 50 um north), so these shorts join nets that lie some 80 um
+apart, not two shapes that overlap at one place. That change was taken out again, since it did not cure
 the fault. Until the stage passes LVS, ``make top-final`` reads the detailed
 route's database, and ``make top-eco`` stands apart.
