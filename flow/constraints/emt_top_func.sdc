@@ -82,8 +82,13 @@ set core [at_mean_arrival clk]
 set bus [at_mean_arrival aclk]
 
 # Lookup port
+# The flow repairs the key inputs' hold against 20 ps more: run 005 lost
+# 17 ps of their hold from the repair after the tree to the routed layout
+# (key_tag[5] into lk_tag[101] at -6.9 ps at FF, 45 endpoints), as the key
+# registers moved against the register nearest the mean.
+set key_hold [expr {[info exists ::env(EMT_TOP_FLOW)] ? -20 : 0}]
 set_input_delay {*}$core -max 365 $key_inputs
-set_input_delay {*}$core -min 0 $key_inputs
+set_input_delay {*}$core -min $key_hold $key_inputs
 set_output_delay {*}$core -max 410 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 

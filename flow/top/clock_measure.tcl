@@ -19,8 +19,17 @@ unset -nocomplain ::env(EMT_TOP_FLOW)
 set ::clock_tree_built 1
 read_sdc $::env(EMT_TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(FLOW_TOP)/clock_rc.tcl
 estimate_parasitics -placement
+
+# Take each clock pin's latency midway between early and late
+# Sign-off measures the registers' latencies so, and the constraints count
+# the port budgets from their mean. The tile pins were taken late before,
+# which is 5% more than midway, and that put the top's registers 41 ps after
+# the tiles' registers at SS in run 005, with the east group at tile 7's.
+proc midway {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
 
 # Add the tile's mean clock tree path to the mean arrival at its clock pins
 set view [read [open $tile_view]]
@@ -28,7 +37,7 @@ regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_max
 set pins {}
 for {set stage 0} {$stage < 8} {incr stage} {
-  lappend pins [get_property [get_pins u_tile_$stage/clk] arrival_max_rise]
+  lappend pins [midway [get_pins u_tile_$stage/clk]]
 }
 set tiles [expr {[tcl::mathop::+ {*}$pins] / 8 + ($tile_min + $tile_max) / 2}]
 set arrivals [list pins $pins tiles $tiles clk [mean_clock_arrival clk] aclk [mean_clock_arrival aclk]]
@@ -42,7 +51,7 @@ foreach net [get_nets -quiet row_clock_*_clock] {
   set sum 0.0
   set count 0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [midway $pin]}]
     incr count
   }
   if {$count == 0} {

@@ -269,6 +269,7 @@ proc delay_chain {block master large_master root_net loads count base} {
 # from the tile's view alone left the reset line's first register 59.6 ps
 # before the port registers' mean at SS.
 proc balance_trees {block delay_master trunk_master trees arrivals} {
+  set measured {}
   for {set round 0} {$round < 3} {incr round} {
     set added {}
     dict for {key tree} $trees {
@@ -291,11 +292,15 @@ proc balance_trees {block delay_master trunk_master trees arrivals} {
         }
       }
 
-      # Stop short of either corner's gap in the first round
-      # The delay per buffer is only a guess until one round is measured, and
-      # a chain that overshoots cannot be taken back.
-      set short [expr {int(min([dict get $gaps SS] / [dict get $steps SS], [dict get $gaps FF] / [dict get $steps FF]))}]
-      if {$round == 0 && $short >= 1} {
+      # Stop short of either corner's gap until a step has been measured
+      # The delay per buffer is only a guess until the tree's first chain is
+      # measured, and a chain that overshoots cannot be taken back. Where one
+      # corner's gap is below a step, a tree whose step is still a guess gets
+      # nothing: the register tree 3 ps before the tiles at SS and 21.8 ps at
+      # FF got one buffer, which took 26.4 ps at SS, where 20 were guessed,
+      # and left it 23.4 ps late there.
+      set short [expr {max(0, int(min([dict get $gaps SS] / [dict get $steps SS], [dict get $gaps FF] / [dict get $steps FF])))}]
+      if {![dict exists $measured $key]} {
         set count [expr {min($count, $short)}]
       }
       if {$count < 1} continue
@@ -313,6 +318,7 @@ proc balance_trees {block delay_master trunk_master trees arrivals} {
         set moved [expr {[dict get $arrivals $corner $key] - [dict get $before $corner $key]}]
         dict set steps $corner [expr {max(3.0, $moved / $count)}]
       }
+      dict set measured $key 1
       dict set trees $key [list $target $root_net $loads $steps]
     }
   }
@@ -349,8 +355,10 @@ set arrivals [balance_trees $block $delay_master $trunk_master $trees $arrivals]
 file delete $::env(RESULTS_DIR)/4_0_trunk.odb
 
 # Read the constraints again on the built trees
+# Repair times the clock wires as the balance measured them.
 set ::clock_tree_built 1
 read_sdc $::env(EMT_TOP_SDC)
+source $::env(FLOW_TOP)/clock_rc.tcl
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners

@@ -105,7 +105,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.m
 # Clock trees, with the bank clocks taken off before and attached after, and
 # repair against the constraints read again on the trees
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/clock.mk $(TOP_STAMPS)/corners.mk \
-    $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_measure.tcl $(TOP_SDC)
+    $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_measure.tcl $(TOP_FLOW)/clock_rc.tcl $(TOP_SDC)
 	@echo "top-cts: clock trees and repair"
 	$(call TOP_TIMED,cts) $(TOP_LATE_ORFS) do-cts
 	$(call TOP_REPORT,4_cts)
