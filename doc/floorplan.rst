@@ -1098,9 +1098,19 @@ After it, the post-tree hook adds:
   tiles' registers (the tile pin's arrival plus the mean of the tile's clock
   tree paths from its Liberty view), with the delay ahead of the trunk's root
   where the register tree is the later one. Each group along the row and the
-  east strip is matched to its own tile, and ``aclk`` to ``clk``. The first
-  round stops short of either corner's gap, since a chain that overshoots
-  cannot be taken back.
+  east strip is matched to its own tile, and ``aclk`` to ``clk``. Every
+  latency is taken midway between early and late, as sign-off takes it for
+  the mean that the port budgets count from. Until a tree's delay per buffer
+  has been measured, its chain stops short of either corner's gap, since a
+  chain that overshoots cannot be taken back.
+
+The balance and the repair after it estimate the clock wires at M5's
+resistance and 0.115 fF a micron, which the routed trunk nets of top run 005
+extract to (0.08 to 0.12 fF a micron). At M5's own capacitance of 0.172 fF a
+micron the estimate made the wire from tile 7's bank feed to the east strip
+29 ps slower than routed, and the routed east strip came 83 ps before the
+mean of the ``clk`` registers at SS, against the port skew limit of 5% of
+the period (45.5 ps).
 
 The flow's own constraints add 25 ps of hold and 20 ps of setup uncertainty to
 every path between ``clk`` and ``aclk``, so that repair before routing covers

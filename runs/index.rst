@@ -209,3 +209,13 @@ something.
      - not run
      - not read
      - top-003e-routed-eco
+   * - top 005, spaced trunks
+     - top
+     - GDS, sign-off FAIL on slack and clocks (port skew)
+     - -0.03 (sign-off)
+     - -0.03
+     - -6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 277,190 die
+     - top-005-spaced-trunks

@@ -18,35 +18,32 @@ level `emt_top`.
 The stage tile is signed off, also under the release bars; the top level is
 not. Tile run 005 on the RTL frozen at `6c7b75c` ended in SIGNOFF PASS with
 27 checks passing (`runs/tile-005-closure.rst`), and `signoff run --release`
-on it passed 28 checks from commit `86ddc9e` (`runs/release-tile.rst`). Top
-run 003 on that tile is routed, with GDS, and its sign-off passes
-equivalence, the IR drop at 8 mW a bank, DRC, LVS and the gate-level runs,
-but fails slack and electrical, and two clock items stay open: the `aclk`
-registers end 47 ps before the `clk` registers after routing, so 205
-crossing paths miss hold at FF by up to 47.4 ps, four paths from `rst_n`
-miss setup by 74.3 ps through hold buffers, and two `scan_out` ports lack a
-port buffer (`runs/top-003-closure.rst`).
+on it passed 28 checks from commit `86ddc9e` (`runs/release-tile.rst`).
 
-Top run 004 (`runs/top-004-trunk-rule.rst`) carried the fixes for all of
-these and met every target after global route, but its detailed route did
-not converge, because the trunks' double width broke the rule that M3 and
-M4 shapes be rectangles where they met pins. The rule now gives double
-spacing alone, which has not been routed yet. A routed ECO stage closed
-run 003's hold and slew misses but its database failed LVS with 109 shorts
-(`runs/top-003e-routed-eco.rst`), so the final stage does not use it.
+Top run 005 on that tile is routed, with GDS, on the flow of commit
+`8cf5743` (`runs/top-005-spaced-trunks.rst`). Its sign-off passes 26
+checks, among them equivalence, DRC, LVS, the IR drop, the gate-level runs
+and the electrical items, and fails on three small misses: one engine path
+misses setup at SS by 0.03 ps, 45 key inputs miss hold at FF by up to
+6.9 ps, and the east strip's response registers are clocked up to 84.7 ps
+before the mean of the `clk` registers at SS, against a port skew limit of
+45.5 ps. The cause of the last two is in the run's record: the clock balance
+read the tile pins late against a midway mean, and the estimated clock wires
+were slower than routed. The flow of commit `aaf71a5` balances on midway
+latencies and the routed clock wire capacitance; it has not been routed
+to the end yet.
 
 Every figure below comes from tile run 005 (flow of commit `335d40f`), top
-run 003 (flow of commit `23aab64`), both on the RTL of `6c7b75c`, and from
+run 005 (flow of commit `8cf5743`), both on the RTL of `6c7b75c`, and from
 the checks run on their final databases, as the Run column says. The tile's
 sign-off figures are in `runs/signoff.csv`; the top's there are still run
-002's, until it passes and is recorded. The hand-off views of both levels
-are built from these databases (`make views`).
+002's, until it passes and is recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 key a cycle | 1.000 | bench `workload` |
 | Eight-move insert, one idle slot in 16 | 1,000 cycles | 570 | bench `insert8` |
-| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 005 and top run 003 |
+| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 005 and top run 005 |
 | Stage key-to-hit latency | 7 cycles | 6 | specification, bench latency 50 |
 | Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100%; mutants 30 of 30 and 20 of 20 at the top; both tile mutant items pass | sign-off at both levels |
 | Table occupancy at the first full insert | none set | 99.55% of 16,384 slots (99.40% under the old victim rule) | `make fill-run` |
@@ -55,18 +52,20 @@ are built from these databases (`make views`).
 | Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 005 |
 | Tile utilization | 62% | 61.3% | layout check, tile run 005 |
 | Tile static IR drop, bench workload | 0.3% at 1.0 x peak | 0.28% (1.97 mV) | tile run 005 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passing; failing slack, electrical, clocks (open), and record, equiv, rtl and levels on rows of `signoff/pending` that no longer have a miss under them | top run 003 |
-| Top's own cells | 24,000 | 10,945 at synthesis | top run 003 |
-| Top setup at SS, routed | 0 ps | -74.3 ps (`rst_n` into the AXI slave), 4 endpoints | top run 003 |
-| Top hold at FF and TT, routed | 0 ps | -47.4 ps at FF over 205 endpoints, -11.6 ps at TT over 16 (`aclk` into `clk`) | top run 003 |
-| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% | top run 003 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing; failing slack and clocks, and electrical on two rows of `signoff/pending` with no miss left under them (since removed); record open | top run 005 |
+| Top's own cells | 24,000 | 10,945 at synthesis | top run 005 |
+| Top setup at SS, routed | 0 ps | -0.03 ps (`u_engine.level_q[4]` into `u_engine.req_data[36]`), 1 endpoint | top run 005 |
+| Top hold at FF and TT, routed | 0 ps | -6.9 ps at FF over 45 endpoints (`key_tag[5]` into `lk_tag[101]`), met at TT | top run 005 |
+| Top port registers against the `clk` mean, every corner | 45.5 ps | 84.7 ps at SS, 60.8 ps at TT, 47.9 ps at FF (the east strip) | top run 005 |
+| Top clock pin slew at TT | 60 ps | 51.0 ps | top run 005 |
+| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% | top run 005 |
 | Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19%, VSS 2.28% (top 1.76% and 1.87%, tile 0.43% and 0.41%) | `make ir-map`, `runs/emt_top_ir_vdd.png` |
-| DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker (36 windows of the tile, 578 of the top), LVS passes, gatesim 24 of 24 at each level | tile run 005, top run 003 |
-| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 003 |
+| DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker, LVS passes, gatesim 24 of 24 at each level | tile run 005, top run 005 |
+| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 005 |
 | Aspect ratio of the top | about 3:1 | 4.07:1, derived in the floorplan document | layout check |
 | SLVT share | 25% a level | tile 3.5%, top 0% | layout check |
-| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup -36.9 ps at SS, hold -47.4 ps at FF; window 21.8 to 116.3 ps at SS, -4.3 to 80.9 ps at FF (9 of 32 banks outside) | `runs/flat-003-routed.rst` |
-| Hold inside a tile, flat | 0 ps | +6.8 ps at FF, +20.8 ps at SS | `runs/flat-003-routed.rst` |
+| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup -0.0 ps at SS, hold -13.8 ps at FF over 81 top endpoints; window 24.5 to 114.0 ps, all 32 banks inside | `runs/top-005-spaced-trunks.rst` |
+| Hold inside a tile, flat | 0 ps | +6.5 ps at FF, +20.6 ps at SS | flat timing of top run 005 |
 | Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | `make scan-shift` |
 | No control output unknown after reset | none | none | `make reset-sim` |
 
@@ -75,36 +74,23 @@ are built from these databases (`make views`).
 Each item is also a row of `signoff/pending`, where the sign-off command or
 one of the project's scripts measures it.
 
-- Top hold across `aclk` and `clk`: the register trees were balanced at SS
-  and FF on estimated wires (within 7.5 ps), but after routing the `aclk`
-  registers are clocked 47 ps before the `clk` registers (layout check), and
-  205 paths from the AXI registers into the engine miss hold at FF by up to
-  47.4 ps. The coupling on the crowded north trunk did it. From run 004 on,
-  every trunk net carries double spacing, and the flow keeps 25 ps of hold
-  more on the crossing; run 004 balanced `aclk` within 1.7 ps of `clk` at SS
-  and 7.2 ps at FF after the tree, but was not routed to the end.
-- Top setup from `rst_n` into `u_axi.core_reset_q`: -74.3 ps through three
-  hold buffers that repair added before routing for the crossing's hold
-  (`rst_n` is timed on `clk`, the register on `aclk`). Once routed, `aclk`
-  came 47 ps early and the buffers' delay was no longer needed.
-- Top clocks: the reset register beside tile 1 is clocked 59.6 ps before
-  the mean of the port registers at SS (limit 45.5 ps), and 56 of the
-  engine's gated clock pins see 84.5 ps of slew at TT against ASAP7's 60 ps.
-  From run 004 on, the row groups are balanced to their own tile by
-  measurement (within 18.1 ps at SS and 19.8 ps at FF after the tree), and
-  the leaves behind the clock gates are compact, with no register clock pin
-  over 60 ps at TT after the tree; neither is routed yet.
-- Top electrical: `scan_out[0]` and `scan_out[1]` have no port buffer since
-  the chains were stitched behind tile 7, and six data pins are up to 8 ps
-  over the 0.32 ns slew limit. The scan hook buffers every bare `scan_out`
-  port and repair keeps a 25% slew margin from run 004 on.
-- Flat timing: the bank-to-tile window of R15 holds at SS for all 32 banks,
-  but at FF nine banks are clocked up to 4.3 ps after some of their tile's
-  read registers; and tile 0's response word reaches the engine 36.9 ps late
-  at SS when both levels are timed flat, where the top's sign-off on the
-  tile's view meets it by a few picoseconds. The south banks' feeds get a
-  repeater in the south bus channel and setup repair a 40 ps margin from
-  run 004 on.
+- Top setup at SS: one path inside the engine, from `u_engine.level_q[4]`
+  into `u_engine.req_data[36]`, misses by 0.03 ps in run 005. The tree stage
+  read +16.8 ps on the estimate.
+- Top hold at FF on the key inputs: 45 endpoints miss by up to 6.9 ps in
+  run 005. The key registers are clocked 15.6 ps after the register nearest
+  the mean, from which the key inputs count, and the inputs lost 14 ps of
+  hold from the tree stage to the routed layout. The flow of `aaf71a5`
+  repairs them against 20 ps more.
+- Top port skew: the east strip's 37 response registers are clocked 84.7 ps
+  before the mean of the `clk` registers at SS in run 005 (60.8 ps at TT,
+  47.9 ps at FF, limit 45.5 ps). The flow of `aaf71a5` balances on midway
+  latencies and estimates clock wires at the capacitance that run 005's
+  trunk nets extract to; on run 005's tree stage that estimate predicts the
+  routed east strip within 11 ps.
+- Flat timing of run 005: hold -13.8 ps at FF over 81 of the top's
+  endpoints, none across a tile boundary or inside a tile, and the engine
+  path above at SS. The R15 window now holds for all 32 banks.
 - The top is 4.07 times as wide as tall, against about three times. The
   floorplan document derives why: the tile outline, eight tiles in a row with
   channels below 10 um and a bank row on each side allow no other ratio
