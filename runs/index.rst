@@ -219,3 +219,13 @@ something.
      - 0
      - 277,190 die
      - top-005-spaced-trunks
+   * - top 005e, routed ECO
+     - top
+     - routed ECO on run 005 and final stage; sign-off LVS and electrical pass
+     - -4.0 (sign-off)
+     - not read
+     - met (sign-off)
+     - 0
+     - not run
+     - 277,190 die
+     - top-005e-routed-eco

@@ -57,15 +57,32 @@ if {[llength $open] > 0} {
 # The extraction rules hold one corner, so the same parasitics serve both.
 # Each corner reads them in its own right: read once for both, the fast
 # corner's hold came out several picoseconds off sign-off's.
+# The extractor rewrites every wire it reads as one ordered tree and drops
+# the router's patches on the way, and such a database lost pin-access
+# shapes in the GDS. So each wire is copied before the extraction and put
+# back after it.
 define_process_corner -ext_model_index 0 X
-proc extract_wires {spef} {
+proc extract_wires {block spef} {
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend copies $net $copy
+    }
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  foreach {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
 }
-extract_wires $spef
+extract_wires $block $spef
 
 # Read the functional constraints on the built trees
 # The SDC measures the clock arrival for its port budgets as it is read, so
@@ -236,26 +253,129 @@ if {$clock_reroute > 0} {
 }
 
 # Hold every wired net as it is
-# Read back from the database, the wired nets came out of the router's
-# first pass with some 300,000 violations, and as special nets they stop it
-# while it writes their pins' access points. So each wire is taken off its
-# net for the detailed route and a copy is put on a special net of its own,
-# which the router takes as fixed shapes. The router then routes the other
-# nets alone. The guides of the wired nets are taken off too, since track
-# assignment lays a wire along every guide it is given.
+# Read back as ordinary routes, the wired nets came out of the router's first
+# pass with some 300,000 violations, and as special nets they stop it while
+# it writes their pins' access points. So each wire is taken off its net for
+# the detailed route, and its shapes are drawn as special wires on a special
+# net of its own, which the router takes as fixed shapes. The router reads
+# nothing but the special wires of a special net: an ordinary wire moved
+# onto one is ignored, and new routes were laid across it. The guides of the
+# wired nets are taken off too, since track assignment lays a wire along
+# every guide it is given.
+proc hold_shape {swire layer x1 y1 x2 y2} {
+  # The router takes a box's width across its direction, which must be even
+  if {($y2 - $y1) % 2 == 0 && ($x2 - $x1 >= $y2 - $y1 || ($x2 - $x1) % 2 == 1)} {
+    set direction $odb::dbSBox_HORIZONTAL
+  } elseif {($x2 - $x1) % 2 == 0} {
+    set direction $odb::dbSBox_VERTICAL
+  } else {
+    error "wire shape $x1 $y1 $x2 $y2 has odd sides"
+  }
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction
+}
+proc hold_wire {wire holder footprints} {
+  set swire [odb::dbSWire_create $holder ROUTED]
+  set crossed 0
+
+  # Draw segments and vias
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] COREWIRE
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        hold_shape $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {!$crossed && $level <= 2} {
+        set crossed [crosses $footprints [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # Draw patches
+  # The path iterator skips them, and the decoder cannot return a patch's
+  # offsets to Tcl, so they are read from the wire's data after the opcode.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set at [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$at + $offset}]}] left bottom right top
+      hold_shape $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+    }
+  }
+  return $crossed
+}
+
+# Find whether a box overlaps a changed cell
+# Footprints are binned by 10 um squares of their lower left corner.
+set bin 10000
+proc crosses {footprints x1 y1 x2 y2} {
+  global bin
+  for {set column [expr {$x1 / $bin - 1}]} {$column <= $x2 / $bin} {incr column} {
+    for {set row [expr {$y1 / $bin - 1}]} {$row <= $y2 / $bin} {incr row} {
+      if {![dict exists $footprints $column,$row]} continue
+      foreach {left bottom right top} [dict get $footprints $column,$row] {
+        if {$x1 < $right && $left < $x2 && $y1 < $top && $bottom < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set footprints {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend footprints [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Hold the wires, and release those over changed cells
+# A held wire on the lowest two routing layers over a new or resized cell
+# can lie where the router must reach that cell's pins, and it cannot clear
+# the violation then. Such a net keeps its guides and loses its wire, so
+# that it is routed again with the changed nets. The router keeps its own
+# copy of the design between calls and does not see special nets destroyed
+# in between, so it is run once.
 set held {}
+set released {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
     set wire [$net getWire]
     $wire detach
     set holder [odb::dbNet_create $block "eco_hold_[$net getId]"]
     $holder setSpecial
-    [odb::dbWire_create $holder] append $wire
-    lappend held $net $wire $holder
+    if {[hold_wire $wire $holder $footprints]} {
+      odb::dbNet_destroy $holder
+      $wire attach $net
+      odb::dbWire_destroy $wire
+      lappend released [$net getName]
+    } else {
+      $net clearGuides
+      lappend held $net $wire $holder
+    }
   }
 }
-puts "Routed ECO: [expr {[llength $held] / 3}] wired nets held"
+puts "Routed ECO: [expr {[llength $held] / 3}] wired nets held,\
+  [llength $released] over changed cells released: [lrange $released 0 9]"
 
 # Route the changed nets in detail
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
@@ -275,8 +395,8 @@ foreach {net wire holder} $held {
   $wire attach $net
 }
 set open [unrouted_nets $block]
-puts "Routed ECO: detailed route of [llength $reroute] nets took $route_time s,\
-  $violations violations, [llength $open] nets open"
+puts "Routed ECO: detailed route of [llength $reroute] changed and [llength $released] released nets took\
+  $route_time s, $violations violations, [llength $open] nets open"
 
 # Fill again
 filler_placement $::env(FILL_CELLS)
@@ -295,7 +415,7 @@ dict for {inst unused} $clock_cells {
 }
 
 # Report on the new wires and write the database
-extract_wires $spef
+extract_wires $block $spef
 set after [report_state "after"]
 write_db $output
 puts "Routed ECO: wrote $output"
@@ -328,7 +448,7 @@ foreach check {slew capacitance} {
 set figures [format "hold WNS %.1f to %.1f ps, setup WNS %.1f to %.1f ps, slew violations %d to %d,\
   %d cells added, %d resized, %d nets routed in %d s, %d violations, %d s in all" \
   [worst $before hold] [worst $after hold] [worst $before setup] [worst $after setup] \
-  [dict get $before slew] [dict get $after slew] $added $resized [llength $reroute] \
+  [dict get $before slew] [dict get $after slew] $added $resized [expr {[llength $reroute] + [llength $released]}] \
   $route_time $violations [expr {[clock seconds] - $started}]]
 if {[llength $misses] > 0} {
   puts "Routed ECO: FAIL, [join $misses {, }]; $figures"

@@ -97,12 +97,11 @@ one of the project's scripts measures it.
   within the outline frozen with the RTL (at most 280,000 um2), and 3:1
   would take 376,500 um2.
 - The routed ECO stage (`make top-eco`) repairs on the extracted wires and
-  routes only the changed nets again. On run 003 it closed hold at every
-  corner and every slew miss and left setup at -16.0 ps, but its database
-  failed LVS with 109 shorts. Taking the wires off every net whose pins
-  changed did not cure them; the way the stage holds the other nets' wires
-  during its detailed route is the next suspect. The final stage does not
-  use it until it passes LVS.
+  routes only the changed nets again, holding the other nets' wires as fixed
+  shapes. On run 005 its database passes LVS and electrical, with hold met
+  at every corner, but its hold cells on the key inputs cost their setup at
+  SS (-4.0 ps at 8 endpoints), and it routes 10 clock leaf nets again
+  (`runs/top-005e-routed-eco.rst`). The final stage does not use it.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
@@ -139,7 +138,7 @@ Icarus Verilog.
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make tile-check` | holds the placed tile to its floorplan and scan targets |
 | `make tile-final`, `make top-final`, `make tile-views` | each level to GDS, and the tile's views one corner a session |
-| `make top-eco` | the top's routed ECO: slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` does not use it, since its database failed LVS on run 003 |
+| `make top-eco` | the top's routed ECO: slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` does not use it |
 | `make views` | the hand-off views of both final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
