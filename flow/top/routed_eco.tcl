@@ -7,12 +7,13 @@ proc setting {name default} {
   }
   return $default
 }
-set input [file join $::env(RESULTS_DIR) [setting EMT_ECO_INPUT 5_route.odb]]
-set output [file join $::env(RESULTS_DIR) [setting EMT_ECO_OUTPUT 5_route_eco.odb]]
+set input [file join $::env(RESULTS_DIR) [setting EMT_ECO_INPUT 5_3_fillcell.odb]]
+set output [file join $::env(RESULTS_DIR) [setting EMT_ECO_OUTPUT 5_route.odb]]
 set sdc [setting EMT_ECO_SDC [setting EMT_TOP_SDC $::env(SDC_FILE)]]
 set hold_margin [setting EMT_ECO_HOLD_MARGIN 10]
 set setup_margin [setting EMT_ECO_SETUP_MARGIN 20]
 set slew_margin [setting EMT_ECO_SLEW_MARGIN 5]
+set clock_slew_limit [setting EMT_ECO_CLOCK_SLEW 60]
 set spef [file join $::env(RESULTS_DIR) routed_eco.spef]
 set started [clock seconds]
 
@@ -86,8 +87,10 @@ extract_wires $block $spef
 
 # Read the functional constraints on the built trees
 # The SDC measures the clock arrival for its port budgets as it is read, so
-# it follows the extraction. scan_en is held low, as in sign-off.
-unset -nocomplain ::env(EMT_TOP_FLOW)
+# it follows the extraction. They are read as the flow's, with its margins on
+# the key inputs' hold and on the clk/aclk crossing: on top run 006 this
+# session's extraction read the key inputs' hold at FF 9 ps above sign-off's
+# own (+4.2 ps against -5.0 ps).
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -121,8 +124,22 @@ proc worst {state check} {
 }
 set before [report_state "before"]
 
+# Find the register clock pins over the clock slew limit
+proc clock_pins_over {limit} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend found $pin $slew
+    }
+  }
+  return $found
+}
+set clock_slew_misses [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}]
+puts "Routed ECO:   $clock_slew_misses register clock pins over $clock_slew_limit ps"
+
 # Leave a clean input as it is
-if {[worst $before hold] >= 0 && [worst $before setup] >= 0
+if {[worst $before hold] >= 0 && [worst $before setup] >= 0 && $clock_slew_misses == 0
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
   file copy -force $input $output
   puts "Routed ECO: PASS, nothing to repair, input copied to $output\
@@ -192,6 +209,44 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 global_route -start_incremental
 
+# Give a far register its own clock repeater
+# A tree leaf whose wire runs far to one register leaves that register's
+# clock pin over the clock slew limit of 60 ps at TT (u_engine.req_valid of
+# top run 006, 90 um from its leaf buffer: 68.1 ps at TT, 71.8 ps at SS).
+# The session holds SS and FF, and the slew is taken at SS, the higher. A
+# repeater placed at the register takes the long wire's slew on its input
+# and drives the clock pin over a short one. Its nets are routed again.
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeated_nets {}
+set repeaters 0
+foreach {pin slew} [clock_pins_over $clock_slew_limit] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set register [$iterm getInst]
+  set leaf [$iterm getNet]
+  set name clock_repeater_$repeaters
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  # odb refuses to change the pins of a dont_touch net (ODB-0372, 0373)
+  $leaf setDoNotTouch 0
+  [$repeater findITerm A] connect $leaf
+  [$repeater findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  $leaf setDoNotTouch 1
+  $repeater setLocation {*}[$register getLocation]
+  $repeater setPlacementStatus PLACED
+  $repeater setDoNotTouch 1
+  $net setDoNotTouch 1
+  dict set clock_cells $repeater 1
+  dict set clock_nets $net 1
+  dict set repeated_nets $leaf 1
+  dict set repeated_nets $net 1
+  puts [format "Routed ECO: %s on %s, its clock pin at %.1f ps" $name [$register getName] $slew]
+  incr repeaters
+}
+puts "Routed ECO: $repeaters clock repeaters added"
+
 # Repair slew, setup and hold
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [dict keys $families]
@@ -242,7 +297,7 @@ global_route -end_incremental -allow_congestion
 set reroute [unrouted_nets $block]
 set clock_reroute 0
 dict for {net unused} $clock_nets {
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL" && ![dict exists $repeated_nets $net]} {
     incr clock_reroute
   }
 }
@@ -435,6 +490,10 @@ if {$placement_errors} {
   lappend misses "placement not legal"
 }
 set timing {}
+set clock_slew_after [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}]
+if {$clock_slew_after > 0} {
+  lappend timing "$clock_slew_after register clock pins over $clock_slew_limit ps"
+}
 foreach check {setup hold} {
   if {[worst $after $check] < 0} {
     lappend timing [format "%s WNS %.1f ps" $check [worst $after $check]]
@@ -446,9 +505,10 @@ foreach check {slew capacitance} {
   }
 }
 set figures [format "hold WNS %.1f to %.1f ps, setup WNS %.1f to %.1f ps, slew violations %d to %d,\
-  %d cells added, %d resized, %d nets routed in %d s, %d violations, %d s in all" \
+  clock pins over the limit %d to %d, %d clock repeaters, %d cells added, %d resized,\
+  %d nets routed in %d s, %d violations, %d s in all" \
   [worst $before hold] [worst $after hold] [worst $before setup] [worst $after setup] \
-  [dict get $before slew] [dict get $after slew] $added $resized [expr {[llength $reroute] + [llength $released]}] \
+  [dict get $before slew] [dict get $after slew] $clock_slew_misses $clock_slew_after $repeaters $added $resized [expr {[llength $reroute] + [llength $released]}] \
   $route_time $violations [expr {[clock seconds] - $started}]]
 if {[llength $misses] > 0} {
   puts "Routed ECO: FAIL, [join $misses {, }]; $figures"

@@ -41,8 +41,8 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
-top-eco: $(TOP_RESULTS)/5_route_eco.odb
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 top-ir-estimate: $(TOP_WORK)/ir/drop.txt
 
@@ -117,18 +117,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/clock.mk $(TO
 	$(call TOP_REPORT,5_1_grt)
 
 # Detailed route and fill
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	@echo "top-route: detailed route"
-	$(call TOP_TIMED,route) $(TOP_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call TOP_TIMED,route) $(TOP_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# Routed ECO: slew, setup and hold repair on the extracted wires, with only
-# the changed nets routed again
-# The final stage does not read it yet: on run 003 its database failed LVS
-# with 109 shorts.
-$(TOP_RESULTS)/5_route_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/routed_eco.tcl $(TOP_SDC)
+# Routed ECO: slew, clock pin slew, setup and hold repair on the extracted
+# wires, with only the changed nets routed again
+# A routed database with nothing to repair passes through unchanged.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FLOW)/routed_eco.tcl $(TOP_SDC)
 	@echo "top-eco: routed ECO"
 	$(call TOP_TIMED,eco) $(TOP_LATE_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/routed_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_routed_eco EMT_ECO_INPUT=5_route.odb EMT_ECO_OUTPUT=5_route_eco.odb
+	  RUN_LOG_NAME_STEM=5_4_routed_eco EMT_ECO_INPUT=5_3_fillcell.odb EMT_ECO_OUTPUT=5_route.odb
 
 # Final database, parasitics and GDS with the tile's GDS merged in
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.mk $(TOP_TILE_GDS) \
