@@ -1,5 +1,15 @@
 #!/bin/bash
 # Full sign-off of both levels
+#
+# Three phases, each with steps side by side where they share no files:
+#   1. the tile to GDS and its views (8 threads, as tile run 005);
+#   2. the top to GDS (12 threads), beside the tile's sign-off and the
+#      tile's own checks (3 threads);
+#   3. the top's sign-off (8 jobs), beside the top's own checks, the flat
+#      timing, the IR maps, the views and the grid report (one at a time,
+#      at most 4 threads each).
+# Thread counts are pinned, since a run repeats exactly only at the same
+# count. Both sign-off runs record their figures in runs/signoff.csv.
 
 cd "$(dirname "$0")/.." || exit 1
 out=build/signoff-all
@@ -7,7 +17,10 @@ rm -rf "$out"
 mkdir -p "$out"
 tile=build/emt_tile/results/asap7/emt_tile/base
 top=build/emt_top/results/asap7/emt_top/base
-threads=${SIGNOFF_THREADS:-8}
+tile_threads=${SIGNOFF_TILE_THREADS:-8}
+top_threads=${SIGNOFF_TOP_THREADS:-12}
+side_jobs=${SIGNOFF_SIDE_JOBS:-3}
+top_jobs=${SIGNOFF_TOP_JOBS:-8}
 
 # Run one named step, keep its log and its verdict
 step() {
@@ -16,37 +29,46 @@ step() {
   echo "signoff: $name started $(date +%H:%M:%S)"
   if "$@" > "$out/$name.log" 2>&1; then
     echo passed > "$out/$name.verdict"
-    echo "signoff: $name passed"
+    echo "signoff: $name passed $(date +%H:%M:%S)"
   else
     echo failed > "$out/$name.verdict"
-    echo "signoff: $name FAILED, last lines of $out/$name.log:"
+    echo "signoff: $name FAILED $(date +%H:%M:%S), last lines of $out/$name.log:"
     tail -n 15 "$out/$name.log" | sed 's/^/    /'
   fi
 }
 
-# Build both levels to GDS, the tile's views one corner a session
-step tile-build make tile-final tile-views TILE_THREADS=$threads
-step top-build make top-final TOP_THREADS=$threads
+# Phase 1: the tile to GDS, its views one corner a session
+step tile-build make tile-final tile-views TILE_THREADS=$tile_threads
 
-# Run the sign-off command on each level, the tile first
-step tile-signoff signoff run signoff/emt_tile.toml -j $threads --out build/signoff/tile
-step top-signoff signoff run signoff/emt_top.toml -j $threads --out build/signoff/top
+# Phase 2: the top to GDS, beside the tile's sign-off and own checks
+(
+  step top-build make top-final TOP_THREADS=$top_threads
+) &
+(
+  step tile-signoff signoff run signoff/emt_tile.toml -j $side_jobs --record --out build/signoff/tile
+  step reset-sim python3 scripts/reset_sim.py
+  step tile-scan python3 scripts/scan_shift.py emt_tile
+  step tile-layout python3 scripts/check_layout.py tile $tile/6_final.odb
+) &
+wait
 
-# Run the project's own checks
-step reset-sim python3 scripts/reset_sim.py
-step tile-scan python3 scripts/scan_shift.py emt_tile
-step top-scan python3 scripts/scan_shift.py emt_top
-step tile-layout python3 scripts/check_layout.py tile $tile/6_final.odb
-step top-layout python3 scripts/check_layout.py top $top/6_final.odb
-step flat-timing scripts/flat_timing.sh
-step ir-map make ir-map
-
-# Build the hand-off views and describe the grid as built
-step views make views
-step grid-report make grid-report
+# Phase 3: the top's sign-off, beside the top's own checks
+(
+  step top-signoff signoff run signoff/emt_top.toml -j $top_jobs --record --out build/signoff/top
+) &
+(
+  step top-scan python3 scripts/scan_shift.py emt_top
+  step top-layout python3 scripts/check_layout.py top $top/6_final.odb
+  step flat-timing scripts/flat_timing.sh
+  step ir-map make ir-map
+  # The views and the grid report read the built databases only
+  step views make views
+  step grid-report make grid-report
+) &
+wait
 
 # Count the verdicts
-expected=$(grep -c '^step ' "$0")
+expected=$(grep -c '^ *step ' "$0")
 passed=$(grep -l passed "$out"/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l failed "$out"/*.verdict 2>/dev/null | wc -l)
 if [ $((passed + failed)) -ne "$expected" ]; then

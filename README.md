@@ -138,14 +138,14 @@ Icarus Verilog.
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make tile-check` | holds the placed tile to its floorplan and scan targets |
 | `make tile-final`, `make top-final`, `make tile-views` | each level to GDS, and the tile's views one corner a session |
-| `make top-eco` | the top's routed ECO: slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` does not use it |
+| `make top-route`, `make top-eco` | the top's detailed route and fill, then its routed ECO: slew, clock pin slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` reads the ECO's database |
 | `make views` | the hand-off views of both final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
 | `make flat-timing` | times the top and its eight tile copies flat, in both modes at SS and FF |
 | `make layout-check` | utilization, SLVT, layers, channels, outline and clock arrival of both final databases |
 | `make ir-map` | the IR drop of both levels at 1.25 times peak, with map pictures |
-| `make signoff` | builds both levels to GDS, then runs `signoff` on each and every check above |
+| `make signoff` | builds both levels to GDS, then runs `signoff` on each (recording its figures in `runs/signoff.csv`) and every check above, in three phases with independent steps side by side, at pinned thread counts (tile 8, top 12) |
 | `make model`, `make model-test` | the Murphi protocol models, the reference model's tests |
 
 The documents are in `doc/`: the specification, the interface (ports,
