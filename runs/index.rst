@@ -229,3 +229,13 @@ something.
      - not run
      - 277,190 die
      - top-005e-routed-eco
+   * - top 006, midway balance
+     - top
+     - GDS, sign-off FAIL on slack (key-input hold at FF) and clocks (one clock pin's slew at TT); report lost with the machine
+     - +37.3 (sign-off)
+     - 0
+     - -5.0 (FF, sign-off)
+     - 0
+     - not read
+     - 277,190 die
+     - top-006-midway-balance
