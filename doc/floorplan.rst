@@ -1117,10 +1117,15 @@ every path between ``clk`` and ``aclk``, so that repair before routing covers
 what the estimated clock wires miss. Sign-off times the crossing with the
 figures above.
 
-Top run 003, whose database is the top's routed result, was built before the
-branch buffers, the compact leaves, the south repeaters, the balanced row
-groups and the trunk rule. Its leaves were cut by height, its row groups had
-chains counted from the tile's view, and its trunks had no rule of their own.
+After routing, the routed ECO stage (``flow/top/routed_eco.tcl``) reads the
+extracted wires and the flow's constraints, with their margins, and repairs
+slew, setup and hold; only the changed nets are routed again, while every
+other net's wires are held as fixed shapes. It also gives each register whose
+clock pin is over 60 ps of slew at SS a ``BUFx12f`` repeater of its own,
+placed at the register: a tree leaf whose wire runs far to one register left
+``u_engine.req_valid``'s clock pin at 68.1 ps at TT in top run 006, 90 um from
+its leaf buffer. The repeater delays that register's clock by its own delay,
+which the repair after it sees.
 
 Bank clocks
 ~~~~~~~~~~~
