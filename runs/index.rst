@@ -239,3 +239,13 @@ something.
      - not read
      - 277,190 die
      - top-006-midway-balance
+   * - tile 006, make signoff
+     - tile
+     - GDS, SIGNOFF PASS (27 checks), every recorded figure equal to run 005's
+     - +4.1 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 (judged)
+     - 7,250 die
+     - signoff-001-make-signoff

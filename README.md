@@ -16,49 +16,53 @@ level `emt_top`.
 ## Status
 
 The stage tile is signed off, also under the release bars; the top level is
-not. Tile run 005 on the RTL frozen at `6c7b75c` ended in SIGNOFF PASS with
-27 checks passing (`runs/tile-005-closure.rst`), and `signoff run --release`
-on it passed 28 checks from commit `86ddc9e` (`runs/release-tile.rst`).
+not yet. `make signoff` from an empty `build/` (commit `59090e1`, with the
+top's rows of `signoff/pending` taken off in `3b77cb3` before either
+sign-off step read them) rebuilt the tile as tile run 006, whose every stage
+and every recorded figure equal tile run 005's, and its sign-off gave
+SIGNOFF PASS with 27 checks passing (`runs/signoff-001-make-signoff.rst`).
+The reset simulation, the tile's scan shift and the tile's layout check
+passed in the same run. `signoff run --release` on tile run 005 passed 28
+checks from commit `86ddc9e` (`runs/release-tile.rst`).
 
-Top run 005 on that tile is routed, with GDS, on the flow of commit
-`8cf5743` (`runs/top-005-spaced-trunks.rst`). Its sign-off passes 26
-checks, among them equivalence, DRC, LVS, the IR drop, the gate-level runs
-and the electrical items, and fails on three small misses: one engine path
-misses setup at SS by 0.03 ps, 45 key inputs miss hold at FF by up to
-6.9 ps, and the east strip's response registers are clocked up to 84.7 ps
-before the mean of the `clk` registers at SS, against a port skew limit of
-45.5 ps. The cause of the last two is in the run's record: the clock balance
-read the tile pins late against a midway mean, and the estimated clock wires
-were slower than routed. The flow of commit `aaf71a5` balances on midway
-latencies and the routed clock wire capacitance; it has not been routed
-to the end yet.
+The same run builds the top as top run 007 on the flow of `59090e1`, which
+now ends in the routed ECO. Its stages up to global route equal run 006's,
+and the top's result until it completes is still run 006's: routed with GDS
+on the flow of `aaf71a5` (`runs/top-006-midway-balance.rst`), where setup
+(+37.3 ps at SS), port skew, LVS, IR, equivalence, the gate-level runs and
+the electrical items passed, and two misses failed sign-off: 18 key-input
+endpoints 5.0 ps short of hold at FF, and one register clock pin,
+`u_engine.req_valid`'s, at 68.1 ps of slew at TT against 60 ps. The
+routed ECO in the flow repairs both classes. Run 006's report was lost
+with the machine it ran on, before its DRC item was read.
 
-Every figure below comes from tile run 005 (flow of commit `335d40f`), top
-run 005 (flow of commit `8cf5743`), both on the RTL of `6c7b75c`, and from
-the checks run on their final databases, as the Run column says. The tile's
-sign-off figures are in `runs/signoff.csv`; the top's there are still run
-002's, until it passes and is recorded.
+Every figure below names its run. Tile figures come from tile run 006 in
+`make signoff` (equal to tile run 005's); top figures from top run 006
+where its sign-off gave them, otherwise from top run 005 (flow of commit
+`8cf5743`), all on the RTL of `6c7b75c`. The tile's sign-off figures are in
+`runs/signoff.csv`; the top's there are still run 002's, until `make
+signoff` records them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 key a cycle | 1.000 | bench `workload` |
 | Eight-move insert, one idle slot in 16 | 1,000 cycles | 570 | bench `insert8` |
-| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 005 and top run 005 |
+| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 006 and top run 005 |
 | Stage key-to-hit latency | 7 cycles | 6 | specification, bench latency 50 |
 | Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100%; mutants 30 of 30 and 20 of 20 at the top; both tile mutant items pass | sign-off at both levels |
 | Table occupancy at the first full insert | none set | 99.55% of 16,384 slots (99.40% under the old victim rule) | `make fill-run` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 under `--release` | tile run 005, tile release run |
-| Tile cells | 42,000 | 22,458 at synthesis, 28,748 routed | tile run 005 |
-| Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 005 |
-| Tile utilization | 62% | 61.3% | layout check, tile run 005 |
-| Tile static IR drop, bench workload | 0.3% at 1.0 x peak | 0.28% (1.97 mV) | tile run 005 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing; failing slack and clocks, and electrical on two rows of `signoff/pending` with no miss left under them (since removed); record open | top run 005 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 under `--release` | tile run 006 in `make signoff`; tile release run on run 005 |
+| Tile cells | 42,000 | 22,458 at synthesis, 28,748 routed | tile run 006 |
+| Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 006 |
+| Tile utilization | 62% | 61.3% | layout check, tile run 006 |
+| Tile static IR drop, bench workload | 0.3% at 1.0 x peak | 0.28% (1.97 mV) | tile run 005; passed again in tile run 006 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (key-input hold at FF) and clocks (one clock pin's slew at TT); DRC not read | top run 006 |
 | Top's own cells | 24,000 | 10,945 at synthesis | top run 005 |
-| Top setup at SS, routed | 0 ps | -0.03 ps (`u_engine.level_q[4]` into `u_engine.req_data[36]`), 1 endpoint | top run 005 |
-| Top hold at FF and TT, routed | 0 ps | -6.9 ps at FF over 45 endpoints (`key_tag[5]` into `lk_tag[101]`), met at TT | top run 005 |
-| Top port registers against the `clk` mean, every corner | 45.5 ps | 84.7 ps at SS, 60.8 ps at TT, 47.9 ps at FF (the east strip) | top run 005 |
-| Top clock pin slew at TT | 60 ps | 51.0 ps | top run 005 |
-| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% | top run 005 |
+| Top setup at SS, routed | 0 ps | +37.3 ps | top run 006 |
+| Top hold at FF and TT, routed | 0 ps | -5.0 ps at FF over 18 endpoints (`key_data[93]` into `lk_key[925]`) | top run 006 |
+| Top port registers against the `clk` mean, every corner | 45.5 ps | passes at every corner; the east strip's midway mean 12.4 ps before the `clk` mean at SS | top run 006 |
+| Top clock pin slew at TT | 60 ps | 68.1 ps at `u_engine.req_valid` | top run 006 |
+| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% | top run 005; passed again in top run 006 |
 | Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19%, VSS 2.28% (top 1.76% and 1.87%, tile 0.43% and 0.41%) | `make ir-map`, `runs/emt_top_ir_vdd.png` |
 | DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker, LVS passes, gatesim 24 of 24 at each level | tile run 005, top run 005 |
 | Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 005 |
@@ -71,45 +75,34 @@ sign-off figures are in `runs/signoff.csv`; the top's there are still run
 
 ## Open
 
-Each item is also a row of `signoff/pending`, where the sign-off command or
+Each item is also a row of `signoff/pending` where the sign-off command or
 one of the project's scripts measures it.
 
-- Top setup at SS: one path inside the engine, from `u_engine.level_q[4]`
-  into `u_engine.req_data[36]`, misses by 0.03 ps in run 005. The tree stage
-  read +16.8 ps on the estimate.
-- Top hold at FF on the key inputs: 45 endpoints miss by up to 6.9 ps in
-  run 005. The key registers are clocked 15.6 ps after the register nearest
-  the mean, from which the key inputs count, and the inputs lost 14 ps of
-  hold from the tree stage to the routed layout. The flow of `aaf71a5`
-  repairs them against 20 ps more.
-- Top port skew: the east strip's 37 response registers are clocked 84.7 ps
-  before the mean of the `clk` registers at SS in run 005 (60.8 ps at TT,
-  47.9 ps at FF, limit 45.5 ps). The flow of `aaf71a5` balances on midway
-  latencies and estimates clock wires at the capacitance that run 005's
-  trunk nets extract to; on run 005's tree stage that estimate predicts the
-  routed east strip within 11 ps.
+- The top is not signed off. Run 006 failed on two classes (above), which
+  the routed ECO now in the flow repairs; top run 007, built by `make
+  signoff` with that stage, had not finished when this README was written.
+  Its stages up to global route equal run 006's.
 - Flat timing of run 005: hold -13.8 ps at FF over 81 of the top's
-  endpoints, none across a tile boundary or inside a tile, and the engine
-  path above at SS. The R15 window now holds for all 32 banks.
+  endpoints, none across a tile boundary or inside a tile, and an engine
+  path at -0.03 ps at SS. The R15 window holds for all 32 banks. Flat timing
+  of run 006 was not run.
 - The top is 4.07 times as wide as tall, against about three times. The
   floorplan document derives why: the tile outline, eight tiles in a row with
   channels below 10 um and a bank row on each side allow no other ratio
   within the outline frozen with the RTL (at most 280,000 um2), and 3:1
   would take 376,500 um2.
-- The routed ECO stage (`make top-eco`) repairs on the extracted wires and
-  routes only the changed nets again, holding the other nets' wires as fixed
-  shapes. On run 005 its database passes LVS and electrical, with hold met
-  at every corner, but its hold cells on the key inputs cost their setup at
-  SS (-4.0 ps at 8 endpoints), and it routes 10 clock leaf nets again
-  (`runs/top-005e-routed-eco.rst`). The final stage does not use it.
+- The routed ECO routes the clock leaf nets that it touches again (10 on run
+  005, `runs/top-005e-routed-eco.rst`), and its clock repeater adds its own
+  delay to the repeated register's clock. Its key-input hold cells cost
+  setup at SS on run 005 (-4.0 ps at 8 endpoints).
+- Tile 0's `clk` pin read 68.9 ps of slew at TT in run 006. Sign-off judges
+  register clock pins, not a macro's, and the tile's own sign-off holds its
+  internal tree; the top's flow has no repeater for a macro pin.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
-- `make signoff` builds both levels from a clean checkout and runs every
-  check, but it has not run end to end in one go: the figures above come from
-  the stages and checks run one by one, as each run record says.
 - Release 1.0 has not been cut. The tile passes `signoff run --release`; the
-  top does not pass sign-off.
+  top does not pass sign-off yet.
 
 ## RTL freeze
 
