@@ -56,9 +56,44 @@ them.
 Top run 007
 -----------
 
-The top build started at 15:43:34 on 12 threads. Its stages up to global
-route equal run 006's on 8 threads: the tree stage +4.3 ps setup at SS and
-+3.6 ps hold at FF on the estimate, global route +44.6 ps and +4.9 ps, and
-the first detailed route pass left 21,849 violations, as in run 006
-(synthesis 1.2, floorplan 1.3, placement 11.1, clock tree 8.9, global route
-16.2 minutes).
+The top build started at 15:43:34 on 12 threads. Every stage up to the
+routed ECO equals run 006's on 8 threads: the tree stage +4.3 ps setup at SS
+and +3.6 ps hold at FF on the estimate, global route +44.6 ps and +4.9 ps,
+and the detailed route fell to 0 violations through the same passes
+(21,849, 1,605, 966, 36, 7, 7, 0). Synthesis took 1.2 minutes, floorplan
+1.3, placement 11.1, clock tree 8.9, global route 16.2, detailed route and
+fill 191.8 (run 006: 190.1 on 8 threads), the routed ECO 15.4.
+
+The routed ECO, on the flow's constraints (the key inputs carry 20 ps of
+extra hold there, the ``clk``/``aclk`` crossing 25 ps)::
+
+   Routed ECO:   hold  WNS SS     36.5 ps, FF    -24.8 ps, 108 endpoints failing
+   Routed ECO:   2 register clock pins over 60 ps
+   Routed ECO: clock_repeater_0 on u_engine.req_valid$_SDFF_PN0_, its clock pin at 71.8 ps
+   Routed ECO: clock_repeater_1 on u_tile_0, its clock pin at 71.4 ps
+   [INFO RSZ-0046] Found 154 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 104 hold buffers.
+   Routed ECO: detailed route of 216 changed and 197 released nets took 669 s, 0 violations, 0 nets open
+   Routed ECO:   setup WNS SS     14.8 ps, FF    280.6 ps, 0 endpoints failing
+   Routed ECO:   hold  WNS SS     40.9 ps, FF    -15.4 ps, 35 endpoints failing
+   Routed ECO: routed clean, timing still misses (hold WNS -15.4 ps); ... clock pins over the limit 2 to 0
+
+The worst hold endpoint before the repair, ``lk_key[925]`` at -24.8 ps, is
+the one that run 006's sign-off read at -5.0 ps: less the 20 ps of the flow's
+key-input margin, the ECO's extraction agrees with sign-off's within 0.2 ps.
+After it, the worst key input reads -15.4 ps on the flow's constraints
+(``lk_key[883]``), +4.6 ps without the margin. The comment in
+``flow/top/routed_eco.tcl`` that says its extraction read the key inputs 9 ps
+above sign-off is wrong: that +4.2 ps was the final stage's report, on the
+flow's constraints, not the ECO's.
+
+The repeaters cost setup where the repeated register launches: SS fell from
++37.3 ps to +14.8 ps, at the engine's clock gate enable
+``u_engine.g_level[2].u_gate.u_icg/ENA``. The ECO's search for clock pins
+takes every register clock pin, so tile 0's ``clk`` pin got one too, placed at
+the tile's origin.
+
+The top's build passed at 20:00:03 (final stage +14.8 ps setup at SS, +4.6 ps
+hold at FF on the sign-off constraints and the flow's extraction), and its
+sign-off started then, beside the top's own checks.
