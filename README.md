@@ -15,33 +15,33 @@ level `emt_top`.
 
 ## Status
 
-The stage tile is signed off, also under the release bars; the top level is
-not yet. `make signoff` from an empty `build/` (commit `59090e1`, with the
-top's rows of `signoff/pending` taken off in `3b77cb3` before either
-sign-off step read them) rebuilt the tile as tile run 006, whose every stage
-and every recorded figure equal tile run 005's, and its sign-off gave
-SIGNOFF PASS with 27 checks passing (`runs/signoff-001-make-signoff.rst`).
-The reset simulation, the tile's scan shift and the tile's layout check
-passed in the same run. `signoff run --release` on tile run 005 passed 28
-checks from commit `86ddc9e` (`runs/release-tile.rst`).
+The stage tile is signed off, also under the release bars. `make signoff`
+from an empty `build/` (commit `59090e1`, with the top's rows of
+`signoff/pending` taken off in `3b77cb3` before either sign-off step read
+them) rebuilt the tile as tile run 006, whose every stage and every recorded
+figure equal tile run 005's, and its sign-off gave SIGNOFF PASS with 27
+checks passing. The same run built the top as top run 007, which equals run
+006 through detailed routing and then passes through the routed ECO, now the
+flow's stage before the final database: by its extraction, hold at FF went
+from -4.8 ps to +4.6 ps on the key inputs, and the two clock pins over 60 ps got repeaters
+(`runs/signoff-001-make-signoff.rst`). `signoff run --release` on tile run
+005 passed 28 checks from commit `86ddc9e` (`runs/release-tile.rst`).
 
-The same run builds the top as top run 007 on the flow of `59090e1`, which
-now ends in the routed ECO. Its stages up to global route equal run 006's,
-and the top's result until it completes is still run 006's: routed with GDS
-on the flow of `aaf71a5` (`runs/top-006-midway-balance.rst`), where setup
-(+37.3 ps at SS), port skew, LVS, IR, equivalence, the gate-level runs and
-the electrical items passed, and two misses failed sign-off: 18 key-input
-endpoints 5.0 ps short of hold at FF, and one register clock pin,
-`u_engine.req_valid`'s, at 68.1 ps of slew at TT against 60 ps. The
-routed ECO in the flow repairs both classes. Run 006's report was lost
-with the machine it ran on, before its DRC item was read.
+The top's sign-off in that run had passed every check it had judged when this
+README was written, 25 of them: slack (36 items, every corner and both
+modes), clocks (16 items), electrical, LVS, equivalence, the gate-level runs,
+IR, power, the bench, coverage and the SDC checks among them. DRC, routing
+and mutants were still running. Of the project's own steps in the run, the
+reset simulation, the scan shift of both levels and the tile's layout check
+passed; the top's layout check failed on the aspect ratio alone, a listed
+miss (below).
 
 Every figure below names its run. Tile figures come from tile run 006 in
-`make signoff` (equal to tile run 005's); top figures from top run 006
-where its sign-off gave them, otherwise from top run 005 (flow of commit
-`8cf5743`), all on the RTL of `6c7b75c`. The tile's sign-off figures are in
-`runs/signoff.csv`; the top's there are still run 002's, until `make
-signoff` records them.
+`make signoff` (equal to tile run 005's); top figures from top run 007 in
+`make signoff` where its sign-off or checks have given them, otherwise from
+top run 005 (flow of commit `8cf5743`), all on the RTL of `6c7b75c`. The
+tile's sign-off figures are in `runs/signoff.csv`; the top's there are still
+run 002's until the top's sign-off ends and records them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,32 +56,33 @@ signoff` records them.
 | Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 006 |
 | Tile utilization | 62% | 61.3% | layout check, tile run 006 |
 | Tile static IR drop, bench workload | 0.3% at 1.0 x peak | 0.28% (1.97 mV) | tile run 005; passed again in tile run 006 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (key-input hold at FF) and clocks (one clock pin's slew at TT); DRC not read | top run 006 |
+| Top sign-off | SIGNOFF PASS | 25 checks passed, none failed, DRC, routing and mutants still running when written | top run 007 |
 | Top's own cells | 24,000 | 10,945 at synthesis | top run 005 |
-| Top setup at SS, routed | 0 ps | +37.3 ps | top run 006 |
-| Top hold at FF and TT, routed | 0 ps | -5.0 ps at FF over 18 endpoints (`key_data[93]` into `lk_key[925]`) | top run 006 |
-| Top port registers against the `clk` mean, every corner | 45.5 ps | passes at every corner; the east strip's midway mean 12.4 ps before the `clk` mean at SS | top run 006 |
-| Top clock pin slew at TT | 60 ps | 68.1 ps at `u_engine.req_valid` | top run 006 |
-| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% | top run 005; passed again in top run 006 |
+| Top setup at SS, routed | 0 ps | slack passes at every corner; +14.8 ps at SS in the final stage's report | top run 007 |
+| Top hold at FF and TT, routed | 0 ps | slack passes at every corner; +4.6 ps at FF in the final stage's report | top run 007 |
+| Top port registers against the `clk` mean, every corner | 45.5 ps | passes at every corner; port registers 650.4 to 684.9 ps against a mean of 664.8 ps at SS | top run 007, sign-off and layout check |
+| Top clock pin slew at TT | 60 ps | passes (clocks, 16 of 16 items); no register clock pin over 60 ps at SS after the ECO | top run 007 |
+| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% in run 005; passes in top run 007 | top run 005, top run 007 |
 | Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19%, VSS 2.28% (top 1.76% and 1.87%, tile 0.43% and 0.41%) | `make ir-map`, `runs/emt_top_ir_vdd.png` |
 | DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker, LVS passes, gatesim 24 of 24 at each level | tile run 005, top run 005 |
-| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 005 |
+| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 007 |
 | Aspect ratio of the top | about 3:1 | 4.07:1, derived in the floorplan document | layout check |
 | SLVT share | 25% a level | tile 3.5%, top 0% | layout check |
 | Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup -0.0 ps at SS, hold -13.8 ps at FF over 81 top endpoints; window 24.5 to 114.0 ps, all 32 banks inside | `runs/top-005-spaced-trunks.rst` |
 | Hold inside a tile, flat | 0 ps | +6.5 ps at FF, +20.6 ps at SS | flat timing of top run 005 |
-| Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | `make scan-shift` |
-| No control output unknown after reset | none | none | `make reset-sim` |
+| Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | scan shift in `make signoff`, tile run 006 and top run 007 |
+| No control output unknown after reset | none | none | reset simulation in `make signoff` |
 
 ## Open
 
 Each item is also a row of `signoff/pending` where the sign-off command or
 one of the project's scripts measures it.
 
-- The top is not signed off. Run 006 failed on two classes (above), which
-  the routed ECO now in the flow repairs; top run 007, built by `make
-  signoff` with that stage, had not finished when this README was written.
-  Its stages up to global route equal run 006's.
+- The top is not signed off yet: its sign-off in `make signoff` had judged
+  25 checks, all passing, and was still running DRC, routing and mutants
+  when this README was written. Run 006, without the routed ECO, failed on
+  key-input hold at FF and one clock pin's slew
+  (`runs/top-006-midway-balance.rst`).
 - Flat timing of run 005: hold -13.8 ps at FF over 81 of the top's
   endpoints, none across a tile boundary or inside a tile, and an engine
   path at -0.03 ps at SS. The R15 window holds for all 32 banks. Flat timing
@@ -91,18 +92,26 @@ one of the project's scripts measures it.
   channels below 10 um and a bank row on each side allow no other ratio
   within the outline frozen with the RTL (at most 280,000 um2), and 3:1
   would take 376,500 um2.
-- The routed ECO routes the clock leaf nets that it touches again (10 on run
-  005, `runs/top-005e-routed-eco.rst`), and its clock repeater adds its own
-  delay to the repeated register's clock. Its key-input hold cells cost
-  setup at SS on run 005 (-4.0 ps at 8 endpoints).
-- Tile 0's `clk` pin read 68.9 ps of slew at TT in run 006. Sign-off judges
-  register clock pins, not a macro's, and the tile's own sign-off holds its
-  internal tree; the top's flow has no repeater for a macro pin.
+- The routed ECO's clock repeaters add their own delay to the repeated
+  clock: in run 007 setup at SS fell from +37.3 ps to +14.8 ps at the
+  engine's clock gate enable `u_engine.g_level[2].u_gate.u_icg/ENA`; the
+  repeater on `u_engine.req_valid` is the likely cause, but the path was not
+  traced. Its search takes every register
+  clock pin, so tile 0's `clk` pin (71.4 ps at SS) got a repeater too,
+  placed at the tile's origin rather than at its pin. Its hold repair stops
+  short of its margin on the key inputs (RSZ-0064). A comment in the ECO
+  script misreads run 006: the 9 ps it names between its extraction and
+  sign-off's was the final stage's report; the ECO's extraction agrees with
+  sign-off's within 0.2 ps on the key inputs.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
-- Release 1.0 has not been cut. The tile passes `signoff run --release`; the
-  top does not pass sign-off yet.
+- The top's own checks of `make signoff` that come after its scan shift and
+  layout check (flat timing, the IR maps at 1.25 times peak, the views and
+  the grid report) were still running when this README was written; their
+  figures above are run 005's.
+- Release 1.0 has not been cut. The tile passes `signoff run --release`;
+  the top's `--release` run has not been made.
 
 ## RTL freeze
 
