@@ -97,3 +97,25 @@ the tile's origin.
 The top's build passed at 20:00:03 (final stage +14.8 ps setup at SS, +4.6 ps
 hold at FF on the sign-off constraints and the flow's extraction), and its
 sign-off started then, beside the top's own checks.
+
+The top's own checks in the same run:
+
+* scan shift: PASS, 9 chains, lengths 4,759 to 4,768 through the eight
+  tiles and one of 310, 0 bits differing;
+* layout check: FAIL on the aspect ratio alone (4.07:1, a listed miss), 7 of
+  8 passing: channels 9.912 to 9.960 um, SLVT 0%, no signal net above M7,
+  ``clk`` registers 647.4 to 711.8 ps (mean 664.8 ps) at SS, ``aclk``
+  registers 632.9 to 642.5 ps;
+* flat timing: FAIL, hold -3.9 ps at FF over 2 endpoints in both modes,
+  ``u_engine.req_data[39]`` and ``[73]`` into tile 0's ``mreq_out_data``
+  (-2.3 ps on the second), after the routed ECO's repeater on tile 0's
+  ``clk`` pin; setup +6.4 ps at SS, hold inside a tile copy +6.8 ps at FF,
+  the R15 window 24.0 to 142.6 ps with all 32 banks inside;
+* IR map at 1.25 times peak: PASS, VDD 12.30 + 3.04 mV = 2.191%, VSS
+  13.10 + 2.84 mV = 2.277% against 3%.
+
+The repeater on tile 0 is the cause of the flat miss: the ECO's search takes
+every register clock pin, the tile's view gives its ``clk`` pin a register's
+clock pin, and the repeater sits at the tile's origin. A macro's clock pin
+needs its own treatment (a repeater at the pin, with the hold of the paths
+into the tile repaired flat), or none, since sign-off does not judge it.

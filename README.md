@@ -63,13 +63,13 @@ run 002's until the top's sign-off ends and records them.
 | Top port registers against the `clk` mean, every corner | 45.5 ps | passes at every corner; port registers 650.4 to 684.9 ps against a mean of 664.8 ps at SS | top run 007, sign-off and layout check |
 | Top clock pin slew at TT | 60 ps | passes (clocks, 16 of 16 items); no register clock pin over 60 ps at SS after the ECO | top run 007 |
 | Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% in run 005; passes in top run 007 | top run 005, top run 007 |
-| Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19%, VSS 2.28% (top 1.76% and 1.87%, tile 0.43% and 0.41%) | `make ir-map`, `runs/emt_top_ir_vdd.png` |
+| Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19% (12.30 + 3.04 mV), VSS 2.28% (13.10 + 2.84 mV) | IR map in `make signoff`, top run 007 and tile run 006; `runs/emt_top_ir_vdd.png` |
 | DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker, LVS passes, gatesim 24 of 24 at each level | tile run 005, top run 005 |
 | Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 007 |
 | Aspect ratio of the top | about 3:1 | 4.07:1, derived in the floorplan document | layout check |
 | SLVT share | 25% a level | tile 3.5%, top 0% | layout check |
-| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup -0.0 ps at SS, hold -13.8 ps at FF over 81 top endpoints; window 24.5 to 114.0 ps, all 32 banks inside | `runs/top-005-spaced-trunks.rst` |
-| Hold inside a tile, flat | 0 ps | +6.5 ps at FF, +20.6 ps at SS | flat timing of top run 005 |
+| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +6.4 ps at SS; hold -3.9 ps at FF over 2 endpoints (`u_engine.req_data[39]` and `[73]` into tile 0); window 24.0 to 142.6 ps, all 32 banks inside | flat timing in `make signoff`, top run 007 |
+| Hold inside a tile, flat | 0 ps | +6.8 ps at FF, +20.8 ps at SS | flat timing in `make signoff`, top run 007 |
 | Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | scan shift in `make signoff`, tile run 006 and top run 007 |
 | No control output unknown after reset | none | none | reset simulation in `make signoff` |
 
@@ -83,10 +83,12 @@ one of the project's scripts measures it.
   when this README was written. Run 006, without the routed ECO, failed on
   key-input hold at FF and one clock pin's slew
   (`runs/top-006-midway-balance.rst`).
-- Flat timing of run 005: hold -13.8 ps at FF over 81 of the top's
-  endpoints, none across a tile boundary or inside a tile, and an engine
-  path at -0.03 ps at SS. The R15 window holds for all 32 banks. Flat timing
-  of run 006 was not run.
+- Flat timing of top run 007 misses hold at FF by 3.9 ps at 2 endpoints in
+  both modes, `u_engine.req_data[39]` and `[73]` into tile 0's
+  `mreq_out_data`: the routed ECO's repeater on tile 0's `clk` pin clocks
+  the tile later, which sign-off, timing the tile by its Liberty view, does
+  not show. Setup (+6.4 ps at SS), hold inside the tiles and the R15 window
+  pass.
 - The top is 4.07 times as wide as tall, against about three times. The
   floorplan document derives why: the tile outline, eight tiles in a row with
   channels below 10 um and a bank row on each side allow no other ratio
@@ -106,10 +108,8 @@ one of the project's scripts measures it.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
-- The top's own checks of `make signoff` that come after its scan shift and
-  layout check (flat timing, the IR maps at 1.25 times peak, the views and
-  the grid report) were still running when this README was written; their
-  figures above are run 005's.
+- The views and the grid report of `make signoff` were still running when
+  this README was written.
 - Release 1.0 has not been cut. The tile passes `signoff run --release`;
   the top's `--release` run has not been made.
 
