@@ -249,3 +249,13 @@ something.
      - 0 (judged)
      - 7,250 die
      - signoff-001-make-signoff
+   * - top 007, make signoff
+     - top
+     - GDS through the routed ECO; sign-off: every check judged passes, DRC still running when written
+     - +14.8 (final stage)
+     - 0
+     - +4.6 (FF, final stage); flat -3.9
+     - 0
+     - running
+     - 277,190 die
+     - signoff-001-make-signoff
