@@ -108,8 +108,10 @@ one of the project's scripts measures it.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
-- The views and the grid report of `make signoff` were still running when
-  this README was written.
+- `make signoff` had not ended when this README was written: of its 13
+  steps, 12 had given their verdict (the views and the grid report passed;
+  the top's layout check and flat timing failed, as above) and the top's
+  sign-off was still in DRC.
 - Release 1.0 has not been cut. The tile passes `signoff run --release`;
   the top's `--release` run has not been made.
 
