@@ -19,17 +19,17 @@ emt_tile,wire_length_um,260349
 emt_top,bench_bist_cycles,2592
 emt_top,bench_insert8_cycles,570
 emt_top,bench_lookups_per_cycle,1
-emt_top,bench_peak_end_ns,4598.6
+emt_top,bench_peak_end_ns,4636.8
 emt_top,bench_peak_start_ns,834.9
-emt_top,cell_area_um2,2629.14
-emt_top,core_area_um2,274436
-emt_top,die_area_um2,277291
-emt_top,excepted_endpoints,0
-emt_top,exceptions,2
-emt_top,hold_slack_ns,-0.025158
+emt_top,cell_area_um2,2912.79
+emt_top,core_area_um2,274338
+emt_top,die_area_um2,277193
+emt_top,excepted_endpoints,3570
+emt_top,exceptions,3
+emt_top,hold_slack_ns,0.004564
 emt_top,period_ns,0.909
-emt_top,power_mw,260.451
-emt_top,setup_slack_ns,-0.053706
-emt_top,synth_cells,10822
-emt_top,timed_endpoints,58694
-emt_top,wire_length_um,1.18794e+06
+emt_top,power_mw,406.616
+emt_top,setup_slack_ns,0.014849
+emt_top,synth_cells,10945
+emt_top,timed_endpoints,54956
+emt_top,wire_length_um,1.20477e+06
