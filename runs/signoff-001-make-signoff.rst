@@ -119,3 +119,10 @@ every register clock pin, the tile's view gives its ``clk`` pin a register's
 clock pin, and the repeater sits at the tile's origin. A macro's clock pin
 needs its own treatment (a repeater at the pin, with the hold of the paths
 into the tile repaired flat), or none, since sign-off does not judge it.
+
+The top's sign-off, on eight jobs beside the top's own checks, ended at about
+21:28 (DRC last, 5,284 s)::
+
+   SIGNOFF PASS emt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote the top's figures to ``runs/signoff.csv``.

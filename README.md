@@ -27,21 +27,22 @@ from -4.8 ps to +4.6 ps on the key inputs, and the two clock pins over 60 ps got
 (`runs/signoff-001-make-signoff.rst`). `signoff run --release` on tile run
 005 passed 28 checks from commit `86ddc9e` (`runs/release-tile.rst`).
 
-The top's sign-off in that run had passed every check it had judged when this
-README was written, 25 of them: slack (36 items, every corner and both
-modes), clocks (16 items), electrical, LVS, equivalence, the gate-level runs,
-IR, power, the bench, coverage and the SDC checks among them. DRC, routing
-and mutants were still running. Of the project's own steps in the run, the
-reset simulation, the scan shift of both levels and the tile's layout check
-passed; the top's layout check failed on the aspect ratio alone, a listed
-miss (below).
+The top's sign-off in that run ended in SIGNOFF PASS with 29 checks passing
+(`SIGNOFF PASS emt_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record`), among them slack (36 items, every corner and both modes),
+clocks (16 items), electrical, DRC, LVS, equivalence, the gate-level runs,
+IR, power, the bench, coverage and mutants. Of the project's own steps in the
+run, the reset simulation, the scan shift of both levels, the tile's layout
+check, the IR maps, the views and the grid report passed; the top's layout
+check failed on the aspect ratio, a listed miss, and flat timing on two hold
+paths into tile 0 (below).
 
 Every figure below names its run. Tile figures come from tile run 006 in
 `make signoff` (equal to tile run 005's); top figures from top run 007 in
 `make signoff` where its sign-off or checks have given them, otherwise from
 top run 005 (flow of commit `8cf5743`), all on the RTL of `6c7b75c`. The
-tile's sign-off figures are in `runs/signoff.csv`; the top's there are still
-run 002's until the top's sign-off ends and records them.
+sign-off figures of both levels are in `runs/signoff.csv`, recorded by that
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,7 +57,7 @@ run 002's until the top's sign-off ends and records them.
 | Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 006 |
 | Tile utilization | 62% | 61.3% | layout check, tile run 006 |
 | Tile static IR drop, bench workload | 0.3% at 1.0 x peak | 0.28% (1.97 mV) | tile run 005; passed again in tile run 006 |
-| Top sign-off | SIGNOFF PASS | 25 checks passed, none failed, DRC, routing and mutants still running when written | top run 007 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top run 007 in `make signoff` |
 | Top's own cells | 24,000 | 10,945 at synthesis | top run 005 |
 | Top setup at SS, routed | 0 ps | slack passes at every corner; +14.8 ps at SS in the final stage's report | top run 007 |
 | Top hold at FF and TT, routed | 0 ps | slack passes at every corner; +4.6 ps at FF in the final stage's report | top run 007 |
@@ -78,11 +79,6 @@ run 002's until the top's sign-off ends and records them.
 Each item is also a row of `signoff/pending` where the sign-off command or
 one of the project's scripts measures it.
 
-- The top is not signed off yet: its sign-off in `make signoff` had judged
-  25 checks, all passing, and was still running DRC, routing and mutants
-  when this README was written. Run 006, without the routed ECO, failed on
-  key-input hold at FF and one clock pin's slew
-  (`runs/top-006-midway-balance.rst`).
 - Flat timing of top run 007 misses hold at FF by 3.9 ps at 2 endpoints in
   both modes, `u_engine.req_data[39]` and `[73]` into tile 0's
   `mreq_out_data`: the routed ECO's repeater on tile 0's `clk` pin clocks
