@@ -104,12 +104,10 @@ one of the project's scripts measures it.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first).
-- `make signoff` had not ended when this README was written: of its 13
-  steps, 12 had given their verdict (the views and the grid report passed;
-  the top's layout check and flat timing failed, as above) and the top's
-  sign-off was still in DRC.
-- Release 1.0 has not been cut. The tile passes `signoff run --release`;
-  the top's `--release` run has not been made.
+- `make signoff` passed 11 of its 13 steps: the top's layout check (aspect
+  ratio) and flat timing (two hold paths into tile 0) failed, as above.
+- Release 1.0 has not been cut: the top passes sign-off, but its
+  `--release` run has not been made. The tile passes `signoff run --release`.
 
 ## RTL freeze
 
