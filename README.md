@@ -48,7 +48,7 @@ run.
 |---|---|---|---|
 | Throughput | 1 key a cycle | 1.000 | bench `workload` |
 | Eight-move insert, one idle slot in 16 | 1,000 cycles | 570 | bench `insert8` |
-| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 006 and top run 005 |
+| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 006 and top run 007 |
 | Stage key-to-hit latency | 7 cycles | 6 | specification, bench latency 50 |
 | Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100%; mutants 30 of 30 and 20 of 20 at the top; both tile mutant items pass | sign-off at both levels |
 | Table occupancy at the first full insert | none set | 99.55% of 16,384 slots (99.40% under the old victim rule) | `make fill-run` |
