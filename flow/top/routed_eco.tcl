@@ -88,9 +88,10 @@ extract_wires $block $spef
 # Read the functional constraints on the built trees
 # The SDC measures the clock arrival for its port budgets as it is read, so
 # it follows the extraction. They are read as the flow's, with its margins on
-# the key inputs' hold and on the clk/aclk crossing: on top run 006 this
-# session's extraction read the key inputs' hold at FF 9 ps above sign-off's
-# own (+4.2 ps against -5.0 ps).
+# the key inputs' hold and on the clk/aclk crossing, so the hold slack shown
+# here is the margin lower than sign-off's. Less that margin, this session's
+# extraction on top run 007 read the key inputs' hold at FF as -4.8 ps, where
+# sign-off read -5.0 ps on the same routed database of run 006.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -125,9 +126,15 @@ proc worst {state check} {
 set before [report_state "before"]
 
 # Find the register clock pins over the clock slew limit
+# A macro's clock pin is left out: a tile's clk pin leads into the tile's own
+# tree, whose view takes the pin's slew into its arcs, and a repeater there
+# delays the whole tile. On top run 007 the repeater on tile 0's clk pin
+# (71.4 ps at SS) left flat timing with a hold miss of -3.9 ps at FF from
+# u_engine.req_data into tile 0, which the tile's view did not show here.
 proc clock_pins_over {limit} {
   set found {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
       lappend found $pin $slew
