@@ -1125,7 +1125,14 @@ clock pin is over 60 ps of slew at SS a ``BUFx12f`` repeater of its own,
 placed at the register: a tree leaf whose wire runs far to one register left
 ``u_engine.req_valid``'s clock pin at 68.1 ps at TT in top run 006, 90 um from
 its leaf buffer. The repeater delays that register's clock by its own delay,
-which the repair after it sees.
+which the repair after it sees. A macro's clock pin gets no repeater: a tile's
+``clk`` pin leads into the tile's own tree, whose view takes the pin's slew
+into its arcs, and a repeater there delays the whole tile. In top run 007 a
+repeater on tile 0's ``clk`` pin (71.4 ps at SS) left flat timing with a hold
+miss of -3.9 ps at FF into tile 0, which the tile's view did not show; in top
+run 008 the pin is left at 72.0 ps at SS (the other seven tiles' pins read
+53.8 to 57.8 ps), and flat timing, which times the tile's own tree from that
+pin, passes.
 
 Bank clocks
 ~~~~~~~~~~~

@@ -251,11 +251,31 @@ something.
      - signoff-001-make-signoff
    * - top 007, make signoff
      - top
-     - GDS through the routed ECO; sign-off: every check judged passes, DRC still running when written
-     - +14.8 (final stage)
+     - GDS through the routed ECO, SIGNOFF PASS (29 checks); flat timing FAIL (hold into tile 0)
+     - +14.8 (sign-off)
      - 0
-     - +4.6 (FF, final stage); flat -3.9
+     - +4.6 (FF, sign-off); flat -3.9
      - 0
-     - running
+     - 0 (judged)
      - 277,190 die
      - signoff-001-make-signoff
+   * - tile 006, make signoff again
+     - tile
+     - up to date; SIGNOFF PASS (27 checks), figures unchanged
+     - +4.1 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 (judged)
+     - 7,250 die
+     - signoff-002-make-signoff
+   * - top 008, make signoff
+     - top
+     - routed ECO without a repeater on tile 0's clk pin, GDS, SIGNOFF PASS (29 checks); flat timing PASS
+     - +18.2 (sign-off); flat +8.9
+     - 0
+     - +0.7 (FF, sign-off); flat +0.7
+     - 0
+     - 0 (judged)
+     - 277,190 die
+     - signoff-002-make-signoff
