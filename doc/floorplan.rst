@@ -1005,7 +1005,9 @@ times, and the planned logic power), draws each rail of the top
 (``runs/emt_top_ir_vdd.png`` and ``runs/emt_top_ir_vss.png``) and adds the
 worst drop of each level. Sign-off's own ``ir`` check solves each level at
 1.0 times with the power of its workload, every bank at 8 mW. The figures
-come from tile run 005 and top run 003.
+come from top run 008 and tile run 006 in sign-off run 002 (the IR map, and
+both sign-offs' ``ir`` items), which gave the same drops as top run 003 and
+tile run 005.
 
 .. list-table::
    :header-rows: 1

@@ -9,23 +9,24 @@ You place it as one macro, feed it from a bump array over its whole area, and
 connect the ports described in :doc:`interface`. How the outline, grid and
 clocking are derived is explained in :doc:`floorplan`.
 
-Figures marked "top run 003" or "tile run 005" come from the builds that
-the views describe (records "Top run 003: closure on the refrozen RTL" and
-"Tile run 005: closure on the refrozen RTL"). Figures marked with an earlier
-run were measured there and have not been measured again.
+Figures marked "top run 008" or "tile run 006" come from the builds that
+the views describe (records "Sign-off run 002: make signoff after the routed
+ECO's fix" and "Sign-off run 001: make signoff from an empty build"; tile run
+006 equals tile run 005 in every recorded figure). Figures marked with an
+earlier run were measured there and have not been measured again.
 
 Outline and tile row
 --------------------
 
 The block is a rectangle with its origin at the lower left corner, 1,062.77
-x 260.82 um in the LEF of top run 003, with tile channels of 9.912 to
+x 260.82 um in the LEF of top run 008, with tile channels of 9.912 to
 9.960 um. The width follows from the tile row and the height from the two
 bank rows, so the block is about four times as wide as tall.
 
 The eight tiles stand in one row, unrotated (R0), between the north and south
 bank rows, with the west column (engine, BIST, AXI4-Lite slave, ingress
 register) to their west and the east strip (egress register) to their east.
-Each tile is 119.88 x 60.48 um. In top run 002 the row spans y = 100.032 to
+Each tile is 119.88 x 60.48 um. In top run 008 the row spans y = 100.032 to
 160.512 um:
 
 .. list-table::
@@ -36,19 +37,19 @@ Each tile is 119.88 x 60.48 um. In top run 002 the row spans y = 100.032 to
    * - 0
      - 25.104
    * - 1
-     - 154.992
+     - 154.896
    * - 2
-     - 284.832
+     - 284.736
    * - 3
-     - 414.720
+     - 414.528
    * - 4
-     - 544.560
+     - 544.368
    * - 5
-     - 674.448
+     - 674.160
    * - 6
-     - 804.336
+     - 804.000
    * - 7
-     - 934.176
+     - 933.792
 
 You do not connect to the tiles. They matter to you only as the source of
 the lookup latency along the row and of the supply current under the bumps.
@@ -72,26 +73,26 @@ integrate.
      - Pins
      - Layer
      - Region
-     - Placed in top run 003
+     - Placed in top run 008
    * - West
      - ``clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
      - 119
      - M4
      - the tile row widened by 20 um each way, y = 80.08 to 180.56 um
-     - y = 124.70 to 136.04 um, ``clk`` at 180.48 um
+     - y = 124.70 to 135.96 um, ``clk`` at 180.48 um
    * - East
      - ``res_*``
      - 37
      - M4
      - level with the tile row, y = 100.08 to 160.56 um
-     - y = 128.64 to 132.10 um
+     - y = 128.64 to 132.12 um
    * - South, west end
      - ``axi_*``, ``aclk``, ``aresetn``, ``scan_en``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
      - 127
      - M5
      - x = 2 to 23.08 um
-     - x = 2.02 to 23.04 um, ``scan_out`` at 11.52 to 12.29 um
+     - x = 2.02 to 23.06 um, ``scan_out`` at 11.52 to 12.31 um
 
 The keys feed the ingress register in the west column, so their region is
 centred on the tile row. Chains 0 to 7 end in tile 7, so their outputs leave
@@ -115,7 +116,7 @@ Supplies and bumps
 The block has one supply pair, VDD and VSS, with no other domain. Its supply
 pins are the M9 straps of its M8 and M9 mesh, and the block expects to be fed
 from bumps above it. The straps are 1.6 um wide and alternate between VDD and
-VSS every 5 um, so each net has a strap every 10 um. In top run 002 the first
+VSS every 5 um, so each net has a strap every 10 um. In top run 008 the first
 VDD strap is centred at x = 5 um and the first VSS strap at x = 10 um, and
 each net has 106 straps. The grid as built, layer by layer, is tabulated in
 :doc:`floorplan`, section "Power grid".
@@ -147,10 +148,10 @@ straps, which the top reaches from M7. You do not connect to them.
 
 The block may drop 3% of the supply at 1.25 times its peak workload, which is
 2.4% at 1.0 times (0.3% in the tiles and 2.1% in the top grid). Sign-off
-measured 1.70% per rail on the top grid with its workload (top run 002), and
-the IR map at 1.25 times the planned peak gives 2.19% on VDD and 2.23% on VSS
-for both levels together (top run 002). Any drop in the package and the bumps
-comes on top of this. The planned power is about 400 mW, or 571 mA at 0.70 V
+measured 1.69% (11.85 mV) on the top grid with its workload and 8 mW a bank
+(top run 008), and the IR map at 1.25 times the planned peak gives 2.19% on
+VDD and 2.28% on VSS for both levels together (top run 008 with tile run
+006). Any drop in the package and the bumps comes on top of this. The planned power is about 400 mW, or 571 mA at 0.70 V
 (5.4 mA a bump).
 
 Clocks
@@ -187,13 +188,27 @@ block the two register trees are balanced to each other, so you align the
 edges at the ports and not deeper.
 
 The clock insertion delay is the mean clock arrival at the block's registers.
-Sign-off's clock check reported a mean arrival of 864.6 ps for ``clk`` at SS
-in func mode (top run 002). At
-the clock tree stage of the same run the top's ``clk`` registers averaged
-830.8 ps, its ``aclk`` registers 828.3 ps and the tiles' registers 798.8 ps at
-SS. The FF figure has not been measured on the routed block; the trunk trial
-gave 556 to 579 ps (top run 001). The Liberty views carry the insertion delay
-in every clock-to-output arc.
+Sign-off's clock check reported these means in both modes (top run 008):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 664.8 ps
+     - 535.1 ps
+     - 459.4 ps
+   * - ``aclk``
+     - 636.9 ps
+     - 508.0 ps
+     - 432.0 ps
+
+Its clock skew figure was 69.1 ps and its port skew figure, which it holds to
+45.5 ps against the mean, 21.8 ps. The Liberty views
+carry the insertion delay in every clock-to-output arc.
 
 In the shift mode both clock ports carry the same 100 MHz shift clock. The
 constraints assume a ``BUFx8_ASAP7_75t_R`` driving each clock port.
@@ -251,7 +266,7 @@ tied low.
    * - Chain
      - Clock
      - Path
-     - Flops in top run 003
+     - Flops in top run 008
    * - 0 to 7
      - ``clk``
      - ``scan_in[i]``, chain i of tiles 0 to 7 in order, then the top's
@@ -419,8 +434,9 @@ should allow for them:
        mode.
    * - Power
      - no Liberty view carries power. The 400 mW of the whole block and 8 mW
-       a bank are plan figures. Sign-off measured 18.5 mW for one tile at TT
-       with the sign-off workload (tile run 004).
+       a bank are plan figures. Sign-off measured 18.3 mW for one tile at TT
+       with the sign-off workload (tile run 006), and 406.6 mW for the block
+       with the same workload and each bank set to 8 mW (top run 008).
    * - Bank layout
      - the GDS holds no bank layout, only the empty cell named
        ``fakeram7_256x256``
