@@ -53,3 +53,21 @@ Lines of the tile's run with seed 1::
    [cycle 8434] BIST with a stuck bit after a failed BIST: result 7, moves 0, 2594 cycles
    [cycle 11614] BIST without a fault after failed BISTs: result 6, moves 0, 2592 cycles
    BENCH PASS
+
+On the final netlists of sign-off run 002
+-----------------------------------------
+
+The gate-level check ran the same ``bist`` runs again in sign-off run 002, on
+top run 008's final netlist (with the eight tiles as tile run 006's netlist)
+and on tile run 006's, and all eight passed (four at each level, three
+random starts and all ones). Lines of the top's run with seed 1::
+
+   [cycle 2964] BIST: fail map 00000000, 32 of 32 banks pass
+   [cycle 2970] BIST: result 6, moves 0, 2592 cycles
+   FIGURE bist_cycles 2592
+   [cycle 5782] BIST with a stuck bit: fail map 00400000, 31 of 32 banks pass
+   [cycle 8428] BIST with a stuck bit after a failed BIST: fail map 00000008, 31 of 32 banks pass
+   [cycle 11608] BIST without a fault after failed BISTs: fail map 00000000, 32 of 32 banks pass
+   BENCH PASS
+
+The tile's run with seed 1 prints the same fail maps at the same cycles.

@@ -279,3 +279,13 @@ something.
      - 0 (judged)
      - 277,190 die
      - signoff-002-make-signoff
+   * - release 1.0
+     - both
+     - ``signoff run --release`` on tile run 006 and top run 008 from ``b5613ab``: SIGNOFF PASS at both levels (27 and 29 checks)
+     - +4.1, +18.2 (sign-off)
+     - 0
+     - +8.8, +0.7 (sign-off)
+     - 0
+     - 0 (judged)
+     - 7,250 and 277,190 die
+     - release-1.0

@@ -33,3 +33,8 @@ Not applicable, as the command gives: frozen (the configuration freezes
 nothing), macros (the tile holds none), antenna (the kit has no antenna
 rules), rebuilt (no view is listed), levels (no hardened block inside) and
 faults (none listed).
+
+The 1.0 release run of the tile, on tile run 006 from commit ``b5613ab``,
+is recorded with the top's in ``runs/release-1.0.rst``: SIGNOFF PASS with 27
+checks passing; lock was not applicable in the clean clone it ran in and
+passed on its own in the project's checkout.

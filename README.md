@@ -15,63 +15,60 @@ level `emt_top`.
 
 ## Status
 
-The stage tile is signed off, also under the release bars. `make signoff`
-from an empty `build/` (commit `59090e1`, with the top's rows of
-`signoff/pending` taken off in `3b77cb3` before either sign-off step read
-them) rebuilt the tile as tile run 006, whose every stage and every recorded
-figure equal tile run 005's, and its sign-off gave SIGNOFF PASS with 27
-checks passing. The same run built the top as top run 007, which equals run
-006 through detailed routing and then passes through the routed ECO, now the
-flow's stage before the final database: by its extraction, hold at FF went
-from -4.8 ps to +4.6 ps on the key inputs, and the two clock pins over 60 ps got repeaters
-(`runs/signoff-001-make-signoff.rst`). `signoff run --release` on tile run
-005 passed 28 checks from commit `86ddc9e` (`runs/release-tile.rst`).
+Both levels are signed off. `make signoff` from commit `6e736b4` gave
+SIGNOFF PASS at `emt_tile` (27 checks) and at `emt_top` (29 checks: slack
+over 36 items at every corner and both modes, clocks, electrical, DRC, LVS,
+equivalence, the gate-level runs, IR, power, the bench, coverage and
+mutants), and 12 of its 13 steps passed: the reset simulation, the scan shift
+of both levels, both layout checks but the top's aspect ratio, flat timing,
+the IR maps at 1.25 times peak, the views and the grid report
+(`runs/signoff-002-make-signoff.rst`). The step that fails is the top's
+layout check, on its aspect ratio alone, a listed miss in
+`signoff/pending`. Release 1.0 is commit `b5613ab`: `signoff run --release` gave SIGNOFF PASS at both levels on it (below).
 
-The top's sign-off in that run ended in SIGNOFF PASS with 29 checks passing
-(`SIGNOFF PASS emt_top: 29 passed; not applicable: frozen, antenna, rebuilt,
-faults, record`), among them slack (36 items, every corner and both modes),
-clocks (16 items), electrical, DRC, LVS, equivalence, the gate-level runs,
-IR, power, the bench, coverage and mutants. Of the project's own steps in the
-run, the reset simulation, the scan shift of both levels, the tile's layout
-check, the IR maps, the views and the grid report passed; the top's layout
-check failed on the aspect ratio, a listed miss, and flat timing on two hold
-paths into tile 0 (below).
+That run rebuilt the top from its routed ECO on (top run 008), on the build
+that `make signoff` had made from an empty `build/` at commit `59090e1`
+(`runs/signoff-001-make-signoff.rst`): the only flow input changed since is
+the routed ECO, which now leaves a macro's clock pin to the macro's own
+tree. Make found the tile (tile run 006, equal to tile run 005 in every
+recorded figure) and every top stage before the ECO up to date, as a build
+from empty at the same thread counts would make them (run 001 reproduced
+tile run 005 and top run 006 exactly through detailed routing).
 
-Every figure below names its run. Tile figures come from tile run 006 in
-`make signoff` (equal to tile run 005's); top figures from top run 007 in
-`make signoff` where its sign-off or checks have given them, otherwise from
-top run 005 (flow of commit `8cf5743`), all on the RTL of `6c7b75c`. The
-sign-off figures of both levels are in `runs/signoff.csv`, recorded by that
-run.
+Every figure below names its run. Tile figures come from tile run 006;
+top figures from top run 008 in `make signoff` where its sign-off or checks
+give them, otherwise from top run 005 (flow of commit `8cf5743`), all on the
+RTL of `6c7b75c`. The sign-off figures of both levels are in
+`runs/signoff.csv`, recorded at commit `b5613ab` by sign-off run 002.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 key a cycle | 1.000 | bench `workload` |
 | Eight-move insert, one idle slot in 16 | 1,000 cycles | 570 | bench `insert8` |
-| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 006 and top run 007 |
+| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both final netlists | bench `bist`, gatesim in tile run 006 and top run 008 |
 | Stage key-to-hit latency | 7 cycles | 6 | specification, bench latency 50 |
 | Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100%; mutants 30 of 30 and 20 of 20 at the top; both tile mutant items pass | sign-off at both levels |
 | Table occupancy at the first full insert | none set | 99.55% of 16,384 slots (99.40% under the old victim rule) | `make fill-run` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 under `--release` | tile run 006 in `make signoff`; tile release run on run 005 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 27 under `--release` for 1.0 | tile run 006 in `make signoff`; release 1.0 |
 | Tile cells | 42,000 | 22,458 at synthesis, 28,748 routed | tile run 006 |
 | Tile setup at SS, hold, routed | 0 ps | +4.1 ps, +8.8 ps | tile run 006 |
 | Tile utilization | 62% | 61.3% | layout check, tile run 006 |
-| Tile static IR drop, bench workload | 0.3% at 1.0 x peak | 0.28% (1.97 mV) | tile run 005; passed again in tile run 006 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top run 007 in `make signoff` |
-| Top's own cells | 24,000 | 10,945 at synthesis | top run 005 |
-| Top setup at SS, routed | 0 ps | slack passes at every corner; +14.8 ps at SS in the final stage's report | top run 007 |
-| Top hold at FF and TT, routed | 0 ps | slack passes at every corner; +4.6 ps at FF in the final stage's report | top run 007 |
-| Top port registers against the `clk` mean, every corner | 45.5 ps | passes at every corner; port registers 650.4 to 684.9 ps against a mean of 664.8 ps at SS | top run 007, sign-off and layout check |
-| Top clock pin slew at TT | 60 ps | passes (clocks, 16 of 16 items); no register clock pin over 60 ps at SS after the ECO | top run 007 |
-| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65%, VSS 1.69% in run 005; passes in top run 007 | top run 005, top run 007 |
-| Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19% (12.30 + 3.04 mV), VSS 2.28% (13.10 + 2.84 mV) | IR map in `make signoff`, top run 007 and tile run 006; `runs/emt_top_ir_vdd.png` |
-| DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker, LVS passes, gatesim 24 of 24 at each level | tile run 005, top run 005 |
-| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 007 |
+| Tile static IR drop, bench workload | 0.3% at 1.0 x peak | VDD 0.27% (1.87 mV), VSS 0.28% (1.97 mV) | tile run 006, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 29 under `--release` for 1.0 | top run 008 in `make signoff`; release 1.0 |
+| Top's own cells | 24,000 | 10,945 at synthesis | top run 008, sign-off |
+| Top setup at SS, routed | 0 ps | +18.2 ps, worst over every corner and mode (final stage: +24.7 ps at SS, `key_data[11]` into `lk_key[843]`) | top run 008, sign-off |
+| Top hold at FF and TT, routed | 0 ps | +0.7 ps, worst over every corner and mode (`u_engine.req_data[111]` into `u_engine.req_valid/SI` at FF) | top run 008, sign-off |
+| Top port registers against the `clk` mean, every corner | 45.5 ps | passes at every corner; port registers 650.4 to 685.5 ps against a mean of 675.2 ps at SS | top run 008, sign-off and layout check |
+| Top clock pin slew at TT | 60 ps | passes (clocks, 16 of 16 items); no register clock pin over 60 ps at SS after the ECO; tile 0's `clk` pin, a block's pin that no check judges, 72.0 ps at SS | top run 008, `scripts/tile_clock_pins.tcl` |
+| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65% (11.5 mV), VSS 1.69% (11.9 mV) | top run 008, sign-off |
+| Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19% (12.30 + 3.04 mV), VSS 2.28% (13.10 + 2.84 mV) | IR map in `make signoff`, top run 008 and tile run 006; `runs/emt_top_ir_vdd.png` |
+| DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker, LVS passes, gatesim 24 of 24 at each level | tile run 006 and top run 008, sign-off and release 1.0 |
+| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 008 |
 | Aspect ratio of the top | about 3:1 | 4.07:1, derived in the floorplan document | layout check |
 | SLVT share | 25% a level | tile 3.5%, top 0% | layout check |
-| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +6.4 ps at SS; hold -3.9 ps at FF over 2 endpoints (`u_engine.req_data[39]` and `[73]` into tile 0); window 24.0 to 142.6 ps, all 32 banks inside | flat timing in `make signoff`, top run 007 |
-| Hold inside a tile, flat | 0 ps | +6.8 ps at FF, +20.8 ps at SS | flat timing in `make signoff`, top run 007 |
-| Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | scan shift in `make signoff`, tile run 006 and top run 007 |
+| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +8.9 ps at SS; hold +0.7 ps at FF (the same `u_engine.req_valid` scan input); window 24.0 to 118.9 ps, all 32 banks inside | flat timing in `make signoff`, top run 008 |
+| Hold inside a tile, flat | 0 ps | +6.4 ps at FF, +20.5 ps at SS | flat timing in `make signoff`, top run 008 |
+| Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | scan shift in `make signoff`, tile run 006 and top run 008 |
 | No control output unknown after reset | none | none | reset simulation in `make signoff` |
 
 ## Open
@@ -79,35 +76,53 @@ run.
 Each item is also a row of `signoff/pending` where the sign-off command or
 one of the project's scripts measures it.
 
-- Flat timing of top run 007 misses hold at FF by 3.9 ps at 2 endpoints in
-  both modes, `u_engine.req_data[39]` and `[73]` into tile 0's
-  `mreq_out_data`: the routed ECO's repeater on tile 0's `clk` pin clocks
-  the tile later, which sign-off, timing the tile by its Liberty view, does
-  not show. Setup (+6.4 ps at SS), hold inside the tiles and the R15 window
-  pass.
 - The top is 4.07 times as wide as tall, against about three times. The
   floorplan document derives why: the tile outline, eight tiles in a row with
   channels below 10 um and a bank row on each side allow no other ratio
   within the outline frozen with the RTL (at most 280,000 um2), and 3:1
-  would take 376,500 um2.
-- The routed ECO's clock repeaters add their own delay to the repeated
-  clock: in run 007 setup at SS fell from +37.3 ps to +14.8 ps at the
-  engine's clock gate enable `u_engine.g_level[2].u_gate.u_icg/ENA`; the
-  repeater on `u_engine.req_valid` is the likely cause, but the path was not
-  traced. Its search takes every register
-  clock pin, so tile 0's `clk` pin (71.4 ps at SS) got a repeater too,
-  placed at the tile's origin rather than at its pin. Its hold repair stops
-  short of its margin on the key inputs (RSZ-0064). A comment in the ECO
-  script misreads run 006: the 9 ps it names between its extraction and
-  sign-off's was the final stage's report; the ECO's extraction agrees with
-  sign-off's within 0.2 ps on the key inputs.
+  would take 376,500 um2. The top's layout check fails on it, and so
+  `make signoff` ends with 12 of 13 steps passing.
+
+Weaknesses, each measured and each passing its limit:
+
+- Hold at FF has +0.7 ps on the scan input of `u_engine.req_valid`, from
+  `u_engine.req_data[111]`, in sign-off and in flat timing. The routed ECO
+  gives that register a clock repeater, and its hold repair then estimates
+  the repeater's new net by wire load models (EST-0027), so it stops short of
+  its 10 ps margin there once the net is routed. Its repair also stops short
+  of its margin on the key inputs (RSZ-0064): its own extraction reads the
+  worst key input at +4.1 ps at FF once the flow's 20 ps are taken off.
+- Tile 0's `clk` pin reads 72.0 ps of slew at SS (the other tiles 53.8 to
+  57.8 ps). Sign-off holds register clock pins to 60 ps and judges no
+  block's clock pin; the tile was signed off with a `BUFx8` driving `clk`.
+  Flat timing times tile 0's tree from the pin as routed, and passes.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
-  (every BIST clears the bits first).
-- `make signoff` passed 11 of its 13 steps: the top's layout check (aspect
-  ratio) and flat timing (two hold paths into tile 0) failed, as above.
-- Release 1.0 has not been cut: the top passes sign-off, but its
-  `--release` run has not been made. The tile passes `signoff run --release`.
+  (every BIST clears the bits first). The tile's mutant items pass with
+  them.
+
+## Release 1.0
+
+Release 1.0 is commit `b5613ab`: the RTL frozen at `6c7b75c`, the flow of
+`6e736b4` (the routed ECO that leaves macro clock pins alone), and the
+sign-off figures of tile run 006 and top run 008 in `runs/signoff.csv`.
+`signoff run --release` on that commit, on the databases that `make
+signoff` built from it, gave:
+
+- `emt_tile`: `SIGNOFF PASS emt_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults`
+- `emt_top`: `SIGNOFF PASS emt_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults`
+
+Both ran in a clean clone of the commit, where `lock` had no locked copy
+of the limits to compare; in the project's checkout, with the same
+`signoff/` files, `signoff run CONFIG --only lock` passed at each level
+(`runs/release-1.0.rst`). The record check passed 19 of 19 items at each
+level, so the release's figures are those of the table. The release holds no
+built file: `make signoff` rebuilds both levels and every check from the
+committed files, and `make views` writes the hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, the final netlists, SPEF and the SDC of both
+modes, with a manifest of checksums) into `build/views/`. What stays open
+in it is listed above: the top's aspect ratio, and three weaknesses that
+pass their limits. Later commits change documents and records only.
 
 ## RTL freeze
 
