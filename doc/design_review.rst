@@ -218,3 +218,90 @@ fault. The pipeline model with the new rule found no error.
        table in "Error correction" says for a hit, and the tile masks the
        victim with its match. Such a walk ends "full".
      - bench check of victim designation (planned)
+
+Release 1.1 log clear
+---------------------
+
+The log clear of release 1.1 was read against the requirements before its RTL
+was written, by a reader with no part in it, who took the changed sections of
+:doc:`interface` and :doc:`specification` and worked 32 concrete cases edge by
+edge. Rows E1 to E9 are what it found wrong or missing; the other cases were
+found to follow from the text. Nothing was run in that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A response loaded into tile 0's response register at the accepting
+       edge ``c`` was both "seen at ``c``" (dropped) and "seen in the cycle
+       in which the clear acts" (kept): "Error log" and "Maintenance timing"
+       gave two meanings of the engine seeing a response.
+     - high
+     - One term, the logging edge: the ``clk`` edge that ends the cycle in
+       which tile 0's response register holds the response. Every rule of
+       the log clear is given against it.
+     - bench run ``ecc``, phase "log cleared against a delete's response"
+   * - E2
+     - "Clear" named the log clear, the bank clear after a core reset and the
+       clear operation, so "start while busy, from ... the clear" could be
+       read as refusing a start right after a log clear.
+     - medium
+     - The terms log clear and bank clear, used throughout.
+     - bench run ``ecc``, phase "log cleared between the two probes of an insert walk"
+   * - E3
+     - A write accepted at the first ``aclk`` edge that samples ``aresetn``
+       low: the request was said to be cleared at that very edge, so an
+       accepted log clear could be dropped without a trace.
+     - high
+     - Both resets reach the slave through a register, so a write can still
+       be accepted at that edge; such a log clear acts at ``c + 1``, and its
+       response is lost unless ``axi_bready`` is high at the next edge.
+     - bench run ``axi_reset``, the phases "AXI reset sampled first at edge c"
+   * - E4
+     - The same at the first edge that samples ``rst_n`` low, and the first
+       edge at which a transfer is accepted after either reset, were not
+       given.
+     - medium
+     - "AXI4-Lite slave" of :doc:`interface` gives both edges.
+     - bench runs ``core_reset`` and ``axi_reset``, the phases of a reset at or around edge ``c``
+   * - E5
+     - "The read returns the log before the clear" gave no value to compare:
+       a read of ``ERR_LOG`` returns a sample taken one ``aclk`` edge earlier.
+     - medium
+     - A read accepted at the ``aclk`` edge of ``clk`` edge ``r`` returns the
+       log as it stood after edge ``r - 3``, in both documents.
+     - bench run ``axi``, phase "ERR_LOG read in the cycle of a clear, and one and two aclk edges after it"
+   * - E6
+     - Neither the width of the clear request nor the spacing of two accepted
+       writes was given, so two log clears close together might act once.
+     - low
+     - The request is high for exactly one ``aclk`` cycle, and two writes are
+       accepted at least three ``aclk`` edges apart.
+     - bench run ``ecc``, phase "two clears of the log back to back"
+   * - E7
+     - The two new registers had no chain, length or reset value, and
+       nothing required a reset after a scan shift, so a request left at 1
+       by a shift could clear the log.
+     - medium
+     - "Scan" names the chain of each, one flop longer; both reset to 0, and
+       both resets must follow a shift.
+     - scan shift of the ECO database (not yet run, see :doc:`floorplan`,
+       section "Functional ECO")
+   * - E8
+     - The specification said the log's contents were dropped but not that
+       the location reads 0 after a log clear with no new slot.
+     - low
+     - "Error log" gives valid 0, location 0 and count 0.
+     - bench run ``axi``, phase "ERR_LOG: the write that clears, and writes that change nothing"
+   * - E9
+     - "RTL freeze" named a patch file that does not exist and a floorplan
+       section that did not exist.
+     - low
+     - Both references resolve.
+     - a reading of both documents

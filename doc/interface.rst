@@ -162,8 +162,13 @@ from the rise of valid until the handshake. ``axi_bresp``, ``axi_rresp`` and ``a
 is low. The responses are OKAY (0) and SLVERR (2). The low two address bits
 are ignored.
 
-No ready is high while ``aresetn`` is low or while ``rst_n`` is low. A response
-already waiting when the core reset starts is kept until it is taken.
+No ready is high while ``aresetn`` or ``rst_n`` is low, from the first
+``aclk`` edge that samples it low on: a transfer can still be accepted at that
+edge, since both resets reach the slave through a register. After a reset the
+first transfer is accepted at the ``aclk`` edge after the first one that
+samples both resets high. A response already waiting when the core reset
+starts is kept until it is taken. Two writes are accepted at least three
+``aclk`` edges apart.
 
 Registers
 ---------
@@ -205,11 +210,27 @@ Registers
      - bit ``4 * stage + bank`` set if that bank failed the last BIST
    * - 0x028
      - ``ERR_LOG``
-     - read
-     - bit 0 valid, bits 14:1 location of the last uncorrectable slot seen by the engine, bits 31:16 count (saturating)
+     - read, write 1 to clear (release 1.1; read only in 1.0)
+     - bit 0 valid, bits 14:1 location of the last uncorrectable slot seen by the engine, bits 31:16 count (saturating).
+       A write with ``axi_wstrb[0]`` set and bit 0 of ``axi_wdata`` set clears all three fields.
 
 Unused register bits read 0. Byte strobes apply to the writable registers, and
 ``CTRL`` starts a command only if ``axi_wstrb[0]`` is set.
+
+Log clear (release 1.1). A write to 0x028 always answers OKAY, busy or not.
+It clears the log if and only if ``axi_wstrb[0]`` and bit 0 of ``axi_wdata``
+are both set; every other bit and strobe is ignored, and a write with either
+of those two bits clear changes nothing. Only a core reset cleared the log in
+release 1.0, where a write to 0x028 answers SLVERR. The log clear crosses to
+``clk`` and acts on the log once, one ``clk`` cycle after the write is
+accepted; the specification, section "Error log", gives its timing against the
+engine's own logging. Reads of ``ERR_LOG`` are one sample behind: a read
+accepted at the ``aclk`` edge of ``clk`` edge ``r`` returns the log as it stood
+after ``clk`` edge ``r - 3``. So a read accepted at the log clear's own edge or
+at the next ``aclk`` edge returns the log before the clear, and every read
+accepted two ``aclk`` edges after it or later, as every read issued once the
+write response has arrived is, returns the cleared log with any slot logged
+since.
 
 .. list-table:: Results
    :header-rows: 1
@@ -239,7 +260,9 @@ The slave answers SLVERR, and changes nothing, for:
 
 * a write of a nonzero command to ``CTRL`` while busy;
 * a write to ``KEY0`` to ``KEY3`` or ``ACTION`` while busy;
-* a write to a read-only register, and any access to an unused address.
+* a write to a read-only register (``ID``, ``STATUS``, ``CYCLES``,
+  ``BIST_FAIL``, and in release 1.0 ``ERR_LOG``), and any access to an unused
+  address.
 
 Busy is set from the acceptance of a start to the result, and also while the
 engine is working on a command that the slave no longer tracks, and whenever
@@ -254,7 +277,7 @@ Meeting requests
 
    * - Case
      - Outcome
-   * - start while busy, from a command, the clear, or an untracked command
+   * - start while busy, from a command, the bank clear after a core reset, or an untracked command
      - SLVERR, nothing changes
    * - a read of ``STATUS`` in the cycle a start is accepted
      - shows the state before the start
@@ -280,6 +303,40 @@ Meeting requests
      - keys are taken; AXI transfers are accepted; a start is refused while the clear runs
    * - the first cycle after an AXI reset
      - transfers are accepted; a start is refused if the engine is still busy
+   * - a log clear and an uncorrectable slot whose logging edge (the
+       specification, section "Error log") is ``c + 1``, the ``clk`` edge
+       after the accepting ``aclk`` edge ``c``
+     - the log holds the new slot alone: valid, its location, a count of 1 or
+       2 (its word's uncorrectable slots); nothing is lost
+   * - a log clear and an uncorrectable slot logged at ``c + 2``, the other
+       ``clk`` cycle of the same ``aclk`` cycle
+     - the log clear acts first and the slot is logged on the empty log
+   * - a log clear and an uncorrectable slot logged at ``c`` or before
+     - the slot is dropped with the log, as the log clear asks
+   * - a log clear while busy with an insert or delete
+     - OKAY; the log is cleared at once, and the command's later probes log
+       into the empty log
+   * - a log clear during the bank clear after a core reset
+     - OKAY; the log is already empty, since the core reset cleared it, and
+       stays empty (the bank clear runs no probe)
+   * - a log clear during BIST
+     - OKAY; the log is cleared, and BIST neither logs nor is disturbed
+   * - a read and a log clear of ``ERR_LOG`` accepted in one cycle
+     - the read returns the log before the clear (the log after ``clk`` edge
+       ``c - 3``)
+   * - a log clear in the first cycle after a core reset alone
+     - OKAY; the log is empty and stays empty
+   * - a log clear in the first cycle after an AXI reset alone
+     - OKAY; the log, which the AXI reset keeps, is cleared
+   * - a core reset while a log clear crosses to ``clk``, or at its accepting
+       edge
+     - the log is empty after the reset either way; the response waits until
+       it is taken
+   * - an AXI reset while a log clear crosses to ``clk``, or sampled first at
+       its accepting edge
+     - the log clear still acts at ``c + 1``; after a reset sampled at the
+       accepting edge its response is lost unless ``axi_bready`` is high at
+       the next edge
 
 Stage tile ports
 ----------------

@@ -409,6 +409,62 @@ A delete probes ``K``. If it hits, the slot is cleared to all zeros (an empty
 codeword) by a whole-word write: result "deleted". Otherwise the result is
 "not found".
 
+Error log
+---------
+
+The engine keeps the log that ``ERR_LOG`` shows: a valid bit, a location and a
+16-bit count that stops at 65,535. It logs a probe's response at the ``clk``
+edge that ends the cycle in which tile 0's response register holds that
+response, one cycle after the register is loaded; that edge is the response's
+logging edge below. Writes, bank clears, BIST operations and collects never
+log. Each slot of the returned word whose uncorrectable flag is set adds one to
+the count, and the log becomes valid with the returned word's address and
+slot 1 if that slot's flag is set, else slot 0. A core reset empties the log
+(valid 0, location 0, count 0) at edge 1 of the reset, counting as in "Clocks
+and resets"; an AXI reset keeps it.
+
+Release 1.1 adds a log clear by software: a write to ``ERR_LOG`` with
+``axi_wstrb[0]`` set and bit 0 of ``axi_wdata`` set (:doc:`interface`,
+"Registers"). Let edge ``c`` be the ``clk`` edge that coincides with the
+``aclk`` edge accepting the write. The slave holds a clear request on an
+``aclk`` register for exactly the one ``aclk`` cycle after edge ``c``, so the
+engine sees it at edges ``c + 1`` and ``c + 2``, and it acts on it once, at
+edge ``c + 1``:
+
+* a response whose logging edge is ``c`` or earlier is dropped with the rest
+  of the log;
+* a response with uncorrectable slots whose logging edge is ``c + 1`` is
+  logged on the empty log: valid, its location, and a count of its
+  uncorrectable slots (1 or 2);
+* a response whose logging edge is ``c + 2`` or later is logged as usual on
+  the cleared log.
+
+Without a response at ``c + 1`` the log reads valid 0, location 0 and count 0
+after the clear. So no slot whose logging edge follows the accepting edge is
+lost, whichever of the two ``clk`` cycles of the ``aclk`` cycle it falls in,
+and the count after a log clear counts exactly the slots logged from edge
+``c + 1`` on. A log clear discards what the log holds, read or not: slots
+logged after the sample that your last read of ``ERR_LOG`` returned, up to
+edge ``c``, are dropped unseen.
+
+Two writes are accepted at least three ``aclk`` edges apart, so each accepted
+log clear acts on its own. A log clear is taken while busy, during the bank
+clear after a core reset and during BIST alike, and changes nothing but the
+log. A core reset also resets the engine's copy of the request, and the log is
+empty after the reset in any case. Both resets reach the slave through
+registers, so a write can still be accepted at the first ``aclk`` edge that
+samples ``aresetn`` or ``rst_n`` low. A log clear accepted there acts at edge
+``c + 1`` as any other. After an AXI reset its response is held for one
+``aclk`` cycle only and is lost unless ``axi_bready`` is high at the next edge;
+after a core reset it waits until it is taken, as any response does.
+
+The slave samples the log at every ``aclk`` edge, and a read accepted at the
+``aclk`` edge of ``clk`` edge ``r`` returns the log as it stood after edge
+``r - 3``. A read of ``ERR_LOG`` accepted at the log clear's own ``aclk`` edge
+or at the next one therefore returns the log before the clear, and one accepted
+two ``aclk`` edges after it or later returns the log after edge ``c + 1`` or
+later, cleared and with any slot logged since.
+
 Worst-case insert
 -----------------
 
@@ -510,7 +566,11 @@ chain. Each ``clk`` chain passes through tiles 0 to 7 in order, straight from
 its ``scan_in`` port, and then through the top's own ``clk`` flops to its
 ``scan_out`` port, so that each tile's scan inputs are driven as in the RTL.
 Chains never mix clocks. Clock
-gates are ICGs with their test enable on ``scan_en``. In mode ``shift`` both
+gates are ICGs with their test enable on ``scan_en``. Release 1.1 adds its two
+registers to the chains by the ECO: the slave's clear request to the ``aclk``
+chain and the engine's copy of it to the ``clk`` chain that passes the
+engine's error log, each one flop longer. A shift leaves every register at an
+arbitrary value, so both resets must follow it before functional use. In mode ``shift`` both
 clock ports carry the 100 MHz shift clock and ``scan_en`` is 1. In mode
 ``func`` ``scan_en`` is 0.
 
@@ -525,3 +585,14 @@ the slot bit toggled at the pointer's wrap and no matching slot as victim,
 and the fail map and error log sampled in the ``aclk`` domain. A later
 change to the RTL needs a reason from a report, a review or a failing test,
 and this specification changes first where the behaviour at the ports does.
+
+Release 1.1 changes the RTL once, for the clear of ``ERR_LOG`` that software
+asked for, since only a core reset, which also empties every bank, cleared it.
+The change is the patch ``eco/err_log_clear_rtl.patch``, with its bench cases
+in ``eco/err_log_clear_bench.patch``, applied to copies of the frozen RTL and
+bench; the files of commit ``6c7b75c`` stay as they are, so that
+release 1.0 still builds from them. The patch adds one register on each side
+of the crossing (``u_axi.clear_log`` on ``aclk`` and ``u_engine.clear_seen_q``
+on ``clk``, both reset to 0) and changes the write decode of the slave and the
+log of the engine. Release 1.1 is built as a functional ECO on release 1.0's routed top,
+with the tile unchanged (:doc:`floorplan`, section "Functional ECO").

@@ -58,6 +58,10 @@ RESULT_BIST_PASS = 6
 RESULT_BIST_FAIL = 7
 RESULT_ABORTED = 8
 
+# AXI4-Lite responses
+RESPONSE_OKAY = 0
+RESPONSE_SLVERR = 2
+
 # slot decode status
 SLOT_CLEAN = 0
 SLOT_CORRECTED = 1
@@ -504,6 +508,14 @@ class Engine:
 
     def err_log(self):
         return (self.err_count << 16) | (self.err_loc << 1) | self.err_valid
+
+    def write_err_log(self, data, strobe):
+        """Write ERR_LOG (release 1.1): bit 0 under strobe 0 clears the log."""
+        if strobe & 1 and data & 1:
+            self.err_valid = 0
+            self.err_loc = 0
+            self.err_count = 0
+        return RESPONSE_OKAY
 
     def entries(self):
         """Return every valid slot as {location: (key, action)}."""

@@ -131,6 +131,28 @@ def test_uncorrectable_slot_is_free_and_logged(engine):
     assert engine.lookup(other) == emt.LookupResult(1, 5, 2, 0)
 
 
+def test_log_clear(engine):
+    key = 0xBEEF
+    neighbour = emt.Location(0, 0, emt.bank_index(key, 0), 1)
+    engine.insert(key, 3)
+    engine.table.flip(neighbour, 4)
+    engine.table.flip(neighbour, 9)
+    engine.insert(key, 4)
+    logged = (1 << 16) | (neighbour.pack() << 1) | 1
+    assert engine.err_log() == logged
+
+    # Leave the log alone without bit 0 or its strobe
+    for data, strobe in ((0xFFFF_FFFE, 0xF), (0x1, 0xE), (0xFFFF_FFFF, 0x0)):
+        assert engine.write_err_log(data, strobe) == emt.RESPONSE_OKAY
+        assert engine.err_log() == logged
+
+    # Clear all three fields, then count from zero
+    assert engine.write_err_log(0x1, 0x1) == emt.RESPONSE_OKAY
+    assert engine.err_log() == 0
+    engine.insert(key, 5)
+    assert engine.err_log() == logged
+
+
 def test_single_error_is_scrubbed_by_a_write(engine):
     key = 0xC0FFEE
     location = emt.Location(0, 0, emt.bank_index(key, 0), 0)
