@@ -28,6 +28,7 @@ check model-test make model-test &
 check reset-sim make reset-sim &
 check top-function signoff run signoff/emt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function &
 check tile-function signoff run signoff/emt_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function &
+check eco-function bash -c "make eco-src && signoff run signoff/emt_top_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function" &
 
 # Take the tile through global placement and hold it to its floorplan
 check tile-place make tile-place TILE_THREADS=6
@@ -41,7 +42,7 @@ check top-early signoff run signoff/emt_top.toml --early $netlist -D tile_views=
 wait
 
 # Count the verdicts
-expected=10
+expected=11
 passed=$(grep -l passed build/ci/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l failed build/ci/*.verdict 2>/dev/null | wc -l)
 if [ $((passed + failed)) -ne $expected ]; then
