@@ -6,6 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include flow/tile/tile.mk
 include flow/top/top.mk
+include flow/eco/eco.mk
 include model/model.mk
 include flow/views.mk
 
@@ -37,7 +38,9 @@ layout-check:
 
 # Solve both levels' grids at 1.25 times the peak power and draw the drop
 ir-map:
-	IR_TOP_ODB=$(TOP_RESULTS)/6_final.odb IR_TILE_ODB=$(TILE_RESULTS)/6_final.odb \
+	IR_TOP_ODB=$${IR_TOP_ODB:-$(TOP_RESULTS)/6_final.odb} IR_TILE_ODB=$${IR_TILE_ODB:-$(TILE_RESULTS)/6_final.odb} \
+	IR_TOP_POWER=$${IR_TOP_POWER:-$(SIGNOFF_OUT)/top/power/instances.tsv} \
+	IR_TILE_POWER=$${IR_TILE_POWER:-$(SIGNOFF_OUT)/tile/power/instances.tsv} \
 	  openroad -exit -no_splash -threads 2 scripts/ir_map.tcl
 
 # Shift a pattern through every scan chain of both levels' final netlists

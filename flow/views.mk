@@ -1,6 +1,8 @@
 # Hand-off views of both levels
+# The top's views are release 1.1's, from the functional ECO's final database.
 
 VIEWS := $(TOP_ROOT)/build/views
+VIEWS_TOP_RESULTS := $(ECO_RESULTS)
 VIEWS_THREADS := 4
 VIEWS_SCRIPTS := $(TOP_ROOT)/flow/views
 VIEWS_CORNERS := ss tt ff
@@ -16,8 +18,12 @@ VIEWS_FILES = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v \
 VIEWS_TILE_ORFS = $(TILE_ORFS) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS)/logs/emt_tile
 VIEWS_TOP_ORFS = $(TOP_ORFS) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS)/logs/emt_top
 
-.PHONY: views grid-report
+.PHONY: views views-1.0 grid-report
 views: $(VIEWS)/MANIFEST.txt
+
+# Release 1.0's hand-off, with the top as built before the functional ECO
+views-1.0:
+	$(MAKE) views VIEWS=$(TOP_ROOT)/build/views-1.0 VIEWS_TOP_RESULTS=$(TOP_RESULTS)
 
 $(VIEWS)/MANIFEST.txt: $(call VIEWS_FILES,emt_tile) $(call VIEWS_FILES,emt_top) $(VIEWS_SCRIPTS)/manifest.tcl
 	tclsh $(VIEWS_SCRIPTS)/manifest.tcl $(VIEWS) $@
@@ -50,38 +56,38 @@ $(VIEWS)/emt_tile/emt_tile_%.sdc: $(TILE_RESULTS)/6_final.gds $(VIEWS)/emt_tile/
 
 # Top level
 # The Liberty views read the tile's view of the same corner.
-$(VIEWS)/emt_top/emt_top.gds: $(TOP_RESULTS)/6_final.gds
+$(VIEWS)/emt_top/emt_top.gds: $(VIEWS_TOP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/emt_top/emt_top.v: $(TOP_RESULTS)/6_final.gds
+$(VIEWS)/emt_top/emt_top.v: $(VIEWS_TOP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.v $@
+	cp $(VIEWS_TOP_RESULTS)/6_final.v $@
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/emt_top/emt_top_$(corner).spef) &: \
-    $(TOP_RESULTS)/6_final.gds $(VIEWS_SCRIPTS)/parasitics.tcl
+    $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_SCRIPTS)/parasitics.tcl
 	@mkdir -p $(VIEWS)/emt_top $(VIEWS)/logs/emt_top
-	EMT_VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	EMT_VIEW_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb \
 	  EMT_VIEW_OUT="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/emt_top/emt_top_$(corner).spef)" \
 	  $(VIEWS_TOP_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/parasitics.tcl RUN_LOG_NAME_STEM=spef
-$(VIEWS)/emt_top/emt_top.lef: $(TOP_RESULTS)/6_final.gds $(VIEWS_SCRIPTS)/timing.tcl
+$(VIEWS)/emt_top/emt_top.lef: $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_SCRIPTS)/timing.tcl
 	@mkdir -p $(@D) $(VIEWS)/logs/emt_top
-	EMT_VIEW=lef EMT_VIEW_ODB=$(TOP_RESULTS)/6_final.odb EMT_VIEW_OUT=$@ \
+	EMT_VIEW=lef EMT_VIEW_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb EMT_VIEW_OUT=$@ \
 	  $(VIEWS_TOP_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing.tcl RUN_LOG_NAME_STEM=lef
-$(VIEWS)/emt_top/emt_top_%.lib: $(TOP_RESULTS)/6_final.gds $(VIEWS)/emt_top/emt_top_ss.spef $(TOP_SDC) \
+$(VIEWS)/emt_top/emt_top_%.lib: $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS)/emt_top/emt_top_ss.spef $(TOP_SDC) \
     $(TILE_ABSTRACT)/emt_tile_%.lib $(VIEWS_SCRIPTS)/timing.tcl
-	EMT_VIEW=lib EMT_VIEW_CORNER=$* EMT_VIEW_MODE=flow EMT_VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	EMT_VIEW=lib EMT_VIEW_CORNER=$* EMT_VIEW_MODE=flow EMT_VIEW_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb \
 	  EMT_VIEW_SPEF=$(VIEWS)/emt_top/emt_top_ss.spef EMT_VIEW_SDC=$(TOP_SDC) EMT_VIEW_OUT=$@ \
 	  $(VIEWS_TOP_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing.tcl RUN_LOG_NAME_STEM=lib_$*
-$(VIEWS)/emt_top/emt_top_%.sdc: $(TOP_RESULTS)/6_final.gds $(VIEWS)/emt_top/emt_top_ss.spef \
+$(VIEWS)/emt_top/emt_top_%.sdc: $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS)/emt_top/emt_top_ss.spef \
     $(TOP_ROOT)/flow/constraints/emt_top_%.sdc $(VIEWS_SCRIPTS)/timing.tcl
-	EMT_VIEW=sdc EMT_VIEW_MODE=$* EMT_VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	EMT_VIEW=sdc EMT_VIEW_MODE=$* EMT_VIEW_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb \
 	  EMT_VIEW_SPEF=$(VIEWS)/emt_top/emt_top_ss.spef EMT_VIEW_SDC=$(TOP_ROOT)/flow/constraints/emt_top_$*.sdc \
 	  EMT_VIEW_OUT=$@ $(VIEWS_TOP_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing.tcl RUN_LOG_NAME_STEM=sdc_$*
 
 # Power grid of both final databases as built
-grid-report: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+grid-report: $(TILE_RESULTS)/6_final.gds $(VIEWS_TOP_RESULTS)/6_final.gds
 	@mkdir -p $(GRID_OUT)
 	GRID_ODB=$(TILE_RESULTS)/6_final.odb GRID_OUT=$(GRID_OUT)/emt_tile.rst \
 	  openroad -exit -no_splash -threads 2 $(TOP_ROOT)/scripts/grid_report.tcl
-	GRID_ODB=$(TOP_RESULTS)/6_final.odb GRID_OUT=$(GRID_OUT)/emt_top.rst \
+	GRID_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb GRID_OUT=$(GRID_OUT)/emt_top.rst \
 	  GRID_BUMPS=$(TOP_FLOW)/bumps.tcl GRID_SOURCES=$(TOP_ROOT)/signoff/emt_top.toml \
 	  openroad -exit -no_splash -threads 2 $(TOP_ROOT)/scripts/grid_report.tcl

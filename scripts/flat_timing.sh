@@ -5,9 +5,9 @@ set -u
 cd "$(dirname "$0")/.." || exit 1
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-out=build/checks/flat
+out=${FLAT_OUT_DIR:-build/checks/flat}
 tile_results=build/emt_tile/results/asap7/emt_tile/base
-top_results=build/emt_top/results/asap7/emt_top/base
+top_results=${FLAT_TOP_RESULTS:-build/emt_top/results/asap7/emt_top/base}
 stage=6_final
 development=0
 tile_netlist=

@@ -64,10 +64,10 @@ def run(command, log):
         fail(f"{command[0]} exited with {done.returncode}, see {log}")
 
 
-def design_files(work):
-    design = json.loads((ROOT / "designs" / "emt_top.json").read_text())
+def design_files(work, design_file):
+    design = json.loads(design_file.read_text())
     if design["top"] != "emt_top":
-        fail(f"designs/emt_top.json names top {design['top']}")
+        fail(f"{design_file.relative_to(ROOT)} names top {design['top']}")
     return [work / name for name in design["files"]]
 
 
@@ -164,7 +164,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--drop-reset", choices=sorted(DROPS),
                         help="run on a copy of the RTL with this register's reset removed, which must fail")
+    parser.add_argument("--design", default="designs/emt_top.json",
+                        help="design file whose RTL is simulated, such as the ECO's patched copy")
+    parser.add_argument("--out", help="output folder, by default build/checks/reset")
     args = parser.parse_args()
+    design_file = ROOT / args.design
+    if not design_file.is_file():
+        fail(f"{args.design} is missing")
 
     # Tools and kit files
     for tool in ("yosys", "iverilog", "vvp"):
@@ -183,7 +189,8 @@ def main():
             fail(f"{path} is missing")
 
     # Output folder, and the RTL to simulate
-    out = OUT / f"drop-{args.drop_reset}" if args.drop_reset else OUT
+    base = ROOT / args.out if args.out else OUT
+    out = base / f"drop-{args.drop_reset}" if args.drop_reset else base
     out.mkdir(parents=True, exist_ok=True)
     for name in ("emt_top_sim.v", "convert.ys", "convert.log", "convert.stdout", "reset_tb.vvp", "compile.log",
                  *(f"{case}.log" for case in CASES)):
@@ -191,9 +198,9 @@ def main():
     if args.drop_reset:
         shutil.rmtree(out / "rtl", ignore_errors=True)
         drop_reset(args.drop_reset, out)
-        files = design_files(out)
+        files = design_files(out, design_file)
     else:
-        files = design_files(ROOT)
+        files = design_files(ROOT, design_file)
     for path in files:
         if not path.is_file():
             fail(f"{path} is missing")

@@ -1,15 +1,17 @@
 #!/bin/bash
-# Full sign-off of both levels
+# Full sign-off of release 1.0 and of its functional ECO
 #
-# Three phases, each with steps side by side where they share no files:
+# Four phases, each with steps side by side where they share no files:
 #   1. the tile to GDS and its views (8 threads, as tile run 005);
-#   2. the top to GDS (12 threads), beside the tile's sign-off and the
-#      tile's own checks (3 threads);
-#   3. the top's sign-off (8 jobs), beside the top's own checks, the flat
-#      timing, the IR maps, the views and the grid report (one at a time,
-#      at most 4 threads each).
+#   2. the top to GDS (12 threads) and then its functional ECO (8 threads),
+#      beside the tile's sign-off and the tile's and RTL's own checks;
+#   3. release 1.0's top sign-off (8 jobs) and then its IR map, which reads
+#      the sign-off's power report, beside the top's own checks, flat timing
+#      and release 1.0's views;
+#   4. the ECO top's sign-off (8 jobs) and then its IR map, beside its own
+#      checks, flat timing, release 1.1's views and the grid report.
 # Thread counts are pinned, since a run repeats exactly only at the same
-# count. Both sign-off runs record their figures in runs/signoff.csv.
+# count. Every sign-off run records its figures in runs/signoff.csv.
 
 cd "$(dirname "$0")/.." || exit 1
 out=build/signoff-all
@@ -17,6 +19,7 @@ rm -rf "$out"
 mkdir -p "$out"
 tile=build/emt_tile/results/asap7/emt_tile/base
 top=build/emt_top/results/asap7/emt_top/base
+eco=build/emt_top_eco/results/asap7/emt_top/eco
 tile_threads=${SIGNOFF_TILE_THREADS:-8}
 top_threads=${SIGNOFF_TOP_THREADS:-12}
 side_jobs=${SIGNOFF_SIDE_JOBS:-3}
@@ -40,27 +43,43 @@ step() {
 # Phase 1: the tile to GDS, its views one corner a session
 step tile-build make tile-final tile-views TILE_THREADS=$tile_threads
 
-# Phase 2: the top to GDS, beside the tile's sign-off and own checks
+# Phase 2: the top to GDS and its ECO, beside the tile's sign-off and own checks
 (
   step top-build make top-final TOP_THREADS=$top_threads
+  step eco-build make eco eco-final
 ) &
 (
   step tile-signoff signoff run signoff/emt_tile.toml -j $side_jobs --record --out build/signoff/tile
   step reset-sim python3 scripts/reset_sim.py
+  step eco-reset-sim bash -c "make eco-src && python3 scripts/reset_sim.py --design designs/emt_top_eco.json --out build/checks/reset-eco"
   step tile-scan python3 scripts/scan_shift.py emt_tile
   step tile-layout python3 scripts/check_layout.py tile $tile/6_final.odb
 ) &
 wait
 
-# Phase 3: the top's sign-off, beside the top's own checks
+# Phase 3: release 1.0's top sign-off, beside its own checks
 (
   step top-signoff signoff run signoff/emt_top.toml -j $top_jobs --record --out build/signoff/top
+  step ir-map make ir-map
 ) &
 (
   step top-scan python3 scripts/scan_shift.py emt_top
   step top-layout python3 scripts/check_layout.py top $top/6_final.odb
   step flat-timing scripts/flat_timing.sh
-  step ir-map make ir-map
+  step views-1.0 make views-1.0
+) &
+wait
+
+# Phase 4: the ECO top's sign-off, beside its own checks
+(
+  step eco-signoff signoff run signoff/emt_top_eco.toml -j $top_jobs --record --out build/signoff/top-eco
+  step eco-ir-map env IR_TOP_ODB=$eco/6_final.odb IR_TOP_POWER=build/signoff/top-eco/power/instances.tsv \
+    IR_OUT=build/checks/ir-eco make ir-map
+) &
+(
+  step eco-scan python3 scripts/scan_shift.py emt_top --odb $eco/6_final.odb --out build/checks/scan/emt_top_eco
+  step eco-layout python3 scripts/check_layout.py top $eco/6_final.odb --out build/checks/layout-eco
+  step eco-flat-timing env FLAT_TOP_RESULTS=$eco FLAT_OUT_DIR=build/checks/flat-eco scripts/flat_timing.sh
   # The views and the grid report read the built databases only
   step views make views
   step grid-report make grid-report
