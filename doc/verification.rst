@@ -195,11 +195,8 @@ bank cannot be seen there. The four-state reset simulation below covers it.
 The stage tile has no bench of its own. Its sign-off runs every run of this
 bench with the tile at ``dut.u_tile_0``.
 
-Some of the tile's logic cannot be seen from the top's ports, so the tile's
-mutant check has survivors that no run of this bench can catch. The reset value
-of the tile's fail bits is never read, because every BIST run sends a start
-before its collect. The read registers' clock gates only save power, because
-a read register is used only in the cycle after its bank was read.
+Two of the tile's mutants survive every run of this bench. Section "Surviving
+tile mutants" below explains why no run at the top's ports can catch them.
 
 Reference model and vectors
 ---------------------------
@@ -315,8 +312,90 @@ branches, and ``coverage/uncovered.txt`` in the sign-off output lists what was
 missed. A mutant inverts or sticks one bit of an operator, condition, constant
 or register, or drops a reset. The runs must catch 26 of 30 mutants drawn over
 all modules and 14 of 20 in control logic, and a mutant is caught when a run
-fails or hangs. You run the mutants with ``make mutants``. Neither check has a
-result yet.
+fails or hangs. You run the mutants with ``make mutants``. In sign-off run 002
+both checks pass at both levels: coverage 100% of lines and branches, the top's
+mutants 30 of 30 and 20 of 20, and the tile's mutant items pass with the two
+survivors below.
+
+Surviving tile mutants
+----------------------
+
+The tile's mutant check leaves two survivors, numbers 4 and 13 in its
+``mutants.csv``. Neither can be seen at the top's ports. Sign-off's proof
+cannot replace them, because it takes the tile alone with free inputs, and
+both show there.
+
+Mutant 13 resets bit 3 of the tile's fail bits to 1 instead of 0. Section
+"BIST" of :doc:`specification` requires ``BIST_FAIL`` to read 0 after a core
+reset, and two runs read it between a core reset and the next BIST. The
+``bist`` run reads it in the phase "fail map kept through commands, cleared by
+a core reset", and the ``axi`` run in its phase "identification, read-only and
+unused addresses", after the reset at its start. The top does not show the
+tile's fail bits at those reads. A tile adds its fail bits to the response word
+only when it merges the response to a collect. The BIST controller copies that
+word into its fail map only while it waits for the collect that it sent, and
+``BIST_FAIL`` reads the map as sampled on ``aclk``. A core reset sets the map
+to 0 and returns the controller to idle, whatever the tiles hold. A collect
+comes only at the end of a BIST run, about 2,560 cycles after the BIST start,
+which travels ahead of it on the same request chain and clears all four fail
+bits. Tile 0 and the controller take ``rst_n`` through one register each and
+leave the reset at the same edge, so every collect after a reset of the tile
+follows a start sent after that reset. The scan inputs reach no flop in the
+RTL, and ``scan_en`` only opens clock gates, so they change none of this. No
+sequence of inputs at the top's ports can therefore observe the reset value,
+and at the tile's ports no sequence can that keeps the controller's order of
+start, march and collect.
+
+Mutant 4 ties the test enable of the clock gate of bank 2's read register to 1,
+so that this register loads in every cycle. Section "Tile pipeline" of
+:doc:`specification` says that a read register loads only when its bank was
+read in the cycle before, never after a write or an idle cycle. The mutant
+breaks that rule, but only an assertion inside the tile could see it, for
+example that bank 2's read register keeps its value after every cycle in which
+the tile's read enable ``t2_read`` is low. The bench may not reach inside the
+design, and the RTL is frozen (section "RTL freeze" of :doc:`specification`),
+so no such assertion exists.
+
+At the ports the mutant is equivalent under the engine's order of operations.
+The read register feeds only the correction of its two slots, whose registers
+load when a serviced key or a probe is in T3, and the BIST compare, which acts
+when a BIST read is in T3. A serviced key and a BIST read always had a read as
+their bank cycle. A probe is the one exception, because it keeps its place in
+the pipeline when a clear or BIST write takes its bank cycle. The engine sends
+no clear or BIST operation while a probe is outstanding, since it waits for
+each probe's response and clears only after a core reset. So whenever the
+register's value is used, it was loaded from a read in the cycle before, in the
+design and in the mutant alike, and every extra load is overwritten before
+anything uses it. The bank pins do not change either. Sign-off's proof may send
+a clear right behind a probe, because the tile's inputs are free there. The
+probe then takes bank 2's word from the read register, which holds the last
+read in the design and the data after the clear's write in the mutant. The
+proof's log reports the two tiles as not equivalent, and no other analysis of
+sign-off set the mutant aside, so it stays a survivor.
+
+These conclusions come from reading ``emt_tile``, ``emt_tile_response``,
+``emt_bist``, ``emt_engine``, ``emt_top``, ``emt_axi`` and the bench, and from
+the sign-off proof logs. The order of operations of the engine and the BIST
+controller is read from their RTL and not proved. Three sets of runs, all made
+outside the repository on copies of the RTL, back them.
+
+* Mutant 13 planted in a copy of the RTL, built with Verilator with the options
+  of sign-off's mutant bench, passes all twelve runs with
+  ``+verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.909``.
+* A second build of that copy, with monitors bound to tile 0 and the BIST
+  controller, ran ``bist`` and ``axi``. In ``bist`` tile 0's bit 3 stays set
+  through the core reset while the controller's map goes to 0, ``BIST_FAIL``
+  reads 0, and the next BIST start clears the bit about 2,560 cycles before its
+  collect. In ``axi`` the bit stays set to the end and no collect comes. Both
+  runs pass.
+* A tile-level bench drives the tile and copies with each mutant from the same
+  inputs, with ``stage_id`` 7, and compares all outputs in every cycle. A
+  collect sent right after the reset with no start shows mutant 13 in the
+  collect response. A probe with a clear sent in the next cycle shows mutant 4,
+  with the probe returning a free slot where the design returns the victim.
+  Five runs of random keys, bank words and operations in the order of the
+  engine and the BIST controller, about 146,000 cycles in all, showed no
+  difference for either mutant.
 
 Gate-level simulation
 ---------------------
