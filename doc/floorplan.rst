@@ -923,7 +923,8 @@ IR budget and planned power
 
 The block may drop 3% of the supply at 1.25 times the peak workload. Static
 drop scales with current, so this is 3 / 1.25 = 2.4% at 1.0 times the peak,
-split as 0.3% in the tile and 2.1% in the top grid (14.7 mV at 0.70 V).
+split as 0.3% in the tile and 2.1% in the top grid (14.7 mV at 0.70 V). At
+1.25 times the shares are 0.375% and 2.625%.
 
 .. list-table::
    :header-rows: 1
@@ -964,78 +965,150 @@ fixes 8 mW a bank at that load, so ``signoff/emt_top.toml`` adds
 8 - 3.39 = 4.61 mW to every bank (``power.macro_mw``), and the top's IR check
 runs at 8 mW a bank.
 
-``scripts/ir_estimate.tcl`` solves the top grid alone at these powers, with
-each bank's and tile's current entering at its supply pins and the top logic's
-at the tap cells of the west column. The drop is judged against 2.1% at 1.0
-times the peak and 2.1 x 1.25 = 2.6% at 1.25 times.
+On the same window sign-off measured 18.28 mW for a tile (tile run 006),
+9% more than the plan's 16.8 mW, and 4.26 mW for the top's own cells (top run
+008), less than half of the plan's 9.6 mW. With every bank at 8 mW the block
+then draws 406.5 mW, which is the IR map's measured load at 1.0 times.
+
+Before the block was built, ``scripts/ir_estimate.tcl`` solved the top grid
+alone at the planned powers, with the top logic's current entering at the taps
+of the west column. It ran only on earlier floorplans, a 1,059.21 x 260.82 um
+outline that was stopped after its first solve and a 1,057.32 x 258.66 um
+outline with a placeholder tile. It gave 1.22% to 1.39% of the supply at 1.0
+times and up to 1.56% at 1.25 times. Those figures are the plan's estimate
+from an earlier floorplan. They do not describe the built outline of
+1,062.77 x 260.82 um and judge nothing.
+
+The built grids of release 1.0 take these parts of the supply at 1.25 times
+(IR map on top run 008 and tile run 006, described in the section below):
 
 .. list-table::
    :header-rows: 1
 
-   * - Floorplan
-     - Rail
-     - 1.0 times
-     - 1.25 times
-   * - 1,059.21 x 260.82 um, 20 um west column
-     - VDD
-     - 9.72 mV, 1.39%
-     - not solved
-   * - 1,057.32 x 258.66 um, placeholder tile
-     - VDD
-     - 8.74 mV, 1.25%
-     - 10.90 mV, 1.56%
-   * - 1,057.32 x 258.66 um, placeholder tile
-     - VSS
-     - 8.56 mV, 1.22%
-     - 10.70 mV, 1.53%
+   * - Level
+     - Share
+     - Planned load
+     - Measured peak load
+   * - Top
+     - 2.625%
+     - 1.76% on VDD, 1.87% on VSS
+     - 1.91% on VDD, 2.04% on VSS
+   * - Tile
+     - 0.375%
+     - 0.43% on VDD, 0.41% on VSS
+     - 0.33% on VDD, 0.35% on VSS
 
-All of these are estimates. The first row comes from a run on the tile's real
-outline (top IR estimate, ir_estimate.log) that was stopped after its first
-solve, when the floorplan changed. The other rows come from an earlier run on a
-floorplan with a placeholder tile of 116.64 x 58.32 um and a 40 um west column.
-Both floorplans carry 105 bumps of each net. The estimate has not been run to
-the end on the current outline yet.
+Under the planned load the tile exceeds its share on both rails. The IR map
+judges only the sum of both levels against 3%, so the split serves as a guide
+there. Sign-off's own check holds each level to its share at 1.0 times.
 
 IR drop as built
 ~~~~~~~~~~~~~~~~
 
 ``make ir-map`` solves both grids as built on their final databases at 1.25
-times the specification's peak workload (8 mW a bank, so 10 mW at 1.25
-times, and the planned logic power), draws each rail of the top
-(``runs/emt_top_ir_vdd.png`` and ``runs/emt_top_ir_vss.png``) and adds the
-worst drop of each level. Sign-off's own ``ir`` check solves each level at
-1.0 times with the power of its workload, every bank at 8 mW. The figures
-come from top run 008 and tile run 006 in sign-off run 002 (the IR map, and
-both sign-offs' ``ir`` items), which gave the same drops as top run 003 and
-tile run 005.
+times the peak workload, under two loads, and adds the worst drop of each
+level under each. It draws each rail of the top under both
+(``runs/emt_top_ir_vdd.png`` and ``runs/emt_top_ir_vss.png`` show the planned
+load).
 
-.. list-table::
+* The planned load gives every bank 8 mW and spreads the planned logic power
+  over the placed cells in proportion to their OpenSTA power at a toggle rate
+  of 0.5.
+* The measured peak load gives every standard cell its own power from
+  sign-off's power report of the bench's peak window, and every bank 8 mW.
+  The top's report lists each tile as a single instance without power,
+  because the top's sign-off reads the tile through its Liberty view, so every
+  tile carries the total of the tile's report.
+
+The check fails if either load exceeds 3% on either rail, and also if a power
+report is missing, cannot be read, or lacks a row for any instance of its
+database. You point it at other databases and reports with ``IR_TOP_ODB``,
+``IR_TILE_ODB``, ``IR_TOP_POWER`` and ``IR_TILE_POWER``. A run takes 10 to
+12 minutes.
+
+Sign-off's own ``ir`` check solves each level at 1.0 times with the power of
+its workload, every bank at 8 mW. The planned-load and sign-off figures come
+from top run 008 and tile run 006 in sign-off run 002 (the IR map, and both
+sign-offs' ``ir`` items), which gave the same drops as top run 003 and tile
+run 005. The measured-load figures come from the IR map, measured peak load,
+on top run 008 and tile run 006. Release 1.1 replaces the top with its ECO,
+whose rows stay open until that database and its sign-off power report exist.
+
+.. list-table:: Both levels at 1.25 times
    :header-rows: 1
 
    * - Rail
-     - Top at 1.25 x
-     - Tile at 1.25 x
-     - Sum at 1.25 x
+     - Load and run
+     - Top
+     - Tile
+     - Sum
      - Limit
-     - Top sign-off, 1.0 x
-     - Tile sign-off, 1.0 x
    * - VDD
+     - IR map, planned load, on top run 008 and tile run 006
      - 12.30 mV, 1.76%
      - 3.04 mV, 0.43%
-     - 2.19%
+     - 15.34 mV, 2.19%
      - 3%
+   * - VDD
+     - IR map, measured peak load, on top run 008 and tile run 006
+     - 13.40 mV, 1.91%
+     - 2.33 mV, 0.33%
+     - 15.73 mV, 2.25%
+     - 3%
+   * - VDD
+     - Release 1.1, IR map, measured peak load
+     - not run: the ECO top has no sign-off power report yet
+     - not run
+     - not run
+     - 3%
+   * - VSS
+     - IR map, planned load, on top run 008 and tile run 006
+     - 13.10 mV, 1.87%
+     - 2.84 mV, 0.41%
+     - 15.94 mV, 2.28%
+     - 3%
+   * - VSS
+     - IR map, measured peak load, on top run 008 and tile run 006
+     - 14.30 mV, 2.04%
+     - 2.46 mV, 0.35%
+     - 16.76 mV, 2.39%
+     - 3%
+   * - VSS
+     - Release 1.1, IR map, measured peak load
+     - not run: the ECO top has no sign-off power report yet
+     - not run
+     - not run
+     - 3%
+
+.. list-table:: Sign-off's own check at 1.0 times
+   :header-rows: 1
+
+   * - Rail
+     - Top, top run 008
+     - Tile, tile run 006
+   * - VDD
      - 1.65% (limit 2.1%)
      - 0.27% (limit 0.3%)
    * - VSS
-     - 13.10 mV, 1.87%
-     - 2.84 mV, 0.41%
-     - 2.28%
-     - 3%
      - 1.69% (limit 2.1%)
      - 0.28% (limit 0.3%)
 
-The worst top drop lands at tile 7's supply pins for VDD and at tile 1's for
-VSS, in the middle of the row between the bump rows.
+The measured peak load draws 508.1 mW at 1.25 times against the planned
+500 mW. Each tile carries 22.85 mW instead of 21 mW and the top's own cells
+5.32 mW instead of 12 mW, so the top's drop grows by 1.1 and 1.2 mV. The
+tile's own drop falls by 0.7 mV on VDD and 0.4 mV on VSS although its power
+rises, because the measured power lies differently over its cells than the
+planned spread. The worst rail is VSS at 2.39%, which leaves 0.61% of the
+limit.
+
+Sign-off's own VSS drops at 1.0 times, scaled by 1.25, give
+(11.9 + 1.97) x 1.25 = 17.3 mV, or 2.48%. The tile's part agrees with the
+map's 2.46 mV. The top's part reads 0.6 mV lower in the map, whose M8 and M9
+take the extraction rules' 0.34 and 0.36 ohm per square where sign-off takes
+0.401.
+
+Under both loads the worst top drop lands at tile 7's supply pins for VDD and
+at tile 1's for VSS, in the middle of the row between the bump rows.
 
 Clocking
 --------
@@ -1187,6 +1260,52 @@ row's feed crosses the tile, and without its repeater in the south bus
 channel it ran 200 um at 0.29 ns of slew, and the south banks came 40 to 50 ps
 after the north ones at FF (top run 003). The window can only be seen in flat
 timing across both levels.
+
+Functional ECO
+--------------
+
+Release 1.1 adds the ``ERR_LOG`` clear as a functional ECO on release 1.0's
+final top database, with the tile, its views and every start cell's place
+kept. ``make eco`` runs it in four stages, each writing its own result under
+``build/emt_top_eco``:
+
+1. ``eco-src`` copies ``rtl/`` and ``tb/`` and applies the patches in
+   ``eco/``.
+2. ``eco-synth`` synthesizes the patched copy with the top's own synthesis
+   settings.
+3. ``eco-cones`` (``flow/eco/cones.py``) compares the two synthesized
+   netlists register by register. Synthesis maps unchanged logic differently
+   once any of it changes (893 register inputs had a cone of another
+   structure), so each
+   such cone is simulated from shared random leaves, 65,536 patterns at five
+   bit densities, and only the cones whose function differs count as
+   changed: 34 register inputs (``u_axi.berror_q``, the error log's 31
+   registers and the two added registers), with 209 gates in their new
+   cones. Their old cones hold 157 gates, 113 of which feed nothing else.
+4. ``eco`` copies those cones into the start database, sweeps the gates left
+   dead, places and repairs the new cells alone, routes only the nets whose
+   pins changed (with every other wire held), repairs again on the routed
+   wires and fills (``flow/eco/functional_eco.tcl`` and
+   ``flow/eco/eco_repair.tcl``). ``eco-final`` then writes the final
+   database and GDS as the top's final stage does.
+
+Each added register goes beside the register of its own clock that lies
+nearest to the registers it loads, takes that register's clock leaf and scan
+enable, and joins its chain right behind it: ``u_axi.clear_log`` behind
+``u_axi.bist_fail_q[9]`` on the ``aclk`` chain, 0.5 um from the middle of the
+engine's error log, and ``u_engine.clear_seen_q`` behind
+``u_engine.error_count[0]`` on a ``clk`` chain. The ECO also puts one
+``HB2xp67`` on the scan input of ``u_engine.req_valid``, whose hold at FF it
+reads at +0.7 ps against the flow's 10 ps margin: ``HB1xp67`` gave 9.9 ps and
+``HB2xp67`` 18.6 ps before routing, and 19.8 ps on the routed wires.
+
+ECO run 001 (``runs/eco-001-functional-eco.rst``) routed clean in both
+steps, 379 nets in 816 s and then 329 in 649 s, with no violation and no open
+net: 225 cells added, 91 removed, none resized or moved. Its timing on the flow's constraints still misses setup at
+SS by 70.4 ps, on ``u_engine.clear_seen_q``, whose data input took two
+``HB4xp67`` of hold repair (276 ps) on the ``aclk`` to ``clk`` crossing, and
+by 5.7 ps on ``u_bist.state_q[3]``. Release 1.1 is therefore not built yet,
+and its sign-off has not been run.
 
 Differences from the plan
 -------------------------

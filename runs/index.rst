@@ -289,3 +289,13 @@ something.
      - 0 (judged)
      - 7,250 and 277,190 die
      - release-1.0
+   * - ECO run 001
+     - top
+     - functional ECO, routed and filled
+     - -70.4
+     -
+     - -15.3 (flow margins)
+     -
+     - 0
+     - 225 cells added, 91 removed
+     - eco-001-functional-eco

@@ -15,6 +15,17 @@ level `emt_top`.
 
 ## Status
 
+Release 1.1, the `ERR_LOG` clear built as a functional ECO on release 1.0's
+top, is in progress and not signed off. Its specification, review, reference
+model, RTL patch and bench cases are in place and the bench passes on the
+patched RTL (sign-off's `design` and `bench` checks on
+`signoff/emt_top_eco.toml`, which CI runs). ECO run 001
+(`runs/eco-001-functional-eco.rst`) brought the changed cones into the top
+and routed them clean, but on the flow's constraints it still misses setup
+at SS by 70.4 ps on `u_engine.clear_seen_q`, so its final stage, its sign-off
+and its own checks have not been run. Everything below is release 1.0, which
+stays signed off and still builds with `make top-final`.
+
 Both levels are signed off. `make signoff` from commit `6e736b4` gave
 SIGNOFF PASS at `emt_tile` (27 checks) and at `emt_top` (29 checks: slack
 over 36 items at every corner and both modes, clocks, electrical, DRC, LVS,
@@ -56,17 +67,18 @@ RTL of `6c7b75c`. The sign-off figures of both levels are in
 | Tile static IR drop, bench workload | 0.3% at 1.0 x peak | VDD 0.27% (1.87 mV), VSS 0.28% (1.97 mV) | tile run 006, sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 29 under `--release` for 1.0 | top run 008 in `make signoff`; release 1.0 |
 | Top's own cells | 24,000 | 10,945 at synthesis | top run 008, sign-off |
-| Top setup at SS, routed | 0 ps | +18.2 ps, worst over every corner and mode (final stage: +24.7 ps at SS, `key_data[11]` into `lk_key[843]`) | top run 008, sign-off |
-| Top hold at FF and TT, routed | 0 ps | +0.7 ps, worst over every corner and mode (`u_engine.req_data[111]` into `u_engine.req_valid/SI` at FF) | top run 008, sign-off |
-| Top port registers against the `clk` mean, every corner | 45.5 ps | passes at every corner; port registers 650.4 to 685.5 ps against a mean of 675.2 ps at SS | top run 008, sign-off and layout check |
+| Top setup at SS, routed (estimate: tile abstract, typical-only bank view; see flat timing) | 0 ps | +18.2 ps, worst over every corner and mode (final stage: +24.7 ps at SS, `key_data[11]` into `lk_key[843]`) | top run 008, sign-off |
+| Top hold at FF and TT, routed (estimate: tile abstract, typical-only bank view; see flat timing) | 0 ps | +0.7 ps, worst over every corner and mode (`u_engine.req_data[111]` into `u_engine.req_valid/SI` at FF) | top run 008, sign-off |
+| Top port registers against the `clk` mean, every corner (estimate: tile abstract) | 45.5 ps | passes at every corner; port registers 650.4 to 685.5 ps against a mean of 675.2 ps at SS | top run 008, sign-off and layout check |
 | Top clock pin slew at TT | 60 ps | passes (clocks, 16 of 16 items); no register clock pin over 60 ps at SS after the ECO; tile 0's `clk` pin, a block's pin that no check judges, 72.0 ps at SS | top run 008, `scripts/tile_clock_pins.tcl` |
 | Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | VDD 1.65% (11.5 mV), VSS 1.69% (11.9 mV) | top run 008, sign-off |
 | Static IR drop at 1.25 x peak, planned power, both levels | 3% per rail | VDD 2.19% (12.30 + 3.04 mV), VSS 2.28% (13.10 + 2.84 mV) | IR map in `make signoff`, top run 008 and tile run 006; `runs/emt_top_ir_vdd.png` |
+| Static IR drop at 1.25 x peak, measured peak power (sign-off's instance powers, banks at 8 mW), both levels | 3% per rail | VDD 2.25% (13.40 + 2.33 mV), VSS 2.39% (14.30 + 2.46 mV) | `make ir-map` on top run 008 and tile run 006, this session; the floorplan document, "IR drop as built" |
 | DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | DRC: no judged marker, LVS passes, gatesim 24 of 24 at each level | tile run 006 and top run 008, sign-off and release 1.0 |
 | Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 008 |
 | Aspect ratio of the top | about 3:1 | 4.07:1, derived in the floorplan document | layout check |
 | SLVT share | 25% a level | tile 3.5%, top 0% | layout check |
-| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +8.9 ps at SS; hold +0.7 ps at FF (the same `u_engine.req_valid` scan input); window 24.0 to 118.9 ps, all 32 banks inside | flat timing in `make signoff`, top run 008 |
+| Flat timing, both levels routed (no abstract; the banks' view is still typical-only, so an estimate at SS and FF) | 0 ps; R15 window 10 to 200 ps | setup +8.9 ps at SS; hold +0.7 ps at FF (the same `u_engine.req_valid` scan input); window 24.0 to 118.9 ps, all 32 banks inside | flat timing in `make signoff`, top run 008 |
 | Hold inside a tile, flat | 0 ps | +6.4 ps at FF, +20.5 ps at SS | flat timing in `make signoff`, top run 008 |
 | Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the eight tiles, and one of 310 | scan shift in `make signoff`, tile run 006 and top run 008 |
 | No control output unknown after reset | none | none | reset simulation in `make signoff` |
@@ -124,6 +136,41 @@ modes, with a manifest of checksums) into `build/views/`. What stays open
 in it is listed above: the top's aspect ratio, and three weaknesses that
 pass their limits. Later commits change documents and records only.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds a clear of `ERR_LOG` by software: a write with
+`axi_wstrb[0]` and bit 0 set clears the log and answers OKAY
+(the interface document, "Registers" and "Meeting requests"; the
+specification, "Error log"). It is built as a functional ECO on release
+1.0's final top, with the RTL of `6c7b75c` and the 1.0 flow untouched:
+
+- `eco/err_log_clear_rtl.patch` and `eco/err_log_clear_bench.patch` are
+  applied to copies by `make eco-src`; `designs/emt_top_eco.json` and
+  `signoff/emt_top_eco.toml` name the copies, the ECO's synthesis as
+  `files.synth` and its own final database.
+- `make eco` synthesizes the copy, finds the cones whose function changed
+  (`flow/eco/cones.py`: 34 register inputs, 209 gates and two added scan
+  registers), brings them into 1.0's `6_final.odb`, sweeps the dead gates,
+  places and routes only what changed, repairs on the routed wires and
+  fills (`flow/eco/functional_eco.tcl`, `flow/eco/eco_repair.tcl`); `make
+  eco-final` writes its final database and GDS.
+- `make views` now writes release 1.1's hand-off (the ECO top with the 1.0
+  tile) and `make views-1.0` writes release 1.0's; `make signoff` builds 1.0,
+  then the ECO, and runs all three sign-offs and the own checks on both tops.
+
+Open, in the order they block the release:
+
+- ECO run 001 misses setup at SS by 70.4 ps (`u_engine.clear_seen_q`, hold
+  cells on the crossing from `aclk` placed on an input that the reset also
+  reaches) and by 5.7 ps (`u_bist.state_q[3]`), on the flow's constraints.
+- Not run yet on the ECO: its final stage, its sign-off (with `[frozen]`
+  and goals still to be written into its configuration), its gate-level
+  runs, flat timing, scan shift, reset simulation, layout check and IR map,
+  a mutant run on the changed logic, `make signoff` from a clean checkout,
+  and `signoff run --release`.
+- The bench's new cases pass on the patched RTL. The count's saturation at
+  65,535 is not reached by a short run.
+
 ## RTL freeze
 
 The RTL is frozen again at commit `6c7b75c`, after four changes to the
@@ -152,13 +199,14 @@ Icarus Verilog.
 | `make tile-check` | holds the placed tile to its floorplan and scan targets |
 | `make tile-final`, `make top-final`, `make tile-views` | each level to GDS, and the tile's views one corner a session |
 | `make top-route`, `make top-eco` | the top's detailed route and fill, then its routed ECO: slew, clock pin slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` reads the ECO's database |
-| `make views` | the hand-off views of both final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` |
+| `make views`, `make views-1.0` | the hand-off views of release 1.1 (the ECO top) or of release 1.0, with the tile (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` or `build/views-1.0/` |
+| `make eco-src`, `make eco`, `make eco-final` | release 1.1: the patched copies, the functional ECO on release 1.0's top, and its final database and GDS |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
 | `make flat-timing` | times the top and its eight tile copies flat, in both modes at SS and FF |
 | `make layout-check` | utilization, SLVT, layers, channels, outline and clock arrival of both final databases |
-| `make ir-map` | the IR drop of both levels at 1.25 times peak, with map pictures |
-| `make signoff` | builds both levels to GDS, then runs `signoff` on each (recording its figures in `runs/signoff.csv`) and every check above, in three phases with independent steps side by side, at pinned thread counts (tile 8, top 12) |
+| `make ir-map` | the IR drop of both levels at 1.25 times peak, under the planned load and under sign-off's measured instance powers, with map pictures |
+| `make signoff` | builds both levels to GDS and the ECO top, then runs `signoff` on each (recording its figures in `runs/signoff.csv`) and every check above on both tops, in four phases with independent steps side by side, at pinned thread counts (tile 8, top 12, ECO 8) |
 | `make model`, `make model-test` | the Murphi protocol models, the reference model's tests |
 
 The documents are in `doc/`: the specification, the interface (ports,
