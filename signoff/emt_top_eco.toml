@@ -1,5 +1,5 @@
 # Release 1.1: the ERR_LOG clear as a functional ECO on release 1.0's routed top
-include = "signoff/emt_top.limits.toml"
+include = ["signoff/emt_top.limits.toml", "signoff/emt_top_eco_frozen.toml"]
 design = "designs/emt_top_eco.json"
 
 # aclk is divided from clk outside the block, edges aligned
@@ -110,6 +110,34 @@ name = "emt_tile"
 lef = "$tile_views/emt_tile.lef"
 gds = "build/emt_tile/results/asap7/emt_tile/base/6_final.gds"
 lib = { slow = "$tile_views/emt_tile_ss.lib", typical = "$tile_views/emt_tile_tt.lib", fast = "$tile_views/emt_tile_ff.lib" }
+
+# ECO bounds
+# Derived from the patch's synthesized difference in the ECO run record:
+# 209 gates and 2 registers in the new cones, 113 gates of the old cones
+# used nowhere else, and release 1.0's worst setup and hold slack.
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "cells_removed"
+max = 113
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 640
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0182
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0007
 
 # Supply bumps, as written by scripts/ir_estimate.tcl into build/emt_top/ir/sources.toml.
 # Each bump is fed at the four crossings of its own net's M8 and M9 straps under its pad.

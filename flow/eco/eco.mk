@@ -93,3 +93,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(TOP_STAMPS)/final.mk $
 	$(ECO_ORFS) do-gds
 	$(PYTHON_EXE) $(TOP_ROOT)/flow/tile/route_image.py $@ \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(ECO_WORK)/emt_top_eco_route.png 1600
+
+# Write the frozen exceptions of the ECO's sign-off configuration
+.PHONY: eco-frozen
+eco-frozen: $(ECO_RESULTS)/6_0_edit.odb
+	python3 $(ECO_FLOW)/frozen_toml.py --cones $(ECO_WORK)/cones/cones.json --swept $(ECO_RESULTS)/6_0_swept.txt \
+	  --start build/emt_top/results/asap7/emt_top/base/6_final.odb --out $(ECO_ROOT)/signoff/emt_top_eco_frozen.toml

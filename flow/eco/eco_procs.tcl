@@ -133,7 +133,8 @@ proc hold_slack {pin} {
 # Every net that the ECO did not touch, and every start cell on none of the
 # touched nets, is dont_touch, so that repair works only on the new cones,
 # the nets they load and the cells at their ends. Repair cannot buffer a net
-# whose pins are on a dont_touch cell.
+# whose pins are on a dont_touch cell, and pin swaps are left out, since they
+# rewire a free cell's other inputs, whose nets are held (ODB-0372).
 proc repair_new {new_cells {checks {design setup hold}}} {
   set block [ord::get_db_block]
   set free_nets {}
@@ -160,7 +161,7 @@ proc repair_new {new_cells {checks {design setup hold}}} {
     repair_design -slew_margin $::slew_margin
   }
   if {"setup" in $checks} {
-    repair_timing -setup -setup_margin $::setup_margin -skip_gate_cloning
+    repair_timing -setup -setup_margin $::setup_margin -skip_gate_cloning -skip_pin_swap
   }
   if {"hold" in $checks} {
     repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
@@ -173,13 +174,29 @@ proc repair_new {new_cells {checks {design setup hold}}} {
   }
 }
 
+# Tell a start cell that kept its footprint
+# A swap between Vt flavours keeps the cell's outline and pins.
+proc kept_footprint {start_cells inst} {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    return 0
+  }
+  set start_master [lindex [dict get $start_cells $name] 0]
+  set master [[$inst getMaster] getName]
+  if {$start_master eq $master} {
+    return 1
+  }
+  regsub {_(R|L|SL)$} $start_master {} start_base
+  regsub {_(R|L|SL)$} $master {} base
+  return [expr {$start_base eq $base}]
+}
+
 # Legalise every cell that is new or resized, the others held in place
 proc legalise {start_cells} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name]
-        && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [kept_footprint $start_cells $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -202,6 +219,23 @@ proc unrouted_nets {} {
     }
   }
   return $names
+}
+
+# Note the pins of every signal net
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
 }
 
 # Find whether a box overlaps a changed cell
@@ -307,15 +341,29 @@ proc hold_wire {wire holder} {
 # are drawn as special wires on special nets of their own, which the router
 # takes as fixed shapes. The router keeps its own copy of the design between
 # calls, so a session routes once.
-proc route_changes {start_cells} {
+proc route_changes {start_cells start_pins} {
   set block [ord::get_db_block]
+
+  # Release the wires of nets whose pins changed
+  # A connection made in the database leaves the old wire as it was, which
+  # would miss a new pin or still touch one that left the net.
+  set changed {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend changed $name
+      }
+    }
+  }
+  say "[llength $changed] routed nets lost their wires, since their pins changed: [lrange $changed 0 9] ..."
 
   # Release the wires over changed cells
   set bin 10000
   set footprints {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[kept_footprint $start_cells $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -331,7 +379,7 @@ proc route_changes {start_cells} {
     }
   }
   set reroute [unrouted_nets]
-  say "[llength $reroute] nets to route, [llength $released] of them released over changed cells"
+  say "[llength $reroute] nets to route, [llength $changed] with changed pins and [llength $released] over changed cells"
 
   # Route globally and hold the wired nets
   global_route -allow_congestion
@@ -368,7 +416,7 @@ proc route_changes {start_cells} {
   set open [unrouted_nets]
   say "detailed route of [llength $reroute] nets took $route_time s, $violations violations,\
     [llength $open] nets open: [lrange $open 0 5]"
-  return [dict create nets [llength $reroute] released [llength $released] seconds $route_time \
+  return [dict create nets [llength $reroute] changed [llength $changed] released [llength $released] seconds $route_time \
     violations $violations open [llength $open]]
 }
 

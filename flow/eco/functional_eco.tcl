@@ -27,11 +27,12 @@ close $file
 say "start $start, [llength [dict get $cones roots]] register inputs to rewire,\
   [llength [dict get $cones gates]] gates to copy, [llength [dict get $cones registers_added]] registers to add"
 
-# Note every start cell
+# Note every start cell and the pins of every net
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set start_pins [net_pins]
 
 # Time the start on its own wires
 extract_wires [file join $::env(RESULTS_DIR) functional_eco_start.spef]
@@ -283,18 +284,29 @@ while {[llength $pending] > 0} {
   lappend pending {*}$inputs
 }
 say "[llength $swept] dead gates swept: [lrange $swept 0 9] ..."
+set file [open [file join $::env(RESULTS_DIR) 6_0_swept.txt] w]
+puts $file [join [lsort $swept] \n]
+close $file
 
 # Place the new cells near what they connect
 # Each cell goes to the mean place of the placed cells on its nets, in three
-# passes so that cells deep in a cone follow their neighbours.
+# passes so that cells deep in a cone follow their neighbours. On a start
+# net only the driver counts, since its other loads lie anywhere.
+set new_net_names {}
+dict for {name net} $new_nets {
+  dict set new_net_names [$net getName] 1
+}
 proc connected_places {inst placed} {
+  global new_net_names
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set start_net [expr {![dict exists $new_net_names [$net getName]]}]
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst} continue
+      if {$start_net && ![$other isOutputSignal]} continue
       if {[dict exists $placed $cell]} {
         lappend points [dict get $placed $cell]
       } elseif {![[$cell getMaster] isBlock] && [$cell isPlaced]} {
@@ -315,20 +327,89 @@ foreach inst $new_cells {
     dict set fixed $inst 1
   }
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $new_cells {
-    if {[dict exists $fixed $inst]} continue
-    set points [connected_places $inst $placed]
-    if {[llength $points] == 0} continue
-    set x 0
-    set y 0
-    foreach point $points {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
+proc place_passes {new_cells placed fixed} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $new_cells {
+      if {[dict exists $fixed $inst]} continue
+      set points [connected_places $inst $placed]
+      if {[llength $points] == 0} continue
+      set x 0
+      set y 0
+      foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      dict set placed $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     }
-    dict set placed $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  return $placed
+}
+set placed [place_passes $new_cells $placed $fixed]
+
+# Tap the leaves' buffer trees near the new cells
+# A leaf that drives many loads does so through a buffer tree, and a net of
+# that tree near a new gate gives the same value on a far shorter wire.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUFx* [[$cell getMaster] getName]]} continue
+      set out [[$cell findITerm Y] getNet]
+      if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
+        lappend nets $out
+      }
+    }
+  }
+  return $nets
+}
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+set taps 0
+set tapped_trees 0
+foreach root [lsort -unique [dict values $leaf_nets]] {
+  set tree {}
+  foreach net [tree_nets $root] {
+    set place [driver_place $net]
+    if {$place ne ""} {
+      lappend tree $net $place
+    }
+  }
+  if {[llength $tree] <= 2} continue
+  incr tapped_trees
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $placed $inst] || ![$iterm isInputSignal]} continue
+    lassign [dict get $placed $inst] x y
+    set best $root
+    set best_distance 1e18
+    foreach {net place} $tree {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne $root} {
+      $iterm disconnect
+      $iterm connect $best
+      incr taps
+    }
   }
 }
+say "$taps inputs of new cells moved onto nets of $tapped_trees leaf buffer trees"
+set placed [place_passes $new_cells $placed $fixed]
 foreach inst $new_cells {
   if {![dict exists $placed $inst]} {
     fail "new cell [$inst getName] connects to nothing placed"
@@ -393,7 +474,7 @@ if {$si_slack < $hold_margin} {
 # Legalise what repair added and route
 legalise $start_cells
 check_placement -verbose
-set route [route_changes $start_cells]
+set route [route_changes $start_cells $start_pins]
 
 # Write the database and the cell lists for the repair step
 set file [open $cells_file w]
