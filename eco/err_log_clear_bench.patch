@@ -581,7 +581,7 @@
      endtask
  
      // Read and write one unused address
-@@ -2627,15 +3100,51 @@
+@@ -2627,15 +3100,194 @@
        check_table("unused writes");
      endtask
  
@@ -618,6 +618,149 @@
 +      check_table("clears of ERR_LOG");
 +    endtask
 +
++    // Show the address, data and strobe of a clear on the write channels
++    // with both valids low, then with each valid alone. Nothing is written
++    // until both channels complete their handshakes, so the log keeps its
++    // contents. The master holds each channel's own fields once its valid
++    // is up, so a lone valid ends in a write that clears nothing.
++    task automatic clear_without_handshake(bit [103:0] key);
++      bit [1:0] valids [3];
++      string how [3];
++      bit [1:0] resp;
++      valids = '{2'b00, 2'b10, 2'b01};
++      how = '{"with both valids low", "with axi_awvalid alone", "with axi_wvalid alone"};
++      log_error(key, "delete that logs an error word before clears without a handshake");
++
++      foreach (valids[i]) begin
++        // Hold the clear on the bus
++        to_aclk_edge();
++        axi_awaddr = REG_ERR_LOG;
++        axi_wdata = 32'h0000_0001;
++        axi_wstrb = 4'b0001;
++        {axi_awvalid, axi_wvalid} = valids[i];
++        repeat (8) begin
++          #(quarter_ns);
++          if (axi_awready || axi_wready) fail($sformatf("write accepted %s", how[i]));
++          to_aclk_edge();
++        end
++
++        // Read the log with the clear still shown
++        expect_log($sformatf("ERR_LOG with a clear on the bus %s for eight aclk cycles", how[i]));
++
++        // Put idle values back, or complete the write without a clear
++        case (i)
++          0: begin
++            axi_awaddr = 12'($urandom);
++            axi_wdata = $urandom;
++            axi_wstrb = 4'($urandom);
++          end
++          1: begin
++            axi_write(REG_ERR_LOG, 32'hFFFF_FFFE, 4'hF, resp);
++            if (resp != 2'b00) fail($sformatf("write of fffffffe to ERR_LOG after axi_awvalid alone answered %0d", resp));
++          end
++          default: begin
++            axi_write(REG_ID, 32'h0000_0001, 4'b0001, resp);
++            if (resp != 2'b10) fail($sformatf("write to ID after axi_wvalid alone answered %0d, expected SLVERR", resp));
++          end
++        endcase
++        expect_log($sformatf("ERR_LOG after a clear shown %s", how[i]));
++      end
++    endtask
++
++    // Offer a clear of ERR_LOG while the response to a write that clears
++    // nothing is held, and read the log back to back meanwhile. No write is
++    // taken while its response waits, and a read taken at the clear's edge
++    // c or at c + 2 returns the log before the clear, so every read up to
++    // c + 2 must return the old log and every later one the empty log.
++    task automatic clear_behind_response(bit [103:0] key);
++      int clear_at;
++      int old_reads;
++      int new_reads;
++      bit [31:0] old_log;
++      bit [31:0] data;
++      bit [31:0] expected;
++      bit [1:0] resp;
++      bit [1:0] held_resp;
++      bit [1:0] read_resp;
++      log_error(key, "delete that logs an error word before a clear behind a held response");
++      old_log = mirror::log_word();
++
++      // Hold the response of a write that clears nothing
++      write_and_hold(REG_ERR_LOG, 32'hFFFF_FFFE);
++      clear_at = NEVER;
++      old_reads = 0;
++      new_reads = 0;
++      resp = 2'b11;
++      held_resp = 2'b11;
++
++      fork
++        begin
++          // Offer the clear behind the held response
++          to_aclk_edge();
++          axi_awvalid = 1'b1;
++          axi_awaddr = REG_ERR_LOG;
++          axi_wvalid = 1'b1;
++          axi_wdata = 32'h0000_0001;
++          axi_wstrb = 4'b0001;
++          repeat (6) begin
++            #(quarter_ns);
++            if (!axi_bvalid) fail("axi_bvalid fell before axi_bready");
++            if (axi_awready || axi_wready) fail("clear of ERR_LOG accepted while a write response waits");
++            to_aclk_edge();
++          end
++
++          // Take the held response, and wait for the clear's handshake
++          axi_bready = 1'b1;
++          #(quarter_ns);
++          if (axi_bvalid) held_resp = axi_bresp;
++          for (int waited = 0; waited < AXI_WAIT && !(axi_awready && axi_wready); waited++) begin
++            to_aclk_edge();
++            #(quarter_ns);
++          end
++          if (axi_awready && axi_wready) clear_at = cycle;
++          else fail("clear of ERR_LOG not accepted once the held response was taken");
++
++          // Drop the valids and take the clear's response
++          to_aclk_edge();
++          axi_awvalid = 1'b0;
++          axi_wvalid = 1'b0;
++          axi_awaddr = 12'($urandom);
++          axi_wdata = $urandom;
++          axi_wstrb = 4'($urandom);
++          #(quarter_ns);
++          if (axi_bvalid) resp = axi_bresp;
++          @(negedge clk);
++        end
++
++        // Read the log until a read is taken two aclk edges after the clear
++        for (int reads = 0; reads < 40 && (clear_at == NEVER || read_accept_cycle <= clear_at + 2); reads++) begin
++          axi_read(REG_ERR_LOG, data, read_resp);
++          if (clear_at == NEVER || read_accept_cycle <= clear_at + 2) begin
++            expected = old_log;
++            old_reads++;
++          end else begin
++            expected = 32'h0;
++            new_reads++;
++          end
++          if (read_resp != 2'b00 || data != expected)
++            fail($sformatf("ERR_LOG read at edge %0d, %s, returned %08x (%0d), expected %08x", read_accept_cycle,
++                           clear_at == NEVER ? "the clear not yet taken" : $sformatf("the clear taken at edge %0d", clear_at),
++                           data, read_resp, expected));
++        end
++      join
++
++      // Check the responses and that both kinds of read were seen
++      if (held_resp != 2'b00 || resp != 2'b00)
++        fail($sformatf("held write to ERR_LOG and the clear behind it answered %0d and %0d, expected OKAY", held_resp, resp));
++      if (old_reads == 0 || new_reads == 0)
++        fail($sformatf("%0d reads of ERR_LOG before the clear's edge and %0d after it, expected some of each", old_reads,
++                       new_reads));
++      note($sformatf("clear of ERR_LOG behind a held response taken at edge %0d: %0d reads gave the old log, %0d the empty log",
++                     clear_at, old_reads, new_reads));
++      mirror::log_clear();
++      expect_log("ERR_LOG after a clear taken behind a held response");
++    endtask
++
      // AXI4-Lite register semantics
      task automatic run_axi();
        int span;
@@ -633,7 +776,7 @@
        key_mode = KEYS_IDLE16;
        idle_phase = 3;
        present_share = 50;
-@@ -2657,13 +3166,53 @@
+@@ -2657,13 +3309,59 @@
        expect_write_error(REG_STATUS, 32'hFFFF_FFFF, "read-only STATUS");
        expect_write_error(REG_CYCLES, 32'hFFFF_FFFF, "read-only CYCLES");
        expect_write_error(REG_BIST_FAIL, 32'hFFFF_FFFF, "read-only BIST_FAIL");
@@ -679,6 +822,12 @@
 +        expect_log("ERR_LOG after the clear");
 +      end
 +
++      phase("ERR_LOG: a clear on the write channels without a handshake");
++      clear_without_handshake(one_key);
++
++      phase("ERR_LOG: a clear offered while the response to an earlier write is held");
++      clear_behind_response(two_key);
++
 +      // The unused sweep writes every alias of ERR_LOG and must leave the log alone
 +      log_error(two_key, "delete that logs an error word before the unused addresses");
 +
@@ -688,7 +837,7 @@
  
        phase("key and action registers, strobes and unused bits");
        for (int i = 0; i < 4; i++) reg_write(REG_KEY0 + 12'(4 * i), 32'hFFFF_FFFF);
-@@ -2734,6 +3283,7 @@
+@@ -2734,6 +3432,7 @@
        expect_write_error(REG_CTRL, CMD_BIST, "BIST start while busy");
        expect_write_error(REG_CTRL, CMD_INSERT, "insert start while busy");
        reg_write(REG_CTRL, 32'h0);
