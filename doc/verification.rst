@@ -397,6 +397,51 @@ outside the repository on copies of the RTL, back them.
   engine and the BIST controller, about 146,000 cycles in all, showed no
   difference for either mutant.
 
+Mutants of the log clear
+------------------------
+
+Release 1.1's log clear is judged by its own mutant run as well as by
+sign-off's draw over all modules. ``scripts/eco_mutants.py`` reads the lines
+that the RTL patch in ``eco/`` adds and makes every one-bit mutant of them:
+swapped and dropped operators, inverted conditions, constants set to all ones
+or with a bit flipped, one-bit operands stuck, registers held or stuck, and
+lost or inverted resets. Each mutant is planted in a copy of the patched RTL
+and runs all 12 bench runs, as sign-off builds them. You run it with:
+
+.. code-block:: sh
+
+   make eco-src
+   python3 scripts/eco_mutants.py
+
+The patch gives 72 mutants. With the bench cases of the patch, 69 are caught
+and three survive. The first run, before the cases for a clear without a
+handshake, left a fourth survivor: the write commit stuck at 1, which takes a
+clear from the bus's idle values. The ``axi`` run now holds the clear's
+pattern on an idle bus and behind a held write response, and catches it.
+
+The three survivors only change state during a reset, and are listed with
+their reasons in ``tests/cases/eco_mutants_equivalent.txt``. The script
+reports them as argued equivalent, not as proved, and fails if one of them is
+caught or if an entry names no mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run can see it
+   * - ``clear_q`` loses its reset
+     - No write is accepted while ``reset_q`` is low, so the register loads 0
+       at the first ``aclk`` edge of any AXI reset.
+   * - ``clear_seen_q`` loses its reset, or resets to 1
+     - A core reset empties the log. A clear taken or skipped in the first
+       ``clk`` cycle after the reset leaves the same empty log, and a slot that
+       arrives in that cycle is logged on it either way.
+
+Run with the bench of release 1.0 (``--bench-patches`` with no patch), the
+unmutated copy already fails the ``axi`` run, which expects SLVERR from a
+write to ``ERR_LOG``. With that run left out (``--skip axi``), 36 of 72
+mutants survive and the script fails, as it should.
+
 Gate-level simulation
 ---------------------
 
@@ -473,6 +518,13 @@ Project scripts
        at all registers at SS
      - see the run records; fails as it should with tightened limits or a
        tile moved by 3 um
+   * - ECO mutant run
+     - ``scripts/eco_mutants.py``
+     - every mutant of the lines that the RTL patch adds, each run through
+       all bench runs; the unmutated copy must pass them all
+     - see "Mutants of the log clear"; fails as it should with the bench of
+       release 1.0, or with an entry in the list of equivalent mutants that
+       names no mutant
    * - IR map at 1.25 times peak
      - ``make ir-map`` (``scripts/ir_map.tcl``)
      - solves the top's grid from the bumps and the tile's from its M6 pins

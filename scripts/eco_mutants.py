@@ -19,6 +19,7 @@ DESIGN = ROOT / "designs" / "emt_top_eco.json"
 SIGNOFF = ROOT / "signoff" / "emt_top_eco.toml"
 ECO_SRC = ROOT / "build" / "eco" / "src"
 OUT = ROOT / "build" / "eco-mutants"
+EQUIVALENT = ROOT / "tests" / "cases" / "eco_mutants_equivalent.txt"
 BUILD_JOBS = 2
 MAX_JOBS = 3
 
@@ -386,6 +387,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=60, help="seconds after which a run counts as a hang")
     parser.add_argument("--out", default=str(OUT), help="output folder, under build/eco-mutants")
     parser.add_argument("--list", action="store_true", help="print the mutants and stop")
+    parser.add_argument("--equivalent", default=str(EQUIVALENT),
+                        help="mutants argued equivalent, each with its reason (default: %(default)s)")
     arguments = parser.parse_args()
     if not 1 <= arguments.jobs <= MAX_JOBS:
         fail(f"--jobs {arguments.jobs}: between 1 and {MAX_JOBS} here")
@@ -416,6 +419,21 @@ def main():
     mutants = enumerate_mutants(patches)
     if not mutants:
         fail("the RTL patches give no mutant")
+
+    # Read the mutants argued equivalent
+    # Each entry names a mutant by file, change and mutated text, since line
+    # numbers move with the patch. An entry that names no mutant stops the run.
+    equivalent = {}
+    for number, entry in enumerate(Path(arguments.equivalent).read_text().splitlines(), 1):
+        if not entry.strip() or entry.startswith("#"):
+            continue
+        fields = [field.strip() for field in entry.split(" | ")]
+        if len(fields) != 4 or not fields[3]:
+            fail(f"{arguments.equivalent}:{number}: want 'file | change | mutated text | reason'")
+        key = tuple(fields[:3])
+        if not any((mutant.path, mutant.change, mutant.mutated.strip()) == key for mutant in mutants):
+            fail(f"{arguments.equivalent}:{number}: names no mutant of the patches: {entry}")
+        equivalent[key] = fields[3]
     say(f"{len(mutants)} mutants in the lines that {', '.join(patch.name for patch in patches)} adds")
     count = len(mutants)
 
@@ -474,16 +492,24 @@ def main():
             table.writerow([mutant.number, mutant.path, mutant.line, mutant.change, mutant.original, mutant.mutated,
                             mutant.verdict, mutant.run, mutant.reason])
     caught = [mutant for mutant in mutants if mutant.verdict.startswith("caught")]
-    survived = [mutant for mutant in mutants if mutant.verdict == "survived"]
+    argued = [mutant for mutant in mutants if mutant.verdict == "survived"
+              and (mutant.path, mutant.change, mutant.mutated.strip()) in equivalent]
+    survived = [mutant for mutant in mutants if mutant.verdict == "survived" and mutant not in argued]
+    wrong = [mutant for mutant in caught if (mutant.path, mutant.change, mutant.mutated.strip()) in equivalent]
     unbuilt = [mutant for mutant in mutants if mutant.verdict == "not built"]
     chosen = f" ({', '.join(str(mutant.number) for mutant in mutants)} of {count})" if arguments.mutants else ""
     lines = [f"bench: {bench_text}; runs: {' '.join(name for name, _ in runs)}",
-             f"{len(mutants)} mutants{chosen}: {len(caught)} caught, {len(survived)} survived, {len(unbuilt)} not built"]
+             f"{len(mutants)} mutants{chosen}: {len(caught)} caught, {len(survived)} survived, "
+             f"{len(argued)} survived as argued equivalent (not proved), {len(unbuilt)} not built"]
     lines += [f"survived {mutant.number} {mutant.path}:{mutant.line} [{mutant.change}] {mutant.mutated}"
               for mutant in survived]
+    lines += [f"argued equivalent {mutant.number} {mutant.path}:{mutant.line} [{mutant.change}]: "
+              f"{equivalent[(mutant.path, mutant.change, mutant.mutated.strip())]}" for mutant in argued]
+    lines += [f"caught, though listed as equivalent {mutant.number} {mutant.path}:{mutant.line} [{mutant.change}]"
+              for mutant in wrong]
     lines += [f"not built {mutant.number} {mutant.path}:{mutant.line} [{mutant.change}] {mutant.reason}"
               for mutant in unbuilt]
-    verdict = "PASS" if not survived and not unbuilt else "FAIL"
+    verdict = "PASS" if not survived and not unbuilt and not wrong else "FAIL"
     lines.append(f"ECO MUTANTS: {verdict} in {time.monotonic() - START:.0f} s")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines), flush=True)

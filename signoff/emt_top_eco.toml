@@ -2,6 +2,11 @@
 include = ["signoff/emt_top.limits.toml", "signoff/emt_top_eco_frozen.toml"]
 design = "designs/emt_top_eco.json"
 
+# The ECO's netlist keeps release 1.0's cones and is proved against a fresh
+# synthesis of the patched RTL, whose ECC check-bit XOR trees differ in
+# structure. At the default limits 86 of those registers stayed undecided.
+patience = 4
+
 # aclk is divided from clk outside the block, edges aligned
 related_clocks = [["clk", "aclk"]]
 

@@ -221,14 +221,15 @@ proc unrouted_nets {} {
   return $names
 }
 
-# Note the pins of every signal net
+# Note the pins of every signal net and where their cells stand
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set names {}
     foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
     }
     foreach bterm [$net getBTerms] {
       lappend names [$bterm getName]
@@ -344,9 +345,11 @@ proc hold_wire {wire holder} {
 proc route_changes {start_cells start_pins} {
   set block [ord::get_db_block]
 
-  # Release the wires of nets whose pins changed
+  # Release the wires of nets whose pins changed or moved
   # A connection made in the database leaves the old wire as it was, which
-  # would miss a new pin or still touch one that left the net.
+  # would miss a new pin or still touch one that left the net. In run 002 a
+  # wire of the edit step was kept to a cell that legalisation then moved,
+  # and it ended open over a filler.
   set changed {}
   dict for {name pins} [net_pins] {
     if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
@@ -357,7 +360,7 @@ proc route_changes {start_cells start_pins} {
       }
     }
   }
-  say "[llength $changed] routed nets lost their wires, since their pins changed: [lrange $changed 0 9] ..."
+  say "[llength $changed] routed nets lost their wires, since their pins changed or moved: [lrange $changed 0 9] ..."
 
   # Release the wires over changed cells
   set bin 10000

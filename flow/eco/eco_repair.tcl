@@ -44,8 +44,10 @@ set si_pin [get_pins -of_objects [get_cells [[register u_engine.req_valid] getNa
 # Only what repair changes loses its wires, so a clean edit is written on
 # as it is.
 set masters {}
+set edited_cells {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set edited_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
 
@@ -68,25 +70,31 @@ proc low_vt_twin {master} {
   }
   return $twin
 }
-set swaps 0
-for {set round 0} {$round < 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin]
-  set swapped_now 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|HB)} [$master getName]]} continue
-      set twin [low_vt_twin [$master getName]]
-      if {$twin eq ""} continue
-      $inst swapMaster [[ord::get_db] findMaster $twin]
-      incr swapped_now
+proc low_vt_rounds {title} {
+  set swaps 0
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $::setup_margin]
+    set swapped_now 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|HB)} [$master getName]]} continue
+        set twin [low_vt_twin [$master getName]]
+        if {$twin eq ""} continue
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        incr swapped_now
+      }
     }
+    incr swaps $swapped_now
+    say [format "low-Vt %s round %d: %d paths under %.0f ps, %d cells swapped" \
+      $title $round [llength $paths] $::setup_margin $swapped_now]
+    if {$swapped_now == 0} break
   }
-  incr swaps $swapped_now
-  say [format "low-Vt round %d: %d paths under %.0f ps, %d cells swapped" $round [llength $paths] $setup_margin $swapped_now]
-  if {$swapped_now == 0} break
+  return $swaps
 }
+low_vt_rounds "before routing"
 
 # Delay the added registers' short crossings on branches of their own
 # In run 001 hold repair put two delay cells on u_engine.clear_seen_q/D for
@@ -159,9 +167,9 @@ foreach inst [$block getInsts] {
 say "repair added or resized $changed cells"
 set route [dict create nets 0 seconds 0 violations 0 open 0]
 if {$changed > 0} {
-  legalise $start_cells
+  legalise $edited_cells
   check_placement -verbose
-  set route [route_changes $start_cells $edit_pins]
+  set route [route_changes $edited_cells $edit_pins]
 }
 
 # Fill again
@@ -181,6 +189,13 @@ say "against the start: [dict get $counts added] cells added, [dict get $counts 
 extract_wires $spef
 read_constraints $sdc
 set after [report_state "after"]
+
+# Swap again on the routed wires
+# The first rounds saw the changed nets without wires. A swap keeps every
+# wire, so the extracted parasitics stay valid.
+if {[worst $after setup] < $setup_margin && [low_vt_rounds "on routed wires"] > 0} {
+  set after [report_state "after the swaps on routed wires"]
+}
 say [format "u_engine.req_valid/SI hold slack %.1f ps" [hold_slack $si_pin]]
 write_db $output
 file copy -force $start_sdc [file rootname $output].sdc

@@ -42,26 +42,33 @@ index_registers
 remove_fillers
 
 # Map each leaf of the new cones to a net of the database
-# A port's own net feeds only its port buffer, so the cones take the buffer's
-# output, as the old logic does.
+# A port's own net feeds only its input buffer, at times behind a hold delay
+# cell, so the cones take the first buffer's output, as the old logic does.
+# Sign-off fails a port that meets logic with no buffer between.
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     fail "no port $name"
   }
-  set net [$bterm getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
+  set port [$bterm getNet]
+  set net $port
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
     }
+    if {[llength $loads] != 1} break
+    set cell [lindex $loads 0]
+    set master [[$cell getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} break
+    set net [[$cell findITerm Y] getNet]
+    if {[string match BUF* $master]} break
   }
-  if {[llength $loads] == 1} {
-    set buffer [lindex $loads 0]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-      return [[$buffer findITerm Y] getNet]
-    }
+  if {$net eq $port} {
+    fail "port $name reaches logic with no cell between"
   }
   return $net
 }
