@@ -1032,7 +1032,10 @@ from top run 008 and tile run 006 in sign-off run 002 (the IR map, and both
 sign-offs' ``ir`` items), which gave the same drops as top run 003 and tile
 run 005. The measured-load figures come from the IR map, measured peak load,
 on top run 008 and tile run 006. Release 1.1 replaces the top with its ECO,
-whose rows stay open until that database and its sign-off power report exist.
+and its rows come from the IR map on ECO run 003's database with that run's
+sign-off power report and the tile's release run of this build. They equal
+release 1.0's to the last digit, since the ECO changes 0.3% of the top's own
+cell area and 0.01 mW of its power.
 
 .. list-table:: Both levels at 1.25 times
    :header-rows: 1
@@ -1056,10 +1059,10 @@ whose rows stay open until that database and its sign-off power report exist.
      - 15.73 mV, 2.25%
      - 3%
    * - VDD
-     - Release 1.1, IR map, measured peak load
-     - not run: the ECO top has no sign-off power report yet
-     - not run
-     - not run
+     - Release 1.1, IR map, measured peak load, on ECO run 003 and tile run 006
+     - 13.40 mV, 1.91%
+     - 2.33 mV, 0.33%
+     - 15.73 mV, 2.25%
      - 3%
    * - VSS
      - IR map, planned load, on top run 008 and tile run 006
@@ -1074,10 +1077,10 @@ whose rows stay open until that database and its sign-off power report exist.
      - 16.76 mV, 2.39%
      - 3%
    * - VSS
-     - Release 1.1, IR map, measured peak load
-     - not run: the ECO top has no sign-off power report yet
-     - not run
-     - not run
+     - Release 1.1, IR map, measured peak load, on ECO run 003 and tile run 006
+     - 14.30 mV, 2.04%
+     - 2.46 mV, 0.35%
+     - 16.76 mV, 2.39%
      - 3%
 
 .. list-table:: Sign-off's own check at 1.0 times
@@ -1284,10 +1287,19 @@ kept. ``make eco`` runs it in four stages, each writing its own result under
    cones. Their old cones hold 157 gates, 113 of which feed nothing else.
 4. ``eco`` copies those cones into the start database, sweeps the gates left
    dead, places and repairs the new cells alone, routes only the nets whose
-   pins changed (with every other wire held), repairs again on the routed
-   wires and fills (``flow/eco/functional_eco.tcl`` and
+   pins changed or moved (with every other wire held), repairs again on the
+   routed wires and fills (``flow/eco/functional_eco.tcl`` and
    ``flow/eco/eco_repair.tcl``). ``eco-final`` then writes the final
-   database and GDS as the top's final stage does.
+   database and GDS as the top's final stage does, and ``eco-frozen`` writes
+   the sign-off configuration's frozen table from the swept gates and the
+   added registers (``signoff/emt_top_eco_frozen.toml``).
+
+A new gate is placed by the drivers of the start nets it reads and by every
+pin of its new nets. A leaf that reaches its loads through a buffer tree is
+then read from the net of that tree whose driver lies nearest the gate, which
+carries the same value on a far shorter wire (12 inputs on 18 trees). A port
+leaf is read behind the port's hold delay cell and input buffer, since
+sign-off fails a port that meets logic with no buffer between.
 
 Each added register goes beside the register of its own clock that lies
 nearest to the registers it loads, takes that register's clock leaf and scan
@@ -1297,15 +1309,25 @@ engine's error log, and ``u_engine.clear_seen_q`` behind
 ``u_engine.error_count[0]`` on a ``clk`` chain. The ECO also puts one
 ``HB2xp67`` on the scan input of ``u_engine.req_valid``, whose hold at FF it
 reads at +0.7 ps against the flow's 10 ps margin: ``HB1xp67`` gave 9.9 ps and
-``HB2xp67`` 18.6 ps before routing, and 19.8 ps on the routed wires.
+``HB2xp67`` 18.6 ps before routing, and 21.9 ps on the routed wires.
 
-ECO run 001 (``runs/eco-001-functional-eco.rst``) routed clean in both
-steps, 379 nets in 816 s and then 329 in 649 s, with no violation and no open
-net: 225 cells added, 91 removed, none resized or moved. Its timing on the flow's constraints still misses setup at
-SS by 70.4 ps, on ``u_engine.clear_seen_q``, whose data input took two
-``HB4xp67`` of hold repair (276 ps) on the ``aclk`` to ``clk`` crossing, and
-by 5.7 ps on ``u_bist.state_q[3]``. Release 1.1 is therefore not built yet,
-and its sign-off has not been run.
+The repair step holds the edit step's cells in place and changes start cells
+only by swapping them to their low-Vt twins, which keep the footprint, the
+pins and every wire. Paths under the 20 ps setup margin get such swaps before
+routing and again on the routed wires. The clear's crossing from ``aclk`` to
+``clk`` is short only into ``u_engine.clear_seen_q``, whose data input the
+reset term shares, and into one gate of the count's adder. Each of those two
+loads gets a chain of delay cells of its own (three cells and one), so that
+neither the reset term nor the clear's long paths through its other loads
+are delayed. Hold repair then mends what remains.
+
+ECO run 003 (``runs/eco-002-functional-eco.rst``) gives 217 cells added, 91
+removed, 11 swapped to low Vt and none moved, 570 nets rerouted, setup +21.5
+ps and hold +3.2 ps at sign-off against release 1.0's +18.2 and +0.7 ps.
+Sign-off passes 29 of its 30 checks. ``equiv`` leaves 86 registers undecided,
+the check bits of the engine's slot words, whose XOR trees the ECO keeps from
+release 1.0 while the fresh synthesis of the patched RTL builds them anew.
+That item stands in ``signoff/pending``, so release 1.1 is not signed off.
 
 Differences from the plan
 -------------------------

@@ -299,3 +299,23 @@ something.
      - 0
      - 225 cells added, 91 removed
      - eco-001-functional-eco
+   * - ECO run 002
+     - top
+     - functional ECO, routed and filled; sign-off: one open net, a port without a buffer
+     - +20.8 (flow)
+     -
+     - -16.4 (flow margins)
+     -
+     - 1 short, 1 open
+     - 224 cells added, 91 removed
+     - eco-002-functional-eco
+   * - ECO run 003
+     - top
+     - functional ECO to GDS; sign-off 29 of 30 checks, equiv open (86 registers undecided); flat timing, scan shift, IR map PASS
+     - +21.5 (sign-off); flat +8.8
+     - 0
+     - +3.2 (sign-off); flat +6.4
+     -
+     - 0 (judged)
+     - 217 cells added, 91 removed, 11 swapped to low Vt
+     - eco-002-functional-eco

@@ -33,3 +33,20 @@ emt_top,setup_slack_ns,0.018211
 emt_top,synth_cells,10945
 emt_top,timed_endpoints,54956
 emt_top,wire_length_um,1.20472e+06
+emt_top_eco,bench_bist_cycles,2592
+emt_top_eco,bench_insert8_cycles,570
+emt_top_eco,bench_lookups_per_cycle,1
+emt_top_eco,bench_peak_end_ns,4636.8
+emt_top_eco,bench_peak_start_ns,834.9
+emt_top_eco,cell_area_um2,2922.27
+emt_top_eco,core_area_um2,274338
+emt_top_eco,die_area_um2,277193
+emt_top_eco,excepted_endpoints,3572
+emt_top_eco,exceptions,3
+emt_top_eco,hold_slack_ns,0.003232
+emt_top_eco,period_ns,0.909
+emt_top_eco,power_mw,406.614
+emt_top_eco,setup_slack_ns,0.021491
+emt_top_eco,synth_cells,11218
+emt_top_eco,timed_endpoints,54962
+emt_top_eco,wire_length_um,1.20748e+06

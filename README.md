@@ -16,15 +16,16 @@ level `emt_top`.
 ## Status
 
 Release 1.1, the `ERR_LOG` clear built as a functional ECO on release 1.0's
-top, is in progress and not signed off. Its specification, review, reference
-model, RTL patch and bench cases are in place and the bench passes on the
-patched RTL (sign-off's `design` and `bench` checks on
-`signoff/emt_top_eco.toml`, which CI runs). ECO run 001
-(`runs/eco-001-functional-eco.rst`) brought the changed cones into the top
-and routed them clean, but on the flow's constraints it still misses setup
-at SS by 70.4 ps on `u_engine.clear_seen_q`, so its final stage, its sign-off
-and its own checks have not been run. Everything below is release 1.0, which
-stays signed off and still builds with `make top-final`.
+top, is built to GDS and not signed off. ECO run 003
+(`runs/eco-002-functional-eco.rst`, figures from commit `63d4ea6`) passes 29
+of the 30 sign-off checks on `signoff/emt_top_eco.toml`: slack at every
+corner and mode (+21.5 ps setup, +3.2 ps hold, against release 1.0's +18.2
+and +0.7 ps), frozen, goals, DRC, LVS, routing, the gate-level runs, the
+bench, coverage, mutants, IR and power. `equiv` leaves 86 check-bit registers
+undecided and stands in `signoff/pending` as a fault of the command. Flat
+timing, scan shift, the reset simulation and the IR map pass on it, and the
+layout check fails on the listed aspect ratio alone. Everything below is
+release 1.0, which stays signed off and still builds with `make top-final`.
 
 Both levels are signed off. `make signoff` from commit `6e736b4` gave
 SIGNOFF PASS at `emt_tile` (27 checks) and at `emt_top` (29 checks: slack
@@ -136,7 +137,7 @@ modes, with a manifest of checksums) into `build/views/`. What stays open
 in it is listed above: the top's aspect ratio, and three weaknesses that
 pass their limits. Later commits change documents and records only.
 
-## Release 1.1 (in progress)
+## Release 1.1 (built, not signed off)
 
 Release 1.1 adds a clear of `ERR_LOG` by software: a write with
 `axi_wstrb[0]` and bit 0 set clears the log and answers OKAY
@@ -158,18 +159,42 @@ specification, "Error log"). It is built as a functional ECO on release
   tile) and `make views-1.0` writes release 1.0's; `make signoff` builds 1.0,
   then the ECO, and runs all three sign-offs and the own checks on both tops.
 
+The ECO (ECO run 003) adds 217 cells, removes 91 dead gates, swaps 11
+start cells to their low-Vt twins in place, moves none and reroutes 570 nets.
+The added registers join the clock leaves and scan chains of their
+neighbours, and `u_engine.req_valid`'s scan input now has +21.9 ps of hold at
+FF in the flow's timing.
+
+| Figure | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| Setup WNS, sign-off | +18.2 ps | +21.5 ps | top run 008, ECO run 003 |
+| Hold WNS, sign-off | +0.7 ps | +3.2 ps | top run 008, ECO run 003 |
+| Flat timing, setup and hold | +8.9, +0.7 ps | +8.8, +6.4 ps | top run 008, ECO run 003 |
+| IR map at 1.25 times measured peak, VDD and VSS | 2.25%, 2.39% | 2.25%, 2.39% | top run 008, ECO run 003 |
+| Power at the bench workload | 406.61 mW | 406.61 mW | sign-off |
+| ECO mutant run | | 69 of 72 caught, 3 argued equivalent | `scripts/eco_mutants.py` |
+
+The sign-off figures of 1.1 rest on the tile's abstract and the banks'
+typical-only view, as 1.0's do; flat timing is the figure that does not rest
+on the abstract.
+
 Open, in the order they block the release:
 
-- ECO run 001 misses setup at SS by 70.4 ps (`u_engine.clear_seen_q`, hold
-  cells on the crossing from `aclk` placed on an input that the reset also
-  reaches) and by 5.7 ps (`u_bist.state_q[3]`), on the flow's constraints.
-- Not run yet on the ECO: its final stage, its sign-off (with `[frozen]`
-  and goals still to be written into its configuration), its gate-level
-  runs, flat timing, scan shift, reset simulation, layout check and IR map,
-  a mutant run on the changed logic, `make signoff` from a clean checkout,
-  and `signoff run --release`.
-- The bench's new cases pass on the patched RTL. The count's saturation at
-  65,535 is not reached by a short run.
+- `equiv` on the ECO configuration: 86 registers, the check bits of the
+  engine's slot words and request data, are undecided between the ECO's
+  netlist, which keeps release 1.0's XOR trees, and the fresh synthesis of
+  the patched RTL. `patience = 4` did not raise the check's SAT limit. The
+  `rtl` check (130 points on random cycles) and the gate-level runs pass on
+  the same netlist; no own proof stands in for it yet.
+- Not run: `signoff run --release` on the ECO configuration, which cannot
+  pass while `equiv` is open, and `make signoff` from a clean checkout with
+  the ECO in it. The tile's `--release` run on this build passed
+  (`SIGNOFF PASS emt_tile: 28 passed`, lock 2 of 2, record 19 of 19, in a
+  clean clone of `1f16eba`, whose tile files equal release 1.0's).
+- The count's saturation at 65,535 is not reached by a short run.
+
+To build release 1.0 alone, run `make top-final` and `make views-1.0`; `make
+eco eco-final` then builds 1.1 on it.
 
 ## RTL freeze
 
