@@ -397,6 +397,46 @@ outside the repository on copies of the RTL, back them.
   engine and the BIST controller, about 146,000 cycles in all, showed no
   difference for either mutant.
 
+Equivalence of the ECO
+----------------------
+
+The ECO's sign-off proves its final netlist against a fresh synthesis of the
+patched RTL (``files.synth``). Synthesis maps unchanged logic differently
+once any of it changes, and the ECO keeps release 1.0's gates for every cone
+that the patch did not change, so the two netlists hold the same functions in
+other structures. The check's SAT sweep (ABC ``&fraig`` and ``&sat`` with a
+conflict limit of 50,000, which ``patience`` does not raise) decides all
+registers but 86: check bits among bits 120 to 126 and 248 to 252 of the
+engine's slot words and request data, each an XOR tree over up to 129 bits
+of the tiles' responses. Parity trees of differing structure share no
+internal equivalences, and resolution needs effort exponential in their
+width, so these stay undecided at any limit that a run can afford. BDDs
+represent parity in linear size.
+
+``signoff/pending`` keeps the item as a fault of the command, and
+``make eco-equiv-own`` stands in for it. It reads the check's
+``points.txt``, refuses any line that is not an undecided register, and for
+each register builds the cones of its D pin and of the enable and test
+enable of the clock gate that clocks it, on both sides, from the cells'
+Liberty functions. Registers (by name, a QN pin as the inverse of the
+state), tile and bank outputs and ports are the cones' inputs; ``scan_en``
+is held at 0, as the check holds it. A miter of the two sides goes to ABC,
+which collapses it into BDDs with variable reordering; each output must
+become the constant 0. A random simulation of 4,096 patterns runs first, and
+a difference that it finds and the BDDs do not fails the script. The clock
+paths are compared by name: each register must be clocked from the clock
+gate of the same name on both sides, through buffers alone. Resets, the
+clocks' sources and every other register rest on the sign-off check.
+
+The stand-in proves one register of each pair against the other, not the
+whole design; it would not see a register that the check passed wrongly. It
+fails on ``tests/cases/eco_equiv_swapped.txt``, which pairs check bits of
+different positions, and CI runs it on ``tests/cases/eco_equiv/``: a parity
+of eight registers as a balanced XOR tree against a chain of XOR and XNOR
+gates behind scan flops, a buffer and a clock tree buffer, which must pass,
+and the same chain with one XNOR made an XOR, which must fail on the D pin
+alone.
+
 Mutants of the log clear
 ------------------------
 
@@ -525,6 +565,17 @@ Project scripts
      - see "Mutants of the log clear"; fails as it should with the bench of
        release 1.0, or with an entry in the list of equivalent mutants that
        names no mutant
+   * - BDD proof of equiv's undecided registers
+     - ``make eco-equiv-own`` (``scripts/eco_equiv_bdd.py``)
+     - stands in for the ECO sign-off's ``equiv`` on exactly the registers
+       that its ``points.txt`` lists as undecided: cuts both netlists at
+       registers, macros and ports with ``scan_en`` held at 0, and proves
+       each register's D pin and the enables of its clock gate equal to the
+       synthesis of the patched RTL by BDD (ABC ``collapse``); a line of
+       ``points.txt`` other than an undecided register fails it
+     - see "Equivalence of the ECO"; fails as it should on a wrong pairing
+       of registers and, in CI (``make eco-equiv-cases``), on a parity chain
+       with one gate inverted
    * - IR map at 1.25 times peak
      - ``make ir-map`` (``scripts/ir_map.tcl``)
      - solves the top's grid from the bumps and the tile's from its M6 pins

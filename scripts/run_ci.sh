@@ -28,6 +28,7 @@ check model-test make model-test &
 check reset-sim make reset-sim &
 check top-function signoff run signoff/emt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function &
 check tile-function signoff run signoff/emt_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function &
+check eco-equiv-cases make eco-equiv-cases &
 check eco-function bash -c "make eco-src && signoff run signoff/emt_top_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function" &
 
 # Take the tile through global placement and hold it to its floorplan
@@ -42,7 +43,7 @@ check top-early signoff run signoff/emt_top.toml --early $netlist -D tile_views=
 wait
 
 # Count the verdicts
-expected=11
+expected=12
 passed=$(grep -l passed build/ci/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l failed build/ci/*.verdict 2>/dev/null | wc -l)
 if [ $((passed + failed)) -ne $expected ]; then

@@ -8,7 +8,8 @@
 #   3. release 1.0's top sign-off (8 jobs) and then its IR map, which reads
 #      the sign-off's power report, beside the top's own checks, flat timing
 #      and release 1.0's views;
-#   4. the ECO top's sign-off (8 jobs) and then its IR map, beside its own
+#   4. the ECO top's sign-off (8 jobs), the own BDD proof of the registers
+#      that its equiv leaves undecided, and then its IR map, beside its own
 #      checks, flat timing, release 1.1's views and the grid report.
 # Thread counts are pinned, since a run repeats exactly only at the same
 # count. Every sign-off run records its figures in runs/signoff.csv.
@@ -31,6 +32,12 @@ step() {
   shift
   echo "signoff: $name started $(date +%H:%M:%S)"
   if "$@" > "$out/$name.log" 2>&1; then
+    # A sign-off run with open items exits 0: name its verdict
+    if tail -n 1 "$out/$name.log" | grep -q '^SIGNOFF OPEN'; then
+      echo open > "$out/$name.verdict"
+      echo "signoff: $name OPEN (items on the pending list failed) $(date +%H:%M:%S)"
+      return
+    fi
     echo passed > "$out/$name.verdict"
     echo "signoff: $name passed $(date +%H:%M:%S)"
   else
@@ -73,6 +80,8 @@ wait
 # Phase 4: the ECO top's sign-off, beside its own checks
 (
   step eco-signoff signoff run signoff/emt_top_eco.toml -j $top_jobs --record --out build/signoff/top-eco
+  # The own proof of the registers that equiv leaves undecided, from its points.txt
+  step eco-equiv-own make eco-equiv-own
   step eco-ir-map env IR_TOP_ODB=$eco/6_final.odb IR_TOP_POWER=build/signoff/top-eco/power/instances.tsv \
     IR_OUT=build/checks/ir-eco make ir-map
 ) &
@@ -89,10 +98,11 @@ wait
 # Count the verdicts
 expected=$(grep -c '^ *step ' "$0")
 passed=$(grep -l passed "$out"/*.verdict 2>/dev/null | wc -l)
+open=$(grep -l open "$out"/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l failed "$out"/*.verdict 2>/dev/null | wc -l)
-if [ $((passed + failed)) -ne "$expected" ]; then
-  echo "signoff: only $((passed + failed)) of $expected steps gave a verdict"
-  failed=$((expected - passed))
+if [ $((passed + open + failed)) -ne "$expected" ]; then
+  echo "signoff: only $((passed + open + failed)) of $expected steps gave a verdict"
+  failed=$((expected - passed - open))
 fi
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $open open (see signoff/pending), $failed failed"
 [ "$failed" -eq 0 ]

@@ -4,7 +4,9 @@ design = "designs/emt_top_eco.json"
 
 # The ECO's netlist keeps release 1.0's cones and is proved against a fresh
 # synthesis of the patched RTL, whose ECC check-bit XOR trees differ in
-# structure. At the default limits 86 of those registers stayed undecided.
+# structure. 86 of those registers stay undecided at the default limits and
+# at patience = 4, which lengthens the time-outs but not the SAT limit; an
+# own BDD proof stands in for them (signoff/pending, make eco-equiv-own).
 patience = 4
 
 # aclk is divided from clk outside the block, edges aligned

@@ -99,3 +99,43 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(TOP_STAMPS)/final.mk $
 eco-frozen: $(ECO_RESULTS)/6_0_edit.odb
 	python3 $(ECO_FLOW)/frozen_toml.py --cones $(ECO_WORK)/cones/cones.json --swept $(ECO_RESULTS)/6_0_swept.txt \
 	  --start build/emt_top/results/asap7/emt_top/base/6_final.odb --out $(ECO_ROOT)/signoff/emt_top_eco_frozen.toml
+
+# Stand in for the registers that the sign-off's equiv leaves undecided
+# The sign-off's SAT sweep leaves the ECC check bits' XOR trees undecided;
+# scripts/eco_equiv_bdd.py proves exactly the points of its points.txt by
+# BDD, and must fail on tests/cases/eco_equiv_swapped.txt, a wrong pairing.
+ECO_EQUIV_POINTS ?= $(ECO_ROOT)/build/signoff/top-eco/equiv/points.txt
+ECO_EQUIV_OUT ?= $(ECO_ROOT)/build/checks/eco-equiv
+ECO_EQUIV = python3 $(ECO_ROOT)/scripts/eco_equiv_bdd.py --gold $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+  --impl $(ECO_RESULTS)/6_final.v --lef $(TOP_TILE_ABSTRACT)/emt_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+  --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*.lib*' \
+  '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*' \
+  '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*'
+.PHONY: eco-equiv-own
+eco-equiv-own:
+	@mkdir -p $(ECO_EQUIV_OUT)
+	$(ECO_EQUIV) --points $(ECO_EQUIV_POINTS) --out $(ECO_EQUIV_OUT)/points
+	@echo "eco-equiv-own: a wrong pairing must fail"
+	@if $(ECO_EQUIV) --points $(ECO_ROOT)/tests/cases/eco_equiv_swapped.txt --out $(ECO_EQUIV_OUT)/swapped \
+	    > $(ECO_EQUIV_OUT)/swapped.log 2>&1; then \
+	  echo "eco-equiv-own: FAIL: the wrong pairing passed"; exit 1; fi
+	@grep -q '^eco equiv: FAIL: .* 2 differ' $(ECO_EQUIV_OUT)/swapped.log || \
+	  { echo "eco-equiv-own: FAIL: the wrong pairing did not fail on its 2 differing D pins"; \
+	    tail -3 $(ECO_EQUIV_OUT)/swapped.log; exit 1; }
+	@echo "eco-equiv-own: PASS: the wrong pairing failed on its 2 differing D pins"
+
+# The stand-in on its small case: a parity tree against a chain of another
+# structure must pass, and the chain with one gate inverted must fail
+ECO_EQUIV_CASE = python3 $(ECO_ROOT)/scripts/eco_equiv_bdd.py --gold $(ECO_ROOT)/tests/cases/eco_equiv/gold.v \
+  --points $(ECO_ROOT)/tests/cases/eco_equiv/points.txt --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+  --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*.lib*'
+.PHONY: eco-equiv-cases
+eco-equiv-cases:
+	@mkdir -p $(ECO_ROOT)/build/checks/eco-equiv-cases
+	$(ECO_EQUIV_CASE) --impl $(ECO_ROOT)/tests/cases/eco_equiv/impl.v --out $(ECO_ROOT)/build/checks/eco-equiv-cases/impl
+	@if $(ECO_EQUIV_CASE) --impl $(ECO_ROOT)/tests/cases/eco_equiv/impl_bad.v \
+	    --out $(ECO_ROOT)/build/checks/eco-equiv-cases/impl_bad > $(ECO_ROOT)/build/checks/eco-equiv-cases/impl_bad.log 2>&1 || \
+	    ! grep -q '^eco equiv: FAIL: 2 of 3 points proved equal by BDD, 1 differ' $(ECO_ROOT)/build/checks/eco-equiv-cases/impl_bad.log; then \
+	  echo "eco-equiv-cases: FAIL: the inverted chain was not found to differ in p_q/D alone"; \
+	  cat $(ECO_ROOT)/build/checks/eco-equiv-cases/impl_bad.log; exit 1; fi
+	@echo "eco-equiv-cases: PASS: the inverted chain differs in p_q/D alone"
