@@ -66,8 +66,9 @@ inputs.
     figures: ... setup_slack_ns=0.021491 hold_slack_ns=0.003232 ...
     SIGNOFF FAIL emt_top_eco (not signed off): 29 passed; failed: equiv
 
-The undecided registers are bits 120 to 127 and 248 to 255 of the engine's
-slot words and request data, the SEC-DED check bits. Their XOR trees stand in
+The undecided registers are SEC-DED check bits of the engine's slot words
+(``word_q`` of its nine levels) and request data (``req_data``), among bits
+120 to 126 and 248 to 252. Their XOR trees stand in
 the ECO's netlist as release 1.0 synthesized them, and in ``files.synth`` as
 the fresh synthesis of the patched RTL built them. ``patience = 4`` did not
 change the conflict limit of the check's ABC script (``-C 50000``). ``rtl``
@@ -106,7 +107,7 @@ passes, with 130 of 33,175 compare points on 20,000 random cycles, and
      - 406.61 mW
    * - IR map at 1.25 times the measured peak, VDD and VSS
      - 2.25%, 2.39%
-     - see the grid table of the floorplan document
+     - 2.25%, 2.39% (``make ir-map`` on run 003's database and sign-off power)
 
 Frozen figures against 1.0's final database, with the bounds of the
 configuration's goals derived from the synthesized difference: 209 gates and
@@ -125,6 +126,6 @@ as listed; flat timing PASS; the reset simulation of the patched RTL PASS
 (989 and 541 cycles, no unknown control output). The ECO mutant run gives 69
 of 72 caught and three argued equivalent (verification plan).
 
-Not run: ``signoff run --release`` on the ECO configuration, which cannot
-pass while ``equiv`` is open, and ``make signoff`` from a clean checkout with
-the ECO in it.
+Not run in this record: ``signoff run --release`` on the ECO configuration
+and ``make signoff`` from a clean checkout with the ECO in it; both are in
+the release 1.1 record, with the own proof that stands in for ``equiv``.

@@ -319,3 +319,13 @@ something.
      - 0 (judged)
      - 217 cells added, 91 removed, 11 swapped to low Vt
      - eco-002-functional-eco
+   * - release 1.1
+     - top
+     - ``signoff run --release`` on ECO run 003 from ``bdbebdc``: SIGNOFF FAIL, 30 passed, equiv open (86 registers undecided, all proved by the own BDD check); the tile's release run PASS (28 checks)
+     - +21.5 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0 (judged)
+     - 277,190 die
+     - release-1.1

@@ -16,16 +16,21 @@ level `emt_top`.
 ## Status
 
 Release 1.1, the `ERR_LOG` clear built as a functional ECO on release 1.0's
-top, is built to GDS and not signed off. ECO run 003
-(`runs/eco-002-functional-eco.rst`, figures from commit `63d4ea6`) passes 29
-of the 30 sign-off checks on `signoff/emt_top_eco.toml`: slack at every
-corner and mode (+21.5 ps setup, +3.2 ps hold, against release 1.0's +18.2
-and +0.7 ps), frozen, goals, DRC, LVS, routing, the gate-level runs, the
-bench, coverage, mutants, IR and power. `equiv` leaves 86 check-bit registers
-undecided and stands in `signoff/pending` as a fault of the command. Flat
-timing, scan shift, the reset simulation and the IR map pass on it, and the
-layout check fails on the listed aspect ratio alone. Everything below is
-release 1.0, which stays signed off and still builds with `make top-final`.
+top, is built to GDS and not signed off. `signoff run --release` on
+`signoff/emt_top_eco.toml` (commit `bdbebdc`, on the databases of ECO run
+003, flow of `63d4ea6`; `runs/release-1.1.rst`) gives SIGNOFF FAIL with 30
+checks passing and `equiv` failing: slack at every corner and mode (+21.5 ps
+setup, +3.2 ps hold, against release 1.0's +18.2 and +0.7 ps), frozen,
+goals, DRC, LVS, routing, the gate-level runs, the bench, coverage, mutants,
+IR, power and record pass at the release bars. `equiv` leaves 86 check-bit
+registers undecided, as a fault of the command (its SAT sweep cannot decide
+parity trees of differing structure), listed in `signoff/pending` with the
+reason; the project's own BDD proof (`make eco-equiv-own`) proves all 86
+registers and their 10 clock gates' enables equal (106 of 106 points). Flat
+timing, scan shift, the reset simulation and the IR map pass on the ECO
+database, and the layout check fails on the listed aspect ratio alone.
+Everything below is release 1.0, which stays signed off and still builds
+with `make top-final`.
 
 Both levels are signed off. `make signoff` from commit `6e736b4` gave
 SIGNOFF PASS at `emt_tile` (27 checks) and at `emt_top` (29 checks: slack
@@ -157,7 +162,8 @@ specification, "Error log"). It is built as a functional ECO on release
   eco-final` writes its final database and GDS.
 - `make views` now writes release 1.1's hand-off (the ECO top with the 1.0
   tile) and `make views-1.0` writes release 1.0's; `make signoff` builds 1.0,
-  then the ECO, and runs all three sign-offs and the own checks on both tops.
+  then the ECO, and runs all three sign-offs, the own BDD proof that stands
+  in for `equiv` and the own checks on both tops.
 
 The ECO (ECO run 003) adds 217 cells, removes 91 dead gates, swaps 11
 start cells to their low-Vt twins in place, moves none and reroutes 570 nets.
@@ -173,6 +179,8 @@ FF in the flow's timing.
 | IR map at 1.25 times measured peak, VDD and VSS | 2.25%, 2.39% | 2.25%, 2.39% | top run 008, ECO run 003 |
 | Power at the bench workload | 406.61 mW | 406.61 mW | sign-off |
 | ECO mutant run | | 69 of 72 caught, 3 argued equivalent | `scripts/eco_mutants.py` |
+| Sign-off under `--release` | SIGNOFF PASS (both levels) | SIGNOFF FAIL, 30 passed, `equiv` open (tile: SIGNOFF PASS, 28) | release 1.0; `runs/release-1.1.rst` |
+| `equiv`'s undecided registers, own BDD proof | | 106 of 106 points proved (86 registers, 10 clock gates) | `make eco-equiv-own` on ECO run 003 |
 
 The sign-off figures of 1.1 rest on the tile's abstract and the banks'
 typical-only view, as 1.0's do; flat timing is the figure that does not rest
@@ -180,17 +188,24 @@ on the abstract.
 
 Open, in the order they block the release:
 
-- `equiv` on the ECO configuration: 86 registers, the check bits of the
+- `equiv` on the ECO configuration: 86 registers, check bits of the
   engine's slot words and request data, are undecided between the ECO's
   netlist, which keeps release 1.0's XOR trees, and the fresh synthesis of
-  the patched RTL. `patience = 4` did not raise the check's SAT limit. The
-  `rtl` check (130 points on random cycles) and the gate-level runs pass on
-  the same netlist; no own proof stands in for it yet.
-- Not run: `signoff run --release` on the ECO configuration, which cannot
-  pass while `equiv` is open, and `make signoff` from a clean checkout with
-  the ECO in it. The tile's `--release` run on this build passed
-  (`SIGNOFF PASS emt_tile: 28 passed`, lock 2 of 2, record 19 of 19, in a
-  clean clone of `1f16eba`, whose tile files equal release 1.0's).
+  the patched RTL, whose trees have another structure. The check's SAT
+  sweep (ABC at a conflict limit of 50,000, which `patience` does not raise)
+  cannot decide parity trees of differing structure, so the item stands in
+  `signoff/pending` as a fault of the command. The smallest own check stands
+  in: `make eco-equiv-own` (`scripts/eco_equiv_bdd.py`) reads the check's
+  `points.txt` and proves each listed register's D pin and its clock gate's
+  enables equal by BDD, 106 of 106 points in 7 s; it fails on a wrong
+  pairing of registers, and CI runs it on a small parity case that must pass
+  and one with a gate inverted that must fail (the verification plan,
+  "Equivalence of the ECO"). The release bars admit no open item, so
+  `signoff run --release` on 1.1 fails on this item alone. Only the sign-off
+  command's SIGNOFF PASS signs off, and 1.1 does not have it.
+- The tile's release run on this build passed (`SIGNOFF PASS emt_tile: 28
+  passed`, lock 2 of 2, record 19 of 19, in a clean clone of `1f16eba`,
+  whose tile files equal release 1.0's).
 - The count's saturation at 65,535 is not reached by a short run.
 
 To build release 1.0 alone, run `make top-final` and `make views-1.0`; `make
@@ -226,6 +241,7 @@ Icarus Verilog.
 | `make top-route`, `make top-eco` | the top's detailed route and fill, then its routed ECO: slew, clock pin slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` reads the ECO's database |
 | `make views`, `make views-1.0` | the hand-off views of release 1.1 (the ECO top) or of release 1.0, with the tile (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` or `build/views-1.0/` |
 | `make eco-src`, `make eco`, `make eco-final` | release 1.1: the patched copies, the functional ECO on release 1.0's top, and its final database and GDS |
+| `make eco-equiv-own`, `make eco-equiv-cases` | the BDD proof of the registers that the ECO sign-off's `equiv` leaves undecided, and the same script on its small pass and fail cases |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
 | `make flat-timing` | times the top and its eight tile copies flat, in both modes at SS and FF |
