@@ -1324,10 +1324,14 @@ are delayed. Hold repair then mends what remains.
 ECO run 003 (``runs/eco-002-functional-eco.rst``) gives 217 cells added, 91
 removed, 11 swapped to low Vt and none moved, 570 nets rerouted, setup +21.5
 ps and hold +3.2 ps at sign-off against release 1.0's +18.2 and +0.7 ps.
-Sign-off passes 29 of its 30 checks. ``equiv`` leaves 86 registers undecided,
-the check bits of the engine's slot words, whose XOR trees the ECO keeps from
-release 1.0 while the fresh synthesis of the patched RTL builds them anew.
-That item stands in ``signoff/pending``, so release 1.1 is not signed off.
+Sign-off under the release bars passes 30 checks and fails on ``equiv``
+alone (``runs/release-1.1.rst``). ``equiv`` leaves 86 registers undecided, check
+bits of the engine's slot words and request data, whose XOR trees the ECO
+keeps from release 1.0 while the fresh synthesis of the patched RTL builds
+them anew. The item stands in ``signoff/pending`` as a fault of the command,
+with the project's BDD proof of those registers standing in (the
+verification plan, "Equivalence of the ECO"), so release 1.1 is not signed
+off.
 
 Differences from the plan
 -------------------------
