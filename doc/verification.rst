@@ -460,9 +460,9 @@ clear from the bus's idle values. The ``axi`` run now holds the clear's
 pattern on an idle bus and behind a held write response, and catches it.
 
 The three survivors only change state during a reset, and are listed with
-their reasons in ``tests/cases/eco_mutants_equivalent.txt``. The script
-reports them as argued equivalent, not as proved, and fails if one of them is
-caught or if an entry names no mutant.
+their reasons in ``tests/cases/eco_mutants_equivalent.txt``. The mutant run
+reports them as argued equivalent, and fails if one of them is caught or if
+an entry names no mutant; the proofs below settle them.
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +476,26 @@ caught or if an entry names no mutant.
      - A core reset empties the log. A clear taken or skipped in the first
        ``clk`` cycle after the reset leaves the same empty log, and a slot that
        arrives in that cycle is logged on it either way.
+
+``make eco-mutant-proofs`` (``scripts/eco_mutant_proofs.py``) proves all
+three equivalent with SymbiYosys (ABC's PDR, unbounded). For each it writes a
+harness with two copies of the block that holds the mutated line, the
+patched one and the mutated one with the block's signals renamed, starts
+both in one state, since the design has one register where the harness has
+two, and asserts at every step that the signals which leave the block are
+equal in both. For the engine's two mutants the block (``clear_seen_q`` and
+the error log's registers) is cut from the engine, and everything it reads
+(``clear_log``, ``rst_n``, ``probe_arrives``, ``rsp_unc``, ``rsp_loc``) is a
+free input at every step. The AXI block needs its module, since ``clear_q``
+loads 0 during a reset only because the module accepts no write then; there
+the rest of ``emt_axi`` is shared by both copies. The script checks on the
+text that the block's signals leave it through output ports alone, which
+makes equality at the block's outputs equality of the whole module, and
+fails otherwise (seen with a block that ends before the error log, whose
+``clear_now`` is then read outside it). It also proves two caught mutants,
+``clear_q``'s input stuck at 1 and ``clear_seen_q``'s reset condition
+inverted, and fails unless both are found to differ. All five proofs take
+about 4 s, and CI runs them.
 
 Run with the bench of release 1.0 (``--bench-patches`` with no patch), the
 unmutated copy already fails the ``axi`` run, which expects SLVERR from a
@@ -565,6 +585,14 @@ Project scripts
      - see "Mutants of the log clear"; fails as it should with the bench of
        release 1.0, or with an entry in the list of equivalent mutants that
        names no mutant
+   * - Proofs of the equivalent mutants
+     - ``make eco-mutant-proofs`` (``scripts/eco_mutant_proofs.py``)
+     - proves each mutant of ``tests/cases/eco_mutants_equivalent.txt``
+       equivalent by PDR on a harness of the patched and the mutated block,
+       after checking that the block reaches the module's outputs alone
+     - see "Mutants of the log clear"; fails as it should on two caught
+       mutants, which it must find to differ, and on a block whose signal is
+       read outside it
    * - BDD proof of equiv's undecided registers
      - ``make eco-equiv-own`` (``scripts/eco_equiv_bdd.py``)
      - stands in for the ECO sign-off's ``equiv`` on exactly the registers

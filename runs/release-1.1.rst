@@ -101,3 +101,22 @@ on the tile rebuilt from empty at 8 threads::
 
 with setup +4.1 ps and hold +8.8 ps, 22,458 cells at synthesis and 18.28 mW
 at the bench workload, as tile run 006.
+
+Equivalent mutants proved
+-------------------------
+
+``make eco-mutant-proofs`` (``scripts/eco_mutant_proofs.py``) on the patched
+copies, SymbiYosys with ABC's PDR::
+
+    mutant proofs: mutant 31 rtl/emt_axi.sv:231 [lose the reset of clear_q]: PASS, as it should (proved equivalent)
+    mutant proofs: mutant 41 rtl/emt_engine.sv:424 [lose the reset of clear_seen_q]: PASS, as it should (proved equivalent)
+    mutant proofs: mutant 43 rtl/emt_engine.sv:424 [1'b0 to 1'b1]: PASS, as it should (proved equivalent)
+    mutant proofs: mutant 38 rtl/emt_axi.sv:232 [clear_q input stuck at 1]: FAIL, as it should (must differ)
+    mutant proofs: mutant 42 rtl/emt_engine.sv:424 [drop !]: FAIL, as it should (must differ)
+    mutant proofs: PASS: 3 of 3 listed mutants proved equivalent, 2 of 2 caught mutants found to differ
+
+The three mutants that the ECO's mutant run leaves alive are thereby proved
+equivalent, not only argued: the engine's two with every input of their
+block free, the AXI one within its whole module. A block that ends before
+the error log fails the script's check that the block's signals leave it
+through output ports alone.

@@ -23,12 +23,16 @@ check() {
   fi
 }
 
+# The patched copies, which two checks below read
+make eco-src > build/ci/eco-src.log 2>&1 || echo "ci: make eco-src failed, see build/ci/eco-src.log"
+
 # Start the function checks beside the flow
 check model-test make model-test &
 check reset-sim make reset-sim &
 check top-function signoff run signoff/emt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function &
 check tile-function signoff run signoff/emt_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function &
 check eco-equiv-cases make eco-equiv-cases &
+check eco-mutant-proofs make eco-mutant-proofs &
 check eco-function bash -c "make eco-src && signoff run signoff/emt_top_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function" &
 
 # Take the tile through global placement and hold it to its floorplan
@@ -43,7 +47,7 @@ check top-early signoff run signoff/emt_top.toml --early $netlist -D tile_views=
 wait
 
 # Count the verdicts
-expected=12
+expected=13
 passed=$(grep -l passed build/ci/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l failed build/ci/*.verdict 2>/dev/null | wc -l)
 if [ $((passed + failed)) -ne $expected ]; then

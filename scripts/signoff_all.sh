@@ -59,6 +59,7 @@ step tile-build make tile-final tile-views TILE_THREADS=$tile_threads
   step tile-signoff signoff run signoff/emt_tile.toml -j $side_jobs --record --out build/signoff/tile
   step reset-sim python3 scripts/reset_sim.py
   step eco-reset-sim bash -c "make eco-src && python3 scripts/reset_sim.py --design designs/emt_top_eco.json --out build/checks/reset-eco"
+  step eco-mutant-proofs make eco-mutant-proofs
   step tile-scan python3 scripts/scan_shift.py emt_tile
   step tile-layout python3 scripts/check_layout.py tile $tile/6_final.odb
 ) &

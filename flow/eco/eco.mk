@@ -139,3 +139,9 @@ eco-equiv-cases:
 	  echo "eco-equiv-cases: FAIL: the inverted chain was not found to differ in p_q/D alone"; \
 	  cat $(ECO_ROOT)/build/checks/eco-equiv-cases/impl_bad.log; exit 1; fi
 	@echo "eco-equiv-cases: PASS: the inverted chain differs in p_q/D alone"
+
+# Formal proofs of the mutants listed as equivalent, and of two caught ones
+# that must differ
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: eco-src
+	python3 $(ECO_ROOT)/scripts/eco_mutant_proofs.py

@@ -178,7 +178,7 @@ FF in the flow's timing.
 | Flat timing, setup and hold | +8.9, +0.7 ps | +8.8, +6.4 ps | top run 008, ECO run 003 |
 | IR map at 1.25 times measured peak, VDD and VSS | 2.25%, 2.39% | 2.25%, 2.39% | top run 008, ECO run 003 |
 | Power at the bench workload | 406.61 mW | 406.61 mW | sign-off |
-| ECO mutant run | | 69 of 72 caught, 3 argued equivalent | `scripts/eco_mutants.py` |
+| ECO mutant run | | 69 of 72 caught, 3 proved equivalent | `scripts/eco_mutants.py`; `make eco-mutant-proofs` (SymbiYosys, PDR) |
 | Sign-off under `--release` | SIGNOFF PASS (both levels) | SIGNOFF FAIL, 30 passed, `equiv` open (tile: SIGNOFF PASS, 28) | release 1.0; `runs/release-1.1.rst` |
 | `equiv`'s undecided registers, own BDD proof | | 106 of 106 points proved (86 registers, 10 clock gates) | `make eco-equiv-own` on ECO run 003 |
 
@@ -241,6 +241,7 @@ Icarus Verilog.
 | `make top-route`, `make top-eco` | the top's detailed route and fill, then its routed ECO: slew, clock pin slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` reads the ECO's database |
 | `make views`, `make views-1.0` | the hand-off views of release 1.1 (the ECO top) or of release 1.0, with the tile (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` or `build/views-1.0/` |
 | `make eco-src`, `make eco`, `make eco-final` | release 1.1: the patched copies, the functional ECO on release 1.0's top, and its final database and GDS |
+| `make eco-mutant-proofs` | proves the three mutants of the log clear that no test sees equivalent (SymbiYosys), and two caught ones different |
 | `make eco-equiv-own`, `make eco-equiv-cases` | the BDD proof of the registers that the ECO sign-off's `equiv` leaves undecided, and the same script on its small pass and fail cases |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
