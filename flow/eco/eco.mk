@@ -36,12 +36,12 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 # same files keeps the copy, and a bench change leaves the RTL's copy and
 # its synthesis alone.
 ECO_COPY = mkdir -p $(ECO_SRC) && \
-  cat $(wildcard $(ECO_ROOT)/$(1)/*.sv) $(2) | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm -f $@.new; else \
+  cat $(wildcard $(ECO_ROOT)/$(1)/*.sv) $(2) | sha256sum > $@.$$$$.new && \
+  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else \
     echo "eco-src: copying $(1)/ and applying $(notdir $(2))" && \
     rm -rf $(ECO_SRC)/$(1) && cp -r $(ECO_ROOT)/$(1) $(ECO_SRC)/ && \
     for p in $(2); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$p || exit 1; done && \
-    mv $@.new $@; fi
+    mv $@.$$$$.new $@; fi
 $(ECO_SRC)/rtl.stamp: FORCE
 	@$(call ECO_COPY,rtl,$(ECO_RTL_PATCHES))
 $(ECO_SRC)/tb.stamp: FORCE
@@ -142,6 +142,7 @@ eco-equiv-cases:
 
 # Formal proofs of the mutants listed as equivalent, and of two caught ones
 # that must differ
+# It reads the patched copy that make eco-src writes, and fails without one.
 .PHONY: eco-mutant-proofs
-eco-mutant-proofs: eco-src
+eco-mutant-proofs:
 	python3 $(ECO_ROOT)/scripts/eco_mutant_proofs.py
