@@ -494,8 +494,21 @@ makes equality at the block's outputs equality of the whole module, and
 fails otherwise (seen with a block that ends before the error log, whose
 ``clear_now`` is then read outside it). It also proves two caught mutants,
 ``clear_q``'s input stuck at 1 and ``clear_seen_q``'s reset condition
-inverted, and fails unless both are found to differ. All five proofs take
-about 4 s, and CI runs them.
+inverted, and fails unless both are found to differ.
+
+The same script proves the specification's "Error log" on the engine's log
+block, with the block's inputs free at every edge
+(``tests/cases/error_log_properties.sv``): from the first core reset edge
+on, a core reset empties the log, a response with flagged slots makes it
+valid with its location and adds one a slot up to 65,535, on the empty log
+at a clear's acting edge, a clear without such a response empties it, and
+otherwise it holds. This covers the count's saturation, which no bench run
+reaches (it needs 32,768 responses with both slots flagged). The properties
+must fail, and do, on the block without the saturation (a trace of 32,770
+edges) and on one whose clear keeps the count. The properties take
+``probe_arrives``, ``rsp_unc`` and ``rsp_loc`` as given: which responses the
+engine logs rests on the bench. All eight proofs take about a minute, most
+of it writing the saturation's trace, and CI runs them.
 
 Run with the bench of release 1.0 (``--bench-patches`` with no patch), the
 unmutated copy already fails the ``axi`` run, which expects SLVERR from a
@@ -589,10 +602,12 @@ Project scripts
      - ``make eco-mutant-proofs`` (``scripts/eco_mutant_proofs.py``)
      - proves each mutant of ``tests/cases/eco_mutants_equivalent.txt``
        equivalent by PDR on a harness of the patched and the mutated block,
-       after checking that the block reaches the module's outputs alone
+       after checking that the block reaches the module's outputs alone, and
+       the error log's properties, saturation included, on the log block
      - see "Mutants of the log clear"; fails as it should on two caught
-       mutants, which it must find to differ, and on a block whose signal is
-       read outside it
+       mutants, which it must find to differ, on a block whose signal is
+       read outside it, and on the log without its saturation or with a
+       clear that keeps the count
    * - BDD proof of equiv's undecided registers
      - ``make eco-equiv-own`` (``scripts/eco_equiv_bdd.py``)
      - stands in for the ECO sign-off's ``equiv`` on exactly the registers

@@ -113,10 +113,18 @@ copies, SymbiYosys with ABC's PDR::
     mutant proofs: mutant 43 rtl/emt_engine.sv:424 [1'b0 to 1'b1]: PASS, as it should (proved equivalent)
     mutant proofs: mutant 38 rtl/emt_axi.sv:232 [clear_q input stuck at 1]: FAIL, as it should (must differ)
     mutant proofs: mutant 42 rtl/emt_engine.sv:424 [drop !]: FAIL, as it should (must differ)
-    mutant proofs: PASS: 3 of 3 listed mutants proved equivalent, 2 of 2 caught mutants found to differ
+    mutant proofs: error log properties patched: PASS, as it should
+    mutant proofs: error log properties without-saturation: FAIL, as it should
+    mutant proofs: error log properties clear-keeps-count: FAIL, as it should
+    mutant proofs: PASS: 3 of 3 listed mutants proved equivalent, 2 of 2 caught mutants found to differ, error log properties 3 of 3 as they should
 
 The three mutants that the ECO's mutant run leaves alive are thereby proved
 equivalent, not only argued: the engine's two with every input of their
 block free, the AXI one within its whole module. A block that ends before
 the error log fails the script's check that the block's signals leave it
 through output ports alone.
+
+The error log's properties (``tests/cases/error_log_properties.sv``, from the
+specification's "Error log") hold on the patched log block with its inputs
+free, saturation at 65,535 included. Without the saturation they fail at
+step 32,770, and with a clear that keeps the count at step 3.

@@ -56,6 +56,15 @@ MUST_FAIL = [
     ("rtl/emt_engine.sv", "drop !", "if (rst_n) clear_seen_q <= 1'b0;"),
 ]
 
+# The error log's properties (tests/cases/error_log_properties.sv) on the
+# patched block, which must hold, and on the block without its saturation
+# or without the clear's empty base, which must fail
+PROPERTIES = [
+    ("patched", None, "PASS"),
+    ("without-saturation", ("error_sum[15:0] | {16{error_sum[16]}}", "error_sum[15:0]"), "FAIL"),
+    ("clear-keeps-count", ("clear_now ? 16'd0 : error_count_q", "error_count_q"), "FAIL"),
+]
+
 KEYWORDS = {"logic", "always_ff", "always_comb", "posedge", "negedge", "begin", "end", "if", "else", "assign",
             "input", "output", "wire", "reg"}
 IDENTIFIER = re.compile(r"(?<![\w'$.])([A-Za-z_]\w*)")
@@ -103,21 +112,10 @@ def declarations(text):
     return found
 
 
-def harness(mutant, folder):
-    """Write the harness and its SBY file for one mutant; return the SBY file."""
-    path = mutant.path
-    module, clock, _, _, context = BLOCKS[path]
-    original = (eco_mutants.ECO_SRC / path).read_text()
-    mutated = mutant.text
-    first, last = block_span(original, path)
-    m_first, m_last = block_span(mutated, path)
-    if original[:first] != mutated[:m_first] or original[last:] != mutated[m_last:]:
-        fail(f"mutant {mutant.number} changes {path} outside its block")
-    block, changed = original[first:last], mutated[m_first:m_last]
-    if block == changed:
-        fail(f"mutant {mutant.number} does not change its block")
-
-    # What the block defines and what it reads
+def analyse(path, original, block, first, last):
+    """The block's defined signals, its free-input ports, the declarations it
+    lacks, and the signals that leave it for output ports."""
+    _, clock, _, _, _ = BLOCKS[path]
     code = code_of(block)
     defined = set(re.findall(r"\blogic\b\s*(?:\[[^\]]*\])?\s*(\w+)\s*;", code))
     defined |= set(re.findall(r"(\w+)\s*<=", code))
@@ -156,6 +154,69 @@ def harness(mutant, folder):
              if name in declared and not re.search(rf"\blogic\b[^;]*\b{name}\s*;", code)]
     if clock not in free:
         fail(f"{path}: the block does not read its clock {clock}")
+    return code, defined, ports, extra, compared
+
+
+def write_sby(folder, text, top):
+    """Write the harness, the package and the SBY file; return the SBY file."""
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "harness.sv").write_text(text)
+    shutil.copy(eco_mutants.ECO_SRC / "rtl" / "emt_pkg.sv", folder / "emt_pkg.sv")
+    sby = folder / "harness.sby"
+    sby.write_text("\n".join([
+        "[options]", "mode prove", "", "[engines]", "abc pdr", "", "[script]",
+        f"read_slang emt_pkg.sv harness.sv --top {top}", f"prep -top {top}", "", "[files]",
+        str(folder / "emt_pkg.sv"), str(folder / "harness.sv"), ""]))
+    return sby
+
+
+def property_harness(path, properties, folder, replace=None):
+    """The patched block with free inputs and the properties beside it; with
+    replace = (old, new), the block with that text replaced, which must fail."""
+    original = (eco_mutants.ECO_SRC / path).read_text()
+    first, last = block_span(original, path)
+    block = original[first:last]
+    code, defined, ports, extra, compared = analyse(path, original, block, first, last)
+    if replace:
+        if block.count(replace[0]) != 1:
+            fail(f"{path}: {replace[0]!r} is not found once in the block")
+        block = block.replace(*replace)
+    if not properties.exists():
+        fail(f"the properties {properties} are missing")
+    lines = [
+        f"// Formal harness of the properties in {properties.name} on the block of {path}"
+        + (f", with {replace[0]!r} made {replace[1]!r}" if replace else ""),
+        "// written by scripts/eco_mutant_proofs.py from the patched RTL",
+        "module harness",
+        "  import emt_pkg::*;",
+        "(",
+        ",\n".join(f"  {port}" for port in ports),
+        ");",
+        "",
+        *extra,
+        block.rstrip(),
+        "",
+        properties.read_text().rstrip(),
+        "endmodule",
+        "",
+    ]
+    return write_sby(folder, "\n".join(lines), "harness")
+
+
+def harness(mutant, folder):
+    """Write the harness and its SBY file for one mutant; return the SBY file."""
+    path = mutant.path
+    module, clock, _, _, context = BLOCKS[path]
+    original = (eco_mutants.ECO_SRC / path).read_text()
+    mutated = mutant.text
+    first, last = block_span(original, path)
+    m_first, m_last = block_span(mutated, path)
+    if original[:first] != mutated[:m_first] or original[last:] != mutated[m_last:]:
+        fail(f"mutant {mutant.number} changes {path} outside its block")
+    block, changed = original[first:last], mutated[m_first:m_last]
+    if block == changed:
+        fail(f"mutant {mutant.number} does not change its block")
+    code, defined, ports, extra, compared = analyse(path, original, block, first, last)
 
     def renamed(text):
         return re.sub(r"(?<![\w'$.])(" + "|".join(sorted(defined, key=len, reverse=True)) + r")\b",
@@ -203,27 +264,7 @@ def harness(mutant, folder):
         if end < 0 or original.count("endmodule") != 1:
             fail(f"{path}: one endmodule expected")
         text = "\n".join(title) + "\n" + original[:end] + "\n".join(shadow) + "\n" + original[end:]
-    folder.mkdir(parents=True, exist_ok=True)
-    (folder / "harness.sv").write_text(text)
-    package = eco_mutants.ECO_SRC / "rtl" / "emt_pkg.sv"
-    shutil.copy(package, folder / "emt_pkg.sv")
-    sby = folder / "harness.sby"
-    sby.write_text("\n".join([
-        "[options]",
-        "mode prove",
-        "",
-        "[engines]",
-        "abc pdr",
-        "",
-        "[script]",
-        f"read_slang emt_pkg.sv harness.sv --top {top}",
-        f"prep -top {top}",
-        "",
-        "[files]",
-        str(folder / "emt_pkg.sv"),
-        str(folder / "harness.sv"),
-        "",
-    ]))
+    sby = write_sby(folder, text, top)
     say(f"mutant {mutant.number}: {len(state)} registers in the block ({', '.join(state)}), "
         + (f"{len(ports)} free inputs" if context == "free" else f"the rest of {module} shared")
         + f", {len(compared)} signals compared")
@@ -289,17 +330,30 @@ def main():
         say(f"mutant {mutant.number} {mutant.path}:{mutant.line} [{mutant.change}]: {verdict}, "
             f"{'as' if good else 'NOT as'} it should ({'proved equivalent' if want == 'PASS' else 'must differ'})")
 
+    # The error log's properties, and the same without its saturation
+    for label, replace, want in PROPERTIES:
+        sby = property_harness("rtl/emt_engine.sv", ROOT / "tests" / "cases" / "error_log_properties.sv",
+                               out / f"properties_{label}", replace)
+        verdict = prove(sby, arguments.timeout)
+        good = verdict == want
+        results.append((label, want, verdict, good))
+        say(f"error log properties {label}: {verdict}, {'as' if good else 'NOT as'} it should")
+
     bad = [r for r in results if not r[3]]
     report = out / "report.txt"
-    report.write_text("# Formal proofs of the mutants listed as equivalent, by scripts/eco_mutant_proofs.py\n" + "".join(
-        f"{verdict} {mutant.number} {mutant.path}:{mutant.line} [{mutant.change}] want {want}\n"
-        for mutant, want, verdict, _ in results))
-    proved = sum(1 for r in results if r[1] == "PASS" and r[3])
-    caught = sum(1 for r in results if r[1] == "FAIL" and r[3])
+    def name(item):
+        return item if isinstance(item, str) else f"{item.number} {item.path}:{item.line} [{item.change}]"
+    report.write_text("# Formal proofs of the mutants listed as equivalent and of the error log's properties, "
+                      "by scripts/eco_mutant_proofs.py\n" + "".join(
+                          f"{verdict} {name(item)} want {want}\n" for item, want, verdict, _ in results))
+    proved = sum(1 for r in results if not isinstance(r[0], str) and r[1] == "PASS" and r[3])
+    caught = sum(1 for r in results if not isinstance(r[0], str) and r[1] == "FAIL" and r[3])
+    held = sum(1 for r in results if isinstance(r[0], str) and r[3])
     if bad:
         fail(f"{len(bad)} of {len(results)} proofs did not give their verdict; report {report}")
     say(f"PASS: {proved} of {len(listed)} listed mutants proved equivalent, "
-        f"{caught} of {len(must_fail)} caught mutants found to differ; report {report}")
+        f"{caught} of {len(must_fail)} caught mutants found to differ, "
+        f"error log properties {held} of {len(PROPERTIES)} as they should; report {report}")
     return 0
 
 

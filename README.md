@@ -206,7 +206,11 @@ Open, in the order they block the release:
 - The tile's release run on this build passed (`SIGNOFF PASS emt_tile: 28
   passed`, lock 2 of 2, record 19 of 19, in a clean clone of `1f16eba`,
   whose tile files equal release 1.0's).
-- The count's saturation at 65,535 is not reached by a short run.
+- The count's saturation at 65,535 is not reached by a bench run (it needs
+  32,768 responses with both slots flagged). `make eco-mutant-proofs` proves
+  the specification's error log, saturation included, on the engine's log
+  block with its inputs free (SymbiYosys); which responses the engine logs
+  rests on the bench.
 
 To build release 1.0 alone, run `make top-final` and `make views-1.0`; `make
 eco eco-final` then builds 1.1 on it.
@@ -241,7 +245,7 @@ Icarus Verilog.
 | `make top-route`, `make top-eco` | the top's detailed route and fill, then its routed ECO: slew, clock pin slew, setup and hold repair on the extracted wires, only the changed nets routed again; `make top-final` reads the ECO's database |
 | `make views`, `make views-1.0` | the hand-off views of release 1.1 (the ECO top) or of release 1.0, with the tile (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) and their manifest, in `build/views/` or `build/views-1.0/` |
 | `make eco-src`, `make eco`, `make eco-final` | release 1.1: the patched copies, the functional ECO on release 1.0's top, and its final database and GDS |
-| `make eco-mutant-proofs` | proves the three mutants of the log clear that no test sees equivalent (SymbiYosys), and two caught ones different |
+| `make eco-mutant-proofs` | proves the three mutants of the log clear that no test sees equivalent, two caught ones different, and the error log's specified behaviour, saturation included, on the engine's log block (SymbiYosys) |
 | `make eco-equiv-own`, `make eco-equiv-cases` | the BDD proof of the registers that the ECO sign-off's `equiv` leaves undecided, and the same script on its small pass and fail cases |
 | `make reset-sim` | the four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' netlists |
