@@ -329,3 +329,13 @@ something.
      - 0 (judged)
      - 277,190 die
      - release-1.1
+   * - make signoff, clean checkout
+     - both
+     - ``make signoff`` from empty at ``927ecc0``: tile and top SIGNOFF PASS, ECO SIGNOFF OPEN (equiv); 19 of 21 steps, the two layout checks failing on the listed aspect ratio; ``runs/signoff.csv`` unchanged
+     - +4.1, +18.2, +21.5 (sign-off)
+     - 0
+     - +8.8, +0.7, +3.2 (sign-off)
+     - 0
+     - 0 (judged)
+     - 7,250 and 277,190 die
+     - signoff-003-make-signoff

@@ -203,6 +203,12 @@ Open, in the order they block the release:
   "Equivalence of the ECO"). The release bars admit no open item, so
   `signoff run --release` on 1.1 fails on this item alone. Only the sign-off
   command's SIGNOFF PASS signs off, and 1.1 does not have it.
+- `make signoff` from a clean checkout (`927ecc0`, 4 h 53 min) rebuilt 1.0
+  and the ECO to the same databases and every figure of `runs/signoff.csv`:
+  tile and top SIGNOFF PASS, the ECO SIGNOFF OPEN on `equiv`, 19 of 21 steps
+  passing, the two layout checks failing on the listed aspect ratio
+  (`runs/signoff-003-make-signoff.rst`); the own BDD proof and the mutant
+  proofs then passed on its build.
 - The tile's release run on this build passed (`SIGNOFF PASS emt_tile: 28
   passed`, lock 2 of 2, record 19 of 19, in a clean clone of `1f16eba`,
   whose tile files equal release 1.0's).
