@@ -437,6 +437,19 @@ gates behind scan flops, a buffer and a clock tree buffer, which must pass,
 and the same chain with one XNOR made an XOR, which must fail on the D pin
 alone.
 
+One way round the check was weighed and not taken: to treat the 86
+registers as changed and bring their cones from the fresh synthesis into the
+ECO, so that both sides hold the same XOR trees. Counted by
+``scripts/eco_cone_count.py`` (the ECO's own cone walk) on the two
+synthesized netlists of ECO run 003 and the check's ``points.txt`` of the
+third try in the release 1.1 record, those cones hold 1,157 gates in
+the fresh synthesis (356 of them used by no other register), and 965 in
+release 1.0's netlist, 310 of which would die. That is an edit five times
+the size of the change's own 209 gates on timing paths of the engine's
+levels, to change no function, made only so that a weaker proof would
+decide. The ECO keeps release 1.0's gates there, and the item stays open as
+a fault of the command.
+
 Mutants of the log clear
 ------------------------
 

@@ -19,6 +19,26 @@ check bits among bits 120 to 126 and 248 to 252 of ``word_q`` in the
 engine's nine levels and of ``req_data``. The check's script is the same
 (``&fraig -x -C 50000; &sat -a -z -C 50000``).
 
+Tried a third time at commit ``7694dc6`` (signoff 1.6d, ``--only equiv -j 4``,
+353 s)::
+
+    OPEN  equiv        5 of 6 items passed, 353 s
+            error registers: 86 of 3572 registers' next states are undecided: u_engine.g_level[0].word_q[120], ...
+
+Its ``points.txt`` equals the release run's, line for line.
+
+On that ``points.txt`` and ECO run 003's two synthesized netlists,
+``scripts/eco_cone_count.py`` counts what taking those registers' cones from
+the fresh synthesis into the ECO would cost::
+
+    eco cone count: 86 registers
+    eco cone count: new netlist: 1157 gates in their cones, 356 used by no other register or output
+    eco cone count: old netlist: 965 gates in their cones, 310 used by no other register or output
+
+It is not done: five times the change's own 209 gates, on the engine's
+timing paths, for no change of function (the verification plan,
+"Equivalence of the ECO").
+
 The own proof
 -------------
 

@@ -202,7 +202,10 @@ Open, in the order they block the release:
   and one with a gate inverted that must fail (the verification plan,
   "Equivalence of the ECO"). The release bars admit no open item, so
   `signoff run --release` on 1.1 fails on this item alone. Only the sign-off
-  command's SIGNOFF PASS signs off, and 1.1 does not have it.
+  command's SIGNOFF PASS signs off, and 1.1 does not have it. A third try
+  at `7694dc6` (signoff 1.6d) left the same 86 registers. Taking those
+  cones from the fresh synthesis into the ECO would add 1,157 gates for no
+  change of function (`scripts/eco_cone_count.py`), and is not done.
 - `make signoff` from a clean checkout (`927ecc0`, 4 h 53 min) rebuilt 1.0
   and the ECO to the same databases and every figure of `runs/signoff.csv`:
   tile and top SIGNOFF PASS, the ECO SIGNOFF OPEN on `equiv`, 19 of 21 steps
