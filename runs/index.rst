@@ -321,7 +321,7 @@ something.
      - eco-002-functional-eco
    * - release 1.1
      - top
-     - ``signoff run --release`` on ECO run 003 from ``bdbebdc``: SIGNOFF FAIL, 30 passed, equiv open (86 registers undecided, all proved by the own BDD check); the tile's release run PASS (28 checks)
+     - ``signoff run --release`` on ECO run 003 from ``bdbebdc``: SIGNOFF FAIL, 30 passed, equiv open (86 registers undecided, all proved by the own BDD check; tried again at ``7694dc6``, the same 86); the tile's release run PASS (28 checks)
      - +21.5 (sign-off)
      - 0
      - +3.2 (sign-off)
