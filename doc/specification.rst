@@ -577,7 +577,7 @@ clock ports carry the 100 MHz shift clock and ``scan_en`` is 1. In mode
 RTL freeze
 ----------
 
-The RTL that implements this specification is frozen at commit ``6c7b75c``.
+Release 1.0's RTL was frozen at commit ``6c7b75c``.
 It was first frozen at ``64b3ad9``, and four changes followed from the first
 pass's reports and the review of the victim rule: the response chain without
 its hit and free fields, the occupancy count as a tree, the victim rule with
@@ -586,13 +586,14 @@ and the fail map and error log sampled in the ``aclk`` domain. A later
 change to the RTL needs a reason from a report, a review or a failing test,
 and this specification changes first where the behaviour at the ports does.
 
-Release 1.1 changes the RTL once, for the clear of ``ERR_LOG`` that software
-asked for, since only a core reset, which also empties every bank, cleared it.
-The change is the patch ``eco/err_log_clear_rtl.patch``, with its bench cases
-in ``eco/err_log_clear_bench.patch``, applied to copies of the frozen RTL and
-bench; the files of commit ``6c7b75c`` stay as they are, so that
-release 1.0 still builds from them. The patch adds one register on each side
-of the crossing (``u_axi.clear_log`` on ``aclk`` and ``u_engine.clear_seen_q``
-on ``clk``, both reset to 0) and changes the write decode of the slave and the
-log of the engine. Release 1.1 is built as a functional ECO on release 1.0's routed top,
-with the tile unchanged (:doc:`floorplan`, section "Functional ECO").
+The RTL changes once more, for the clear of ``ERR_LOG`` that software asked
+for, since only a core reset, which also empties every bank, cleared it, as
+read against the requirements in rows E1 to E9 of :doc:`design_review`. The
+change adds one register on each side of the crossing (``u_axi.clear_log`` on
+``aclk`` and ``u_engine.clear_seen_q`` on ``clk``, both reset to 0) and
+changes the write decode of the slave and the log of the engine; the tile's
+files do not change. Release 1.1 carried it as a functional ECO on
+release 1.0's routed top. Release 2.0 carries it in ``rtl/``, with its bench
+cases in ``tb/``, and the RTL is frozen again at the commit that applied it;
+the README's release table names that commit and those of releases 1.0
+and 1.1.

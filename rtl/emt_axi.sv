@@ -29,6 +29,7 @@ module emt_axi
   // move engine, on clk
   output logic                start,
   output logic [1:0]          command,
+  output logic                clear_log,
   output logic [KEY_W-1:0]    key,
   output logic [ACTION_W-1:0] action,
   input  logic                engine_busy,
@@ -79,6 +80,7 @@ module emt_axi
 
   logic                pending_q;
   logic                start_q;
+  logic                clear_q;
   logic [1:0]          command_q;
   logic [3:0]          result_q;
   logic [3:0]          moves_q;
@@ -126,7 +128,9 @@ module emt_axi
   logic        write_key;
   logic        write_action;
   logic        write_ctrl;
+  logic        write_log;
   logic        starts;
+  logic        clears;
   logic        write_error;
   logic        write_commit;
 
@@ -151,8 +155,11 @@ module emt_axi
   assign write_key = write_reg_q >= REG_KEY0 && write_reg_q <= REG_KEY3;
   assign write_action = write_reg_q == REG_ACTION;
   assign write_ctrl = write_reg_q == REG_CTRL;
+  assign write_log = write_reg_q == REG_ERR_LOG;
   assign starts = write_ctrl && write_strobe_q[0] && write_data_q[1:0] != 2'b00;
-  assign write_error = !(write_ctrl || write_key || write_action) || (busy && (starts || write_key || write_action));
+  assign clears = write_log && write_strobe_q[0] && write_data_q[0];
+  assign write_error = !(write_ctrl || write_key || write_action || write_log) ||
+                       (busy && (starts || write_key || write_action));
   assign write_commit = write_take && !write_error;
 
   always_ff @(posedge aclk) begin
@@ -218,8 +225,16 @@ module emt_axi
     if (write_commit && starts) command_q <= write_data_q[1:0];
   end
 
+  // Pass a clear of the error log to the engine
+  // The engine acts on it in the first clk cycle of the two that it is high.
+  always_ff @(posedge aclk) begin
+    if (!reset_q) clear_q <= 1'b0;
+    else clear_q <= write_commit && clears;
+  end
+
   assign start = start_q;
   assign command = command_q;
+  assign clear_log = clear_q;
   assign key = key_q;
   assign action = action_q;
 

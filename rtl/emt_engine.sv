@@ -12,6 +12,7 @@ module emt_engine
   input  logic [1:0]          command,
   input  logic [KEY_W-1:0]    key,
   input  logic [ACTION_W-1:0] action,
+  input  logic                clear_log,
 
   // status
   output logic                busy,
@@ -414,10 +415,25 @@ module emt_engine
     else if (probe_back && !walk_on && insert_q) moves_q <= found ? level_number(level_q) : 4'd0;
   end
 
+  // Take a clear of the log once
+  // The request stays high for both clk cycles of an aclk cycle.
+  logic clear_seen_q;
+  logic clear_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) clear_seen_q <= 1'b0;
+    else clear_seen_q <= clear_log;
+  end
+
+  assign clear_now = clear_log && !clear_seen_q;
+
   // Log uncorrectable slots seen by probes
+  // A slot that arrives with the clear is logged on the empty log.
+  logic [15:0] error_base;
   logic [16:0] error_sum;
 
-  assign error_sum = {1'b0, error_count_q} + 17'(rsp_unc[0]) + 17'(rsp_unc[1]);
+  assign error_base = clear_now ? 16'd0 : error_count_q;
+  assign error_sum = {1'b0, error_base} + 17'(rsp_unc[0]) + 17'(rsp_unc[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -428,6 +444,10 @@ module emt_engine
       error_valid_q <= 1'b1;
       error_location_q <= {rsp_loc[LOC_W-1:1], rsp_unc[1]};
       error_count_q <= error_sum[15:0] | {16{error_sum[16]}};
+    end else if (clear_now) begin
+      error_valid_q <= 1'b0;
+      error_location_q <= '0;
+      error_count_q <= '0;
     end
   end
 

@@ -848,6 +848,7 @@ module emt_top
   logic [1:0]          command;
   logic [KEY_W-1:0]    command_key;
   logic [ACTION_W-1:0] command_action;
+  logic                clear_log;
   logic                engine_busy;
   logic                engine_ready;
   logic                engine_done;
@@ -874,6 +875,7 @@ module emt_top
     .command        (command),
     .key            (command_key),
     .action         (command_action),
+    .clear_log      (clear_log),
     .busy           (engine_busy),
     .ready          (engine_ready),
     .done           (engine_done),
@@ -945,6 +947,7 @@ module emt_top
     .command        (command),
     .key            (command_key),
     .action         (command_action),
+    .clear_log      (clear_log),
     .engine_busy    (engine_busy),
     .engine_ready   (engine_ready),
     .engine_done    (engine_done),

@@ -484,6 +484,18 @@ package emt_tb_pkg;
         end
     endfunction
 
+    // Empty the log, as a write of 1 to ERR_LOG does (release 1.1)
+    static function void log_clear();
+      log_valid = 1'b0;
+      log_location = '0;
+      log_count = 0;
+    endfunction
+
+    // ERR_LOG as the log model gives it
+    static function bit [31:0] log_word();
+      return {16'(log_count), 1'b0, log_location, log_valid};
+    endfunction
+
     // Designate the victim pair at the pointer. The slot bit toggles only
     // where the pointer wraps, so 64 designations in a row name every slot.
     static function int next_victim(inout int pointer, inout bit slot_now, output bit slot_used);
