@@ -6,13 +6,12 @@ export PDK_ROOT ?= /opt/pdk
 
 include flow/tile/tile.mk
 include flow/top/top.mk
-include flow/eco/eco.mk
 include model/model.mk
 include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench fill-run mutants early reset-sim layout-check ir-map scan-shift flat-timing signoff
+.PHONY: ci bench fill-run mutants tile-mutant-probe early reset-sim layout-check ir-map scan-shift flat-timing signoff
 
 # Check the RTL against the testbench at both levels
 bench:
@@ -26,6 +25,10 @@ fill-run:
 # Judge the testbench by coverage and mutants of the RTL
 mutants:
 	signoff run signoff/emt_top.toml --only coverage,mutants --out $(SIGNOFF_OUT)/top-mutants
+
+# Drive the tile and copies with its two surviving mutants from the same inputs
+tile-mutant-probe:
+	python3 scripts/tile_mutant_probe.py
 
 # Run the RTL from unknown state through both resets in Icarus
 reset-sim:
@@ -56,11 +59,11 @@ flat-timing:
 signoff:
 	scripts/signoff_all.sh
 
-# Hold constraints and taps to the limits before routing
+# Hold constraints and taps to the limits on both placed levels
 early: tile-place tile-views-placed
 	signoff run signoff/emt_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/tile-early
-	$(MAKE) top-synth TOP_TILE_ABSTRACT=$(abspath build/emt_tile/abstract-placed)
-	signoff run signoff/emt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=build/emt_tile/abstract-placed \
+	$(MAKE) top-place TOP_TILE_ABSTRACT=$(abspath build/emt_tile/abstract-placed)
+	signoff run signoff/emt_top.toml --early $(TOP_RESULTS)/3_place.odb -D tile_views=build/emt_tile/abstract-placed \
 	  --out $(SIGNOFF_OUT)/top-early
 
 # Run everything that continuous integration runs

@@ -305,3 +305,90 @@ found to follow from the text. Nothing was run in that reading.
      - low
      - Both references resolve.
      - a reading of both documents
+
+Release 2.0 outline
+-------------------
+
+The outline of release 2.0, about three times as wide as tall, was read
+against the requirements before the flow ran, by a reader with no part in
+it, who took the changed sections of :doc:`floorplan` ("Outline", the grid
+and the clocking) and the flow scripts and worked concrete cases with
+numbers: pin slots per edge, the engine's wires to tile 0, the R15 window,
+the clock trunk over the taller die and the drop per rail. Rows F1 to F8
+are what it found. Nothing was run in that reading but small calculations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Sign-off's power sources still listed release 1.0's 105 bumps of each
+       net, so the north bank row would be fed from up to 96 um away, about
+       3.5% of drop at 1.0 times by an estimate along the M9 straps, against
+       the top's 2.1% share.
+     - high
+     - The sources are written again by ``scripts/ir_estimate.tcl`` on the
+       2.0 floorplan, 147 bumps and 588 points of each net.
+     - RUN_F1
+   * - F2
+     - The bus channels lengthen each bank feed by about 15 um, which would
+       bring the south banks' clocks 7 to 10 ps later and leave their
+       earliest read register about 14 to 17 ps after them at FF, near the
+       10 ps bound of R15.
+     - medium
+     - A ``BUFx4f`` stands ahead of every tile's leaf buffer, after the bank
+       feeds branch off, so that each tile is clocked about 11 ps later at FF
+       and 20 ps at SS.
+     - RUN_F2
+   * - F3
+     - :doc:`integration` still gave release 1.0's outline, pin regions and
+       bump table, so a package built from it would miss 42 bumps of each
+       net.
+     - medium
+     - The integration notes give the 2.0 outline, pin regions and bumps.
+     - RUN_F3
+   * - F4
+     - The floorplan document both kept logic out of the outer bands and let
+       cells use them beside the bank clock pins, and no blockage keeps
+       logic out.
+     - low
+     - One rule in both sections: the bands take taps and fill, and no
+       logic. The layout check fails on any other cell there, on the placed
+       top in CI and on the final top.
+     - RUN_F4
+   * - F5
+     - The outline table put the clock trunk in the bus channel's repeater
+       lane, while the trunk, tree and feed buffers stand 2 um from the tile
+       edges, inside the strips kept for the bank nets.
+     - low
+     - The document says where the trunk stands. It stays 2 um from the
+       tile edge, as in release 1.0, since its branches reach the tiles'
+       corners.
+     - RUN_F5
+   * - F6
+     - Beside tile 0 the west column holds 1,452 um2 of the 2,065 um2 of
+       logic, so the logic spans about 172 um, and the engine's far
+       registers stand about 115 um from tile 0's pins, where release 1.0
+       had 8.8 ps of flat setup.
+     - low
+     - The document states the span. No placement region was added.
+     - RUN_F6
+   * - F7
+     - The outline section counted 119 pins on the south edge (54%), where
+       it carries 127 (58%), and ``flow/top/config.mk`` gave release 1.0's
+       west column figures.
+     - low
+     - Both corrected.
+     - RUN_F7
+   * - F8
+     - The pending list, the README and "Differences from the plan" still
+       gave the 4.07:1 ratio, and the IR budget 5.4 mA a bump.
+     - low
+     - The pending row is gone and the texts give the 2.0 figures. R14 is
+       closed by the 2.0 outline.
+     - RUN_F8

@@ -388,7 +388,7 @@ Top level
 Outline
 ~~~~~~~
 
-The core is built from columns and rows, each sized by what it holds:
+The core is built from columns and bands, each sized by what it holds:
 
 .. list-table::
    :header-rows: 1
@@ -396,72 +396,99 @@ The core is built from columns and rows, each sized by what it holds:
    * - Part
      - Size
      - Holds
+     - Reason
    * - West column
      - 24 um wide
      - move engine, BIST controller, AXI4-Lite slave, ingress register
+     - the engine's request and response buses meet tile 0's west pins, and
+       the AXI4-Lite pins stand on its south edge
    * - Tile columns
      - 8 x 119.88 um
      - one tile each, with its four banks above and below
+     - the tile's LEF, frozen with release 1.0
    * - Tile channels
      - 7 x 9.936 um
      - the lookup bus and the chains, pin to pin
+     - at most 10 um between tiles
    * - East strip
      - 8 um wide
      - egress register, output buffers, ties of tile 7's response inputs
+     - the result pins face tile 7's lookup bus outputs
+   * - Outer bands
+     - 2 x 31.8 um
+     - bumps, the M5 to M9 grid, the bank clock buffers, taps and fill
+     - the ratio of about 3:1, with no logic added
    * - Bank rows
      - 2 x 84 um
      - banks 0 and 1 to the north, banks 2 and 3 to the south
+     - the bank's height
    * - Bus channels
-     - 2 x 15 um
-     - the bank nets between a bank row and the tile row
+     - 2 x 30 um
+     - the bank nets between a bank row and the tile row, the clock trunk
+       and a repeater lane
+     - the horizontal tracks that the bank nets turn into
    * - Tile row
      - 60.48 um
      - the eight tiles
+     - the tile's height
 
-The tile channel is 184 sites (9.936 um), one site below 10 um, because
-place_macro moves each tile by up to 0.048 um onto its own grid. With 185
-sites (9.99 um) four channels of the first routed top came out 10.008 um wide
-(layout check). The core is 24 + 8 x 119.88 + 7 x 9.936 + 8 = 1,060.59 um
-wide, 1,060.61 um on the 0.054 um site grid, and 2 x 84 + 2 x 15 + 60.48 = 258.48 um tall, 258.66 um on
-the 0.27 um row grid. The die adds 1.08 um (four rows) on every side, so that
-the outermost rails keep their vias. The die is 1,062.77 x 260.82 um
-(277,192 um2), with an aspect ratio of 4.07:1 (top floorplan,
-2_2_floorplan_macro log). You set the widths of the west column and the east
-strip in ``flow/top/config.mk``, and the outline follows from them and from the
-tile's LEF.
+The width follows from the row of tiles, as in release 1.0. The core is
+24 + 8 x 119.88 + 7 x 9.936 + 8 = 1,060.59 um wide, 1,060.61 um on the
+0.054 um site grid, and the die, which adds 1.08 um (four rows) on every side
+so that the outermost rails keep their vias, is 1,062.77 um wide. At 3:1 the
+die is 354.26 um tall, which the 0.27 um row grid makes 354.24 um, a core of
+352.08 um (1,304 rows). The die is 1,062.77 x 354.24 um (376,477 um2, 3.00:1).
+``flow/top/outline.tcl`` derives the outline from the tile's and the bank's
+LEF, the widths of the west column and the east strip in
+``flow/top/config.mk`` and the target ratio.
 
-The top's own logic is 11,097 cells and 1,805 um2 at synthesis (top synthesis,
-synth_stat). The scan swap of its 3,560 flops adds 3,560 x 0.0729 = 260 um2,
-so the logic fills 2,065 um2 of the west column's 24 x 258.66 = 6,208 um2
-(33%). The cells crowd towards tile 0's west pins, which is why the column is
-kept this wide. The top maps to RVT and LVT cells only, so synthesis gives no
-SLVT cell against the limit of 25%. The south edge of the
-west column takes the AXI4-Lite, clock, reset and scan pins (see
-:doc:`integration`). Between 2 um and 23.08 um it offers 219 slots on every
-second M5 track for 119 pins (54%).
+The 123.6 um of the core's height that the bank rows and the tile row leave
+go to the bus channels first. Each tile edge carries 788 bank nets (two banks'
+266 read, address and enable nets each, and 256 write data nets shared by both
+banks). They leave the banks' M4 pin columns in the gap between facing banks
+and must spread across the tile's edge to its M5 pins, along M4 (0.048 um
+pitch) and M6 (0.064 um pitch). A 15 um channel, as in release 1.0, holds
+546 such tracks for the 788 nets, so part of the spreading had to happen in
+the bank gap, among the pin columns and the grid's M5 and M6 straps. The
+detailed router's first pass left 21,849 violations, the largest groups V4
+cut spacing (3,161) and M5 shorts (2,824), and the route took 86 minutes
+(top run 008 as rebuilt in sign-off run 003). At 30 um a channel holds 1,093
+tracks. Each of the 12,608 bank nets grows by about 15 um, about 189 mm of
+wire, 15% of release 1.0's 1,264 mm after global route.
 
-The requirement asks for a block about three times as wide as tall, and the
-plan estimated about 1,050 x 290 um (3.6:1). The parts that are fixed allow no
-ratio below 4.07:1:
+The bank clock feeds and the read data grow with the channel. The read wire
+between a bank pin and its tile edge must stay within the tile's 100 ps
+budget for it (section "Bank clocks"). The bank clocks come about 15 um later
+on their feed, which narrows the lower side of the R15 window, where the south
+banks of release 1.0 were clocked 24.0 ps before their tile's earliest read
+register at FF against the 10 ps bound (flat timing in sign-off run 003).
 
-* The tile is twice as wide as tall at 62% utilization, 119.88 x 60.48 um,
-  and its outline is frozen with the RTL.
-* The eight tiles stand in a row with channels of at most 10 um, so the row
-  is 8 x 119.88 + 7 x 9.936 = 1,028.59 um long, and the die at least
-  1,028.59 + 24 + 8 + 2 x 1.08 = 1,062.77 um wide with the west column and
-  east strip.
-* Each tile's four banks stand north and south of it, one 84 um row on each
-  side, each behind a 15 um bus channel, so the die is 2 x 84 + 2 x 15 +
-  60.48 + 2 x 1.08 = 260.82 um tall, snapped to the row grid.
+The outer bands take the remaining 2 x 31.8 um. Wider bus channels would
+cost more wire on every bank net and more clock delay to the banks, and a
+taller tile row or west column would add nothing that the data flow needs.
+The bands carry the bumps and the grid, so that the bump arrays cover the
+whole die with 21 x 7 bumps of each net, and the bank clock buffers, which
+stand beside the banks' clock pins at the banks' outer edges. Taps and fill
+take the rest, and no logic is placed there.
 
-A width of 1,062.77 um at 3:1 needs a die 354.26 um tall, which adds 93.4 um
-of height that nothing fills, and a die of 1,062.77 x 354.26 = 376,500 um2,
-36% more than the 277,192 um2 of the derived outline. The outline frozen with
-the RTL allows at most 280,000 um2, so the empty height is ruled out, and the
-ratio stays at 4.07:1 as a listed miss against "about three times". Stacking
-the banks two deep to shorten the row would reach 3:1 only with about 28% more
-area or read wires of about 190 um, which the read path cannot carry in its
-access cycle (item R14 of :doc:`design_review`).
+The top's own logic is 11,097 cells and 1,805 um2 at synthesis in release 1.0
+(top synthesis, synth_stat). The scan swap of its 3,560 flops adds 3,560 x
+0.0729 = 260 um2, so the logic fills 2,065 um2 of the west column's 24 x
+352.08 = 8,450 um2 (24%). The cells crowd towards tile 0's west pins. Beside
+the tile row the column holds only 1,452 um2, so at the placement density of
+0.5 the logic spans about 170 um of the column's height, and the engine's
+farthest registers stand about 115 um from tile 0's pins. The top maps to RVT
+and LVT cells only, so synthesis gives no SLVT cell against the limit of 25%.
+The west edge takes the keys, ``clk`` and ``rst_n``, 119 pins within 20 um of
+the tile row. The south edge of the west column takes the AXI4-Lite, ``aclk``,
+``aresetn`` and scan pins (see :doc:`integration`). Between 2 um and 23.08 um
+it offers 219 slots on every second M5 track for 127 pins (58%). The AXI4-Lite
+slave stands near them, below the tile row, and its requests cross to ``clk``
+at the engine.
+
+Against release 1.0 the outline costs 99,284 um2 (36%) of die area, the
+bus channels' wire and nothing else. The figures of both releases, wire
+length and power among them, are compared in runs/release-2.0.rst.
 
 Banks
 ~~~~~
@@ -506,10 +533,12 @@ them, since the tile's port budgets assume a bare wire (top floorplan,
 2_2_floorplan_macro log).
 
 Placement blockages keep cells out of the tile channels, the bus channels over
-each tile and the gaps between facing banks. Cells may use the west column, the
-east strip, the pockets where tile and bus channels meet, the slots between
-columns in the bank rows, and an 8 um strip at the outer end of each bank gap,
-beside the bank clock pins.
+each tile, apart from a 5.4 um lane along the middle of each, and the gaps
+between facing banks. Cells may use the west column, the east strip, the
+pockets where tile and bus channels meet, the slots between columns in the
+bank rows and an 8 um strip at the outer end of each bank gap, beside the
+bank clock pins. The outer bands take the bank clock buffers and no logic,
+which the layout check holds on the placed and the final top.
 
 Power grid
 ~~~~~~~~~~
@@ -528,7 +557,7 @@ Each supply has its own array of bumps at a 50 um pitch, set in
 ``flow/top/bumps.tcl``. VDD bumps are centred at (20 + 50i, 20 + 50j) um and
 VSS bumps at (45 + 50i, 45 + 50j) um, so the VSS array is offset by 25 um in x
 and y. A bump is listed only if its 16 um pad lies on the die, which gives
-21 x 5 = 105 bumps of each net. The grid takes its supply on M9 at the four
+21 x 7 = 147 bumps of each net over the whole die. The grid takes its supply on M9 at the four
 crossings of each bump's own M8 and M9 straps under its pad, 5 um either side
 of its centre. Sign-off reads these points as the sources of its drop
 analysis, and the report checks each of them against the M9 wires of its net.
@@ -1150,7 +1179,12 @@ After it, the post-tree hook adds:
 * a trunk from the ``clk`` port along the north bus channel, with a repeater
   every 130 um, to a root at the middle of the tile row, and a mirrored tree of
   three levels from the root to the eight tile clock pins. All buffers are
-  ``BUFx16f`` in the north bus channel, so the branches are mirror images;
+  ``BUFx16f`` in the north bus channel, so the branches are mirror images,
+  except tile 0's leaf buffer, which stands beside the tile's clock pin on
+  its west edge. Reached from the bus channel, that pin's wire ran 38 um down
+  among the west column's cells and read 72.0 ps of slew at SS in release
+  1.0, where the other tiles' pins, reached down an empty tile channel, read
+  53.8 to 57.8 ps;
 * for each tile, a bank feed for each bank row from the trunk buffer beside
   the tile's clock pin, with a repeater in the south bus channel for the
   south row, and a ``BUFx12f`` at every bank clock pin;
@@ -1264,83 +1298,15 @@ channel it ran 200 um at 0.29 ns of slew, and the south banks came 40 to 50 ps
 after the north ones at FF (top run 003). The window can only be seen in flat
 timing across both levels.
 
-Functional ECO
---------------
-
-Release 1.1 adds the ``ERR_LOG`` clear as a functional ECO on release 1.0's
-final top database, with the tile, its views and every start cell's place
-kept. ``make eco`` runs it in four stages, each writing its own result under
-``build/emt_top_eco``:
-
-1. ``eco-src`` copies ``rtl/`` and ``tb/`` and applies the patches in
-   ``eco/``.
-2. ``eco-synth`` synthesizes the patched copy with the top's own synthesis
-   settings.
-3. ``eco-cones`` (``flow/eco/cones.py``) compares the two synthesized
-   netlists register by register. Synthesis maps unchanged logic differently
-   once any of it changes (893 register inputs had a cone of another
-   structure), so each
-   such cone is simulated from shared random leaves, 65,536 patterns at five
-   bit densities, and only the cones whose function differs count as
-   changed: 34 register inputs (``u_axi.berror_q``, the error log's 31
-   registers and the two added registers), with 209 gates in their new
-   cones. Their old cones hold 157 gates, 113 of which feed nothing else.
-4. ``eco`` copies those cones into the start database, sweeps the gates left
-   dead, places and repairs the new cells alone, routes only the nets whose
-   pins changed or moved (with every other wire held), repairs again on the
-   routed wires and fills (``flow/eco/functional_eco.tcl`` and
-   ``flow/eco/eco_repair.tcl``). ``eco-final`` then writes the final
-   database and GDS as the top's final stage does, and ``eco-frozen`` writes
-   the sign-off configuration's frozen table from the swept gates and the
-   added registers (``signoff/emt_top_eco_frozen.toml``).
-
-A new gate is placed by the drivers of the start nets it reads and by every
-pin of its new nets. A leaf that reaches its loads through a buffer tree is
-then read from the net of that tree whose driver lies nearest the gate, which
-carries the same value on a far shorter wire (12 inputs on 18 trees). A port
-leaf is read behind the port's hold delay cell and input buffer, since
-sign-off fails a port that meets logic with no buffer between.
-
-Each added register goes beside the register of its own clock that lies
-nearest to the registers it loads, takes that register's clock leaf and scan
-enable, and joins its chain right behind it: ``u_axi.clear_log`` behind
-``u_axi.bist_fail_q[9]`` on the ``aclk`` chain, 0.5 um from the middle of the
-engine's error log, and ``u_engine.clear_seen_q`` behind
-``u_engine.error_count[0]`` on a ``clk`` chain. The ECO also puts one
-``HB2xp67`` on the scan input of ``u_engine.req_valid``, whose hold at FF it
-reads at +0.7 ps against the flow's 10 ps margin: ``HB1xp67`` gave 9.9 ps and
-``HB2xp67`` 18.6 ps before routing, and 21.9 ps on the routed wires.
-
-The repair step holds the edit step's cells in place and changes start cells
-only by swapping them to their low-Vt twins, which keep the footprint, the
-pins and every wire. Paths under the 20 ps setup margin get such swaps before
-routing and again on the routed wires. The clear's crossing from ``aclk`` to
-``clk`` is short only into ``u_engine.clear_seen_q``, whose data input the
-reset term shares, and into one gate of the count's adder. Each of those two
-loads gets a chain of delay cells of its own (three cells and one), so that
-neither the reset term nor the clear's long paths through its other loads
-are delayed. Hold repair then mends what remains.
-
-ECO run 003 (``runs/eco-002-functional-eco.rst``) gives 217 cells added, 91
-removed, 11 swapped to low Vt and none moved, 570 nets rerouted, setup +21.5
-ps and hold +3.2 ps at sign-off against release 1.0's +18.2 and +0.7 ps.
-Sign-off under the release bars passes 30 checks and fails on ``equiv``
-alone (``runs/release-1.1.rst``). ``equiv`` leaves 86 registers undecided, check
-bits of the engine's slot words and request data, whose XOR trees the ECO
-keeps from release 1.0 while the fresh synthesis of the patched RTL builds
-them anew. The item stands in ``signoff/pending`` as a fault of the command,
-with the project's BDD proof of those registers standing in (the
-verification plan, "Equivalence of the ECO"), so release 1.1 is not signed
-off.
-
 Differences from the plan
 -------------------------
 
 The flow scripts differ from the physical plan in these points, which stay
 open until the plan or the scripts change:
 
-* The top outline is 1,062.77 x 260.82 um (4.07:1) instead of the estimated
-  1,050 x 290 um (3.6:1).
+* The top outline is 1,062.77 x 354.24 um (3.00:1) instead of the estimated
+  1,050 x 290 um (3.6:1), with 30 um bus channels and two 31.8 um outer
+  bands where the plan had 15 um channels and none.
 * The tile's north and south pins are on M5 only. The tile routes up to M6, so
   M7 reaches them only through M5 in the bus channel.
 * The ``aclk`` tree is balanced to ``clk`` by delay at its root, as described

@@ -376,157 +376,40 @@ sign-off set the mutant aside, so it stays a survivor.
 These conclusions come from reading ``emt_tile``, ``emt_tile_response``,
 ``emt_bist``, ``emt_engine``, ``emt_top``, ``emt_axi`` and the bench, and from
 the sign-off proof logs. The order of operations of the engine and the BIST
-controller is read from their RTL and not proved. Three sets of runs, all made
-outside the repository on copies of the RTL, back them.
+controller is read from their RTL and not proved.
 
-* Mutant 13 planted in a copy of the RTL, built with Verilator with the options
-  of sign-off's mutant bench, passes all twelve runs with
-  ``+verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.909``.
-* A second build of that copy, with monitors bound to tile 0 and the BIST
-  controller, ran ``bist`` and ``axi``. In ``bist`` tile 0's bit 3 stays set
-  through the core reset while the controller's map goes to 0, ``BIST_FAIL``
-  reads 0, and the next BIST start clears the bit about 2,560 cycles before its
-  collect. In ``axi`` the bit stays set to the end and no collect comes. Both
-  runs pass.
-* A tile-level bench drives the tile and copies with each mutant from the same
-  inputs, with ``stage_id`` 7, and compares all outputs in every cycle. A
-  collect sent right after the reset with no start shows mutant 13 in the
-  collect response. A probe with a clear sent in the next cycle shows mutant 4,
-  with the probe returning a free slot where the design returns the victim.
-  Five runs of random keys, bank words and operations in the order of the
-  engine and the BIST controller, about 146,000 cycles in all, showed no
+``make tile-mutant-probe`` shows both mutants at the tile's ports. It plants
+each mutant in its own copy of ``rtl/emt_tile.sv``, and drives the design, the
+two mutants and an unmutated copy from the same inputs with ``stage_id`` 7
+(``tests/cases/tile_mutant_probe_tb.sv``), comparing every output in every
+cycle. It passes only when each directed case shows its mutant, the
+unmutated copy never differs, and the random runs show no difference:
+
+* A collect sent right after the reset with no start shows mutant 13 at
+  cycle 13, in bit 31 of the collect response's word.
+* A probe with a clear sent in the next cycle shows mutant 4 at cycle 387:
+  the design returns the victim and the mutant a free slot. The clear
+  repeats the probe's victim fields, since the tile takes them from the
+  latest record in T5, and with zeroed fields the design also returns no
+  victim.
+* Five runs of random keys, bank words, probes, writes, clears, BIST runs
+  and resets, in the order of the engine and the BIST controller with at
+  least 16 cycles after each response, 150,235 cycles in all, show no
   difference for either mutant.
 
-Equivalence of the ECO
-----------------------
+The whole target takes about 26 s, and with ``--unplanted 4`` or
+``--unplanted 13`` (a copy with no edit in place of that mutant) it fails.
+The random runs are a sample of the engine's order as the bench models it,
+not the engine itself, and 32 of about 1,600 of their probes end at a victim.
+The bank model returns the written word after a write, so the free slot
+that mutant 4 returns follows from that model. Verilator starts every
+register at zero in all copies, so unknown values are not followed, and
+``scan_en`` is held at 0.
 
-The ECO's sign-off proves its final netlist against a fresh synthesis of the
-patched RTL (``files.synth``). Synthesis maps unchanged logic differently
-once any of it changes, and the ECO keeps release 1.0's gates for every cone
-that the patch did not change, so the two netlists hold the same functions in
-other structures. The check's SAT sweep (ABC ``&fraig`` and ``&sat`` with a
-conflict limit of 50,000, which ``patience`` does not raise) decides all
-registers but 86: check bits among bits 120 to 126 and 248 to 252 of the
-engine's slot words and request data, each an XOR tree over up to 129 bits
-of the tiles' responses. Parity trees of differing structure share no
-internal equivalences, and resolution needs effort exponential in their
-width, so these stay undecided at any limit that a run can afford. BDDs
-represent parity in linear size.
-
-``signoff/pending`` keeps the item as a fault of the command, and
-``make eco-equiv-own`` stands in for it. It reads the check's
-``points.txt``, refuses any line that is not an undecided register, and for
-each register builds the cones of its D pin and of the enable and test
-enable of the clock gate that clocks it, on both sides, from the cells'
-Liberty functions. Registers (by name, a QN pin as the inverse of the
-state), tile and bank outputs and ports are the cones' inputs; ``scan_en``
-is held at 0, as the check holds it. A miter of the two sides goes to ABC,
-which collapses it into BDDs with variable reordering; each output must
-become the constant 0. A random simulation of 4,096 patterns runs first, and
-a difference that it finds and the BDDs do not fails the script. The clock
-paths are compared by name: each register must be clocked from the clock
-gate of the same name on both sides, through buffers alone. Resets, the
-clocks' sources and every other register rest on the sign-off check.
-
-The stand-in proves one register of each pair against the other, not the
-whole design; it would not see a register that the check passed wrongly. It
-fails on ``tests/cases/eco_equiv_swapped.txt``, which pairs check bits of
-different positions, and CI runs it on ``tests/cases/eco_equiv/``: a parity
-of eight registers as a balanced XOR tree against a chain of XOR and XNOR
-gates behind scan flops, a buffer and a clock tree buffer, which must pass,
-and the same chain with one XNOR made an XOR, which must fail on the D pin
-alone.
-
-One way round the check was weighed and not taken: to treat the 86
-registers as changed and bring their cones from the fresh synthesis into the
-ECO, so that both sides hold the same XOR trees. Counted by
-``scripts/eco_cone_count.py`` (the ECO's own cone walk) on the two
-synthesized netlists of ECO run 003 and the check's ``points.txt`` of the
-third try in the release 1.1 record, those cones hold 1,157 gates in
-the fresh synthesis (356 of them used by no other register), and 965 in
-release 1.0's netlist, 310 of which would die. That is an edit five times
-the size of the change's own 209 gates on timing paths of the engine's
-levels, to change no function, made only so that a weaker proof would
-decide. The ECO keeps release 1.0's gates there, and the item stays open as
-a fault of the command.
-
-Mutants of the log clear
-------------------------
-
-Release 1.1's log clear is judged by its own mutant run as well as by
-sign-off's draw over all modules. ``scripts/eco_mutants.py`` reads the lines
-that the RTL patch in ``eco/`` adds and makes every one-bit mutant of them:
-swapped and dropped operators, inverted conditions, constants set to all ones
-or with a bit flipped, one-bit operands stuck, registers held or stuck, and
-lost or inverted resets. Each mutant is planted in a copy of the patched RTL
-and runs all 12 bench runs, as sign-off builds them. You run it with:
-
-.. code-block:: sh
-
-   make eco-src
-   python3 scripts/eco_mutants.py
-
-The patch gives 72 mutants. With the bench cases of the patch, 69 are caught
-and three survive. The first run, before the cases for a clear without a
-handshake, left a fourth survivor: the write commit stuck at 1, which takes a
-clear from the bus's idle values. The ``axi`` run now holds the clear's
-pattern on an idle bus and behind a held write response, and catches it.
-
-The three survivors only change state during a reset, and are listed with
-their reasons in ``tests/cases/eco_mutants_equivalent.txt``. The mutant run
-reports them as argued equivalent, and fails if one of them is caught or if
-an entry names no mutant; the proofs below settle them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Why no run can see it
-   * - ``clear_q`` loses its reset
-     - No write is accepted while ``reset_q`` is low, so the register loads 0
-       at the first ``aclk`` edge of any AXI reset.
-   * - ``clear_seen_q`` loses its reset, or resets to 1
-     - A core reset empties the log. A clear taken or skipped in the first
-       ``clk`` cycle after the reset leaves the same empty log, and a slot that
-       arrives in that cycle is logged on it either way.
-
-``make eco-mutant-proofs`` (``scripts/eco_mutant_proofs.py``) proves all
-three equivalent with SymbiYosys (ABC's PDR, unbounded). For each it writes a
-harness with two copies of the block that holds the mutated line, the
-patched one and the mutated one with the block's signals renamed, starts
-both in one state, since the design has one register where the harness has
-two, and asserts at every step that the signals which leave the block are
-equal in both. For the engine's two mutants the block (``clear_seen_q`` and
-the error log's registers) is cut from the engine, and everything it reads
-(``clear_log``, ``rst_n``, ``probe_arrives``, ``rsp_unc``, ``rsp_loc``) is a
-free input at every step. The AXI block needs its module, since ``clear_q``
-loads 0 during a reset only because the module accepts no write then; there
-the rest of ``emt_axi`` is shared by both copies. The script checks on the
-text that the block's signals leave it through output ports alone, which
-makes equality at the block's outputs equality of the whole module, and
-fails otherwise (seen with a block that ends before the error log, whose
-``clear_now`` is then read outside it). It also proves two caught mutants,
-``clear_q``'s input stuck at 1 and ``clear_seen_q``'s reset condition
-inverted, and fails unless both are found to differ.
-
-The same script proves the specification's "Error log" on the engine's log
-block, with the block's inputs free at every edge
-(``tests/cases/error_log_properties.sv``): from the first core reset edge
-on, a core reset empties the log, a response with flagged slots makes it
-valid with its location and adds one a slot up to 65,535, on the empty log
-at a clear's acting edge, a clear without such a response empties it, and
-otherwise it holds. This covers the count's saturation, which no bench run
-reaches (it needs 32,768 responses with both slots flagged). The properties
-must fail, and do, on the block without the saturation (a trace of 32,770
-edges) and on one whose clear keeps the count. The properties take
-``probe_arrives``, ``rsp_unc`` and ``rsp_loc`` as given: which responses the
-engine logs rests on the bench. All eight proofs take about a minute, most
-of it writing the saturation's trace, and CI runs them.
-
-Run with the bench of release 1.0 (``--bench-patches`` with no patch), the
-unmutated copy already fails the ``axi`` run, which expects SLVERR from a
-write to ``ERR_LOG``. With that run left out (``--skip axi``), 36 of 72
-mutants survive and the script fails, as it should.
+Mutant 13 was also planted in a copy of the top's RTL and run through the
+twelve bench runs, with monitors on tile 0 and the BIST controller in
+``bist`` and ``axi``. Those runs were made outside the repository and cannot
+be repeated from it.
 
 Gate-level simulation
 ---------------------
@@ -604,34 +487,13 @@ Project scripts
        at all registers at SS
      - see the run records; fails as it should with tightened limits or a
        tile moved by 3 um
-   * - ECO mutant run
-     - ``scripts/eco_mutants.py``
-     - every mutant of the lines that the RTL patch adds, each run through
-       all bench runs; the unmutated copy must pass them all
-     - see "Mutants of the log clear"; fails as it should with the bench of
-       release 1.0, or with an entry in the list of equivalent mutants that
-       names no mutant
-   * - Proofs of the equivalent mutants
-     - ``make eco-mutant-proofs`` (``scripts/eco_mutant_proofs.py``)
-     - proves each mutant of ``tests/cases/eco_mutants_equivalent.txt``
-       equivalent by PDR on a harness of the patched and the mutated block,
-       after checking that the block reaches the module's outputs alone, and
-       the error log's properties, saturation included, on the log block
-     - see "Mutants of the log clear"; fails as it should on two caught
-       mutants, which it must find to differ, on a block whose signal is
-       read outside it, and on the log without its saturation or with a
-       clear that keeps the count
-   * - BDD proof of equiv's undecided registers
-     - ``make eco-equiv-own`` (``scripts/eco_equiv_bdd.py``)
-     - stands in for the ECO sign-off's ``equiv`` on exactly the registers
-       that its ``points.txt`` lists as undecided: cuts both netlists at
-       registers, macros and ports with ``scan_en`` held at 0, and proves
-       each register's D pin and the enables of its clock gate equal to the
-       synthesis of the patched RTL by BDD (ABC ``collapse``); a line of
-       ``points.txt`` other than an undecided register fails it
-     - see "Equivalence of the ECO"; fails as it should on a wrong pairing
-       of registers and, in CI (``make eco-equiv-cases``), on a parity chain
-       with one gate inverted
+   * - Tile mutant probe
+     - ``make tile-mutant-probe`` (``scripts/tile_mutant_probe.py``)
+     - plants the tile's two surviving mutants in copies of the tile and
+       compares every output of the design, both mutants and an unmutated
+       copy in every cycle, on two directed cases and five random runs
+     - see "Surviving tile mutants"; fails as it should with either mutant
+       left unplanted
    * - IR map at 1.25 times peak
      - ``make ir-map`` (``scripts/ir_map.tcl``)
      - solves the top's grid from the bumps and the tile's from its M6 pins
@@ -643,7 +505,7 @@ Project scripts
 Sign-off times the top by the tile's Liberty view and does not judge flat
 timing, so only the flat timing check shows paths inside a tile against the
 top's clock tree. The floorplan check covers the placed tile in CI, and the
-layout check both final databases, the top's aspect ratio (R14) included. On a
+layout check both final databases, the top's aspect ratio included. On a
 copy of the placed tile with one pin moved to the north edge and
 the top routing layer set to M7, the floorplan check fails three checks, as it
 should.

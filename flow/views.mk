@@ -1,8 +1,7 @@
 # Hand-off views of both levels
-# The top's views are release 1.1's, from the functional ECO's final database.
 
 VIEWS := $(TOP_ROOT)/build/views
-VIEWS_TOP_RESULTS := $(ECO_RESULTS)
+VIEWS_TOP_RESULTS := $(TOP_RESULTS)
 VIEWS_THREADS := 4
 VIEWS_SCRIPTS := $(TOP_ROOT)/flow/views
 VIEWS_CORNERS := ss tt ff
@@ -18,12 +17,8 @@ VIEWS_FILES = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v \
 VIEWS_TILE_ORFS = $(TILE_ORFS) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS)/logs/emt_tile
 VIEWS_TOP_ORFS = $(TOP_ORFS) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS)/logs/emt_top
 
-.PHONY: views views-1.0 grid-report
+.PHONY: views grid-report
 views: $(VIEWS)/MANIFEST.txt
-
-# Release 1.0's hand-off, with the top as built before the functional ECO
-views-1.0:
-	$(MAKE) views VIEWS=$(TOP_ROOT)/build/views-1.0 VIEWS_TOP_RESULTS=$(TOP_RESULTS)
 
 $(VIEWS)/MANIFEST.txt: $(call VIEWS_FILES,emt_tile) $(call VIEWS_FILES,emt_top) $(VIEWS_SCRIPTS)/manifest.tcl
 	tclsh $(VIEWS_SCRIPTS)/manifest.tcl $(VIEWS) $@

@@ -148,3 +148,210 @@ The error log's properties (``tests/cases/error_log_properties.sv``, from the
 specification's "Error log") hold on the patched log block with its inputs
 free, saturation at 65,535 included. Without the saturation they fail at
 step 32,770, and with a clear that keeps the count at step 3.
+
+Equivalence of the ECO
+----------------------
+
+This section and the next stood in the verification plan while release 1.1
+was the branch's top.
+
+The ECO's sign-off proves its final netlist against a fresh synthesis of the
+patched RTL (``files.synth``). Synthesis maps unchanged logic differently
+once any of it changes, and the ECO keeps release 1.0's gates for every cone
+that the patch did not change, so the two netlists hold the same functions in
+other structures. The check's SAT sweep (ABC ``&fraig`` and ``&sat`` with a
+conflict limit of 50,000, which ``patience`` does not raise) decides all
+registers but 86: check bits among bits 120 to 126 and 248 to 252 of the
+engine's slot words and request data, each an XOR tree over up to 129 bits
+of the tiles' responses. Parity trees of differing structure share no
+internal equivalences, and resolution needs effort exponential in their
+width, so these stay undecided at any limit that a run can afford. BDDs
+represent parity in linear size.
+
+``signoff/pending`` keeps the item as a fault of the command, and
+``make eco-equiv-own`` stands in for it. It reads the check's
+``points.txt``, refuses any line that is not an undecided register, and for
+each register builds the cones of its D pin and of the enable and test
+enable of the clock gate that clocks it, on both sides, from the cells'
+Liberty functions. Registers (by name, a QN pin as the inverse of the
+state), tile and bank outputs and ports are the cones' inputs; ``scan_en``
+is held at 0, as the check holds it. A miter of the two sides goes to ABC,
+which collapses it into BDDs with variable reordering; each output must
+become the constant 0. A random simulation of 4,096 patterns runs first, and
+a difference that it finds and the BDDs do not fails the script. The clock
+paths are compared by name: each register must be clocked from the clock
+gate of the same name on both sides, through buffers alone. Resets, the
+clocks' sources and every other register rest on the sign-off check.
+
+The stand-in proves one register of each pair against the other, not the
+whole design; it would not see a register that the check passed wrongly. It
+fails on ``tests/cases/eco_equiv_swapped.txt``, which pairs check bits of
+different positions, and CI runs it on ``tests/cases/eco_equiv/``: a parity
+of eight registers as a balanced XOR tree against a chain of XOR and XNOR
+gates behind scan flops, a buffer and a clock tree buffer, which must pass,
+and the same chain with one XNOR made an XOR, which must fail on the D pin
+alone.
+
+One way round the check was weighed and not taken: to treat the 86
+registers as changed and bring their cones from the fresh synthesis into the
+ECO, so that both sides hold the same XOR trees. Counted by
+``scripts/eco_cone_count.py`` (the ECO's own cone walk) on the two
+synthesized netlists of ECO run 003 and the check's ``points.txt`` of the
+third try in the release 1.1 record, those cones hold 1,157 gates in
+the fresh synthesis (356 of them used by no other register), and 965 in
+release 1.0's netlist, 310 of which would die. That is an edit five times
+the size of the change's own 209 gates on timing paths of the engine's
+levels, to change no function, made only so that a weaker proof would
+decide. The ECO keeps release 1.0's gates there, and the item stays open as
+a fault of the command.
+
+Mutants of the log clear
+------------------------
+
+Release 1.1's log clear is judged by its own mutant run as well as by
+sign-off's draw over all modules. ``scripts/eco_mutants.py`` reads the lines
+that the RTL patch in ``eco/`` adds and makes every one-bit mutant of them:
+swapped and dropped operators, inverted conditions, constants set to all ones
+or with a bit flipped, one-bit operands stuck, registers held or stuck, and
+lost or inverted resets. Each mutant is planted in a copy of the patched RTL
+and runs all 12 bench runs, as sign-off builds them. You run it with:
+
+.. code-block:: sh
+
+   make eco-src
+   python3 scripts/eco_mutants.py
+
+The patch gives 72 mutants. With the bench cases of the patch, 69 are caught
+and three survive. The first run, before the cases for a clear without a
+handshake, left a fourth survivor: the write commit stuck at 1, which takes a
+clear from the bus's idle values. The ``axi`` run now holds the clear's
+pattern on an idle bus and behind a held write response, and catches it.
+
+The three survivors only change state during a reset, and are listed with
+their reasons in ``tests/cases/eco_mutants_equivalent.txt``. The mutant run
+reports them as argued equivalent, and fails if one of them is caught or if
+an entry names no mutant; the proofs below settle them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run can see it
+   * - ``clear_q`` loses its reset
+     - No write is accepted while ``reset_q`` is low, so the register loads 0
+       at the first ``aclk`` edge of any AXI reset.
+   * - ``clear_seen_q`` loses its reset, or resets to 1
+     - A core reset empties the log. A clear taken or skipped in the first
+       ``clk`` cycle after the reset leaves the same empty log, and a slot that
+       arrives in that cycle is logged on it either way.
+
+``make eco-mutant-proofs`` (``scripts/eco_mutant_proofs.py``) proves all
+three equivalent with SymbiYosys (ABC's PDR, unbounded). For each it writes a
+harness with two copies of the block that holds the mutated line, the
+patched one and the mutated one with the block's signals renamed, starts
+both in one state, since the design has one register where the harness has
+two, and asserts at every step that the signals which leave the block are
+equal in both. For the engine's two mutants the block (``clear_seen_q`` and
+the error log's registers) is cut from the engine, and everything it reads
+(``clear_log``, ``rst_n``, ``probe_arrives``, ``rsp_unc``, ``rsp_loc``) is a
+free input at every step. The AXI block needs its module, since ``clear_q``
+loads 0 during a reset only because the module accepts no write then; there
+the rest of ``emt_axi`` is shared by both copies. The script checks on the
+text that the block's signals leave it through output ports alone, which
+makes equality at the block's outputs equality of the whole module, and
+fails otherwise (seen with a block that ends before the error log, whose
+``clear_now`` is then read outside it). It also proves two caught mutants,
+``clear_q``'s input stuck at 1 and ``clear_seen_q``'s reset condition
+inverted, and fails unless both are found to differ.
+
+The same script proves the specification's "Error log" on the engine's log
+block, with the block's inputs free at every edge
+(``tests/cases/error_log_properties.sv``): from the first core reset edge
+on, a core reset empties the log, a response with flagged slots makes it
+valid with its location and adds one a slot up to 65,535, on the empty log
+at a clear's acting edge, a clear without such a response empties it, and
+otherwise it holds. This covers the count's saturation, which no bench run
+reaches (it needs 32,768 responses with both slots flagged). The properties
+must fail, and do, on the block without the saturation (a trace of 32,770
+edges) and on one whose clear keeps the count. The properties take
+``probe_arrives``, ``rsp_unc`` and ``rsp_loc`` as given: which responses the
+engine logs rests on the bench. All eight proofs take about a minute, most
+of it writing the saturation's trace, and CI runs them.
+
+Run with the bench of release 1.0 (``--bench-patches`` with no patch), the
+unmutated copy already fails the ``axi`` run, which expects SLVERR from a
+write to ``ERR_LOG``. With that run left out (``--skip axi``), 36 of 72
+mutants survive and the script fails, as it should.
+
+Functional ECO
+--------------
+
+This section stood in the floorplan document while release 1.1 was the
+branch's top.
+
+Release 1.1 adds the ``ERR_LOG`` clear as a functional ECO on release 1.0's
+final top database, with the tile, its views and every start cell's place
+kept. ``make eco`` runs it in four stages, each writing its own result under
+``build/emt_top_eco``:
+
+1. ``eco-src`` copies ``rtl/`` and ``tb/`` and applies the patches in
+   ``eco/``.
+2. ``eco-synth`` synthesizes the patched copy with the top's own synthesis
+   settings.
+3. ``eco-cones`` (``flow/eco/cones.py``) compares the two synthesized
+   netlists register by register. Synthesis maps unchanged logic differently
+   once any of it changes (893 register inputs had a cone of another
+   structure), so each
+   such cone is simulated from shared random leaves, 65,536 patterns at five
+   bit densities, and only the cones whose function differs count as
+   changed: 34 register inputs (``u_axi.berror_q``, the error log's 31
+   registers and the two added registers), with 209 gates in their new
+   cones. Their old cones hold 157 gates, 113 of which feed nothing else.
+4. ``eco`` copies those cones into the start database, sweeps the gates left
+   dead, places and repairs the new cells alone, routes only the nets whose
+   pins changed or moved (with every other wire held), repairs again on the
+   routed wires and fills (``flow/eco/functional_eco.tcl`` and
+   ``flow/eco/eco_repair.tcl``). ``eco-final`` then writes the final
+   database and GDS as the top's final stage does, and ``eco-frozen`` writes
+   the sign-off configuration's frozen table from the swept gates and the
+   added registers (``signoff/emt_top_eco_frozen.toml``).
+
+A new gate is placed by the drivers of the start nets it reads and by every
+pin of its new nets. A leaf that reaches its loads through a buffer tree is
+then read from the net of that tree whose driver lies nearest the gate, which
+carries the same value on a far shorter wire (12 inputs on 18 trees). A port
+leaf is read behind the port's hold delay cell and input buffer, since
+sign-off fails a port that meets logic with no buffer between.
+
+Each added register goes beside the register of its own clock that lies
+nearest to the registers it loads, takes that register's clock leaf and scan
+enable, and joins its chain right behind it: ``u_axi.clear_log`` behind
+``u_axi.bist_fail_q[9]`` on the ``aclk`` chain, 0.5 um from the middle of the
+engine's error log, and ``u_engine.clear_seen_q`` behind
+``u_engine.error_count[0]`` on a ``clk`` chain. The ECO also puts one
+``HB2xp67`` on the scan input of ``u_engine.req_valid``, whose hold at FF it
+reads at +0.7 ps against the flow's 10 ps margin: ``HB1xp67`` gave 9.9 ps and
+``HB2xp67`` 18.6 ps before routing, and 21.9 ps on the routed wires.
+
+The repair step holds the edit step's cells in place and changes start cells
+only by swapping them to their low-Vt twins, which keep the footprint, the
+pins and every wire. Paths under the 20 ps setup margin get such swaps before
+routing and again on the routed wires. The clear's crossing from ``aclk`` to
+``clk`` is short only into ``u_engine.clear_seen_q``, whose data input the
+reset term shares, and into one gate of the count's adder. Each of those two
+loads gets a chain of delay cells of its own (three cells and one), so that
+neither the reset term nor the clear's long paths through its other loads
+are delayed. Hold repair then mends what remains.
+
+ECO run 003 (``runs/eco-002-functional-eco.rst``) gives 217 cells added, 91
+removed, 11 swapped to low Vt and none moved, 570 nets rerouted, setup +21.5
+ps and hold +3.2 ps at sign-off against release 1.0's +18.2 and +0.7 ps.
+Sign-off under the release bars passes 30 checks and fails on ``equiv``
+alone (``runs/release-1.1.rst``). ``equiv`` leaves 86 registers undecided, check
+bits of the engine's slot words and request data, whose XOR trees the ECO
+keeps from release 1.0 while the fresh synthesis of the patched RTL builds
+them anew. The item stands in ``signoff/pending`` as a fault of the command,
+with the project's BDD proof of those registers standing in (the
+verification plan, "Equivalence of the ECO"), so release 1.1 is not signed
+off.
+

@@ -1,6 +1,7 @@
 # Tile and top layout checks
 
 import argparse
+import fnmatch
 import glob
 import math
 import os
@@ -32,8 +33,8 @@ parser.add_argument("--aspect-tolerance", type=float, default=0.10)
 parser.add_argument("--tile-views")
 args = parser.parse_args()
 top_layer = args.top_layer or {"tile": "M6", "top": "M7"}[args.level]
-stage = os.path.splitext(os.path.basename(args.odb))[0]
-out = os.path.join(args.out, f"{args.level}-{stage}")
+stage_name = os.path.splitext(os.path.basename(args.odb))[0]
+out = os.path.join(args.out, f"{args.level}-{stage_name}")
 os.makedirs(out, exist_ok=True)
 started = time.time()
 results = []
@@ -220,9 +221,18 @@ def check_clocks(sdc, ports, libs, environment):
     if any(state is None for state in built.values()):
         report("FAIL", "clock arrival", f"clock ports missing: {[port for port, state in built.items() if state is None]}")
         return
-    if not all(built.values()):
-        flat = [port for port, state in built.items() if not state]
-        report("SKIP", "clock arrival", f"no clock tree yet, registers sit on the {', '.join(flat)} port net")
+    flat = [port for port, state in built.items() if not state]
+    flat_note = f", registers sit on the {', '.join(flat)} port net{'s' if len(flat) > 1 else ''}" if flat else ""
+
+    # Leave out databases from before clock tree synthesis
+    # ORFS numbers its stages, and 1 to 3 (synthesis to placement) come
+    # before the tree. A later database with registers on a clock port net
+    # has lost its tree and fails.
+    if re.match(r"^[123]_", stage_name):
+        report("SKIP", "clock arrival", f"not run, {stage_name} comes before clock tree synthesis{flat_note}")
+        return
+    if flat:
+        report("FAIL", "clock arrival", f"no clock tree in {stage_name}{flat_note}")
         return
     missing = [path for path in libs + [sdc] if not os.path.isfile(path)]
     if missing:
@@ -359,23 +369,38 @@ bank_height = microns(bank_master.getHeight())
 
 # Derive the outline as the floorplan document does
 # Columns of 24 um (west), eight tiles with seven 9.936 um channels and 8 um
-# (east); rows of two banks, two 15 um bus channels and the tile. The core
-# snaps up to the 0.054 um site and the 0.27 um row, and the die adds 1.08 um.
+# (east) give the width, snapped up to the 0.054 um site. The height is the
+# one that makes the die 3:1, to the nearest 0.27 um row; the bank rows, two
+# 30 um bus channels and the tile row stand in the middle, and the outer
+# bands north and south take what they leave. The die adds 1.08 um a side.
 tile_channel = (math.floor(10.0 / 0.054) - 1) * 0.054
-bus_channel = 15.0
+bus_channel = 30.0
+target_ratio = 3.0
 margin = 1.08
 west_width = float(settings.get("TOP_WEST_WIDTH", "nan"))
 east_width = float(settings.get("TOP_EAST_WIDTH", "nan"))
 core_width = math.ceil(round((west_width + 8 * tile_width + 7 * tile_channel + east_width) / 0.054, 6)) * 0.054
-core_height = math.ceil(round((2 * bank_height + 2 * bus_channel + tile_height) / 0.27, 6)) * 0.27
-want_die = (0.0, 0.0, core_width + 2 * margin, core_height + 2 * margin)
+die_width = core_width + 2 * margin
+
+# Round the rows as Tcl does, half away from zero
+core_height = math.floor((die_width / target_ratio - 2 * margin) / 0.27 + 0.5) * 0.27
+outer_band = (core_height - 2 * bank_height - 2 * bus_channel - tile_height) / 2
+south_bank_y = margin + outer_band
+tile_y = south_bank_y + bank_height + bus_channel
+north_bank_y = tile_y + tile_height + bus_channel
+tile_x0 = margin + west_width
+tile_x1 = tile_x0 + 8 * tile_width + 7 * tile_channel
+want_die = (0.0, 0.0, die_width, core_height + 2 * margin)
 want_core = (margin, margin, margin + core_width, margin + core_height)
 die_box = tuple(microns(value) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
 core_box = tuple(microns(value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
 near = all(abs(a - b) <= 0.005 for a, b in zip(die_box + core_box, want_die + want_core))
-report("PASS" if near else "FAIL", "outline",
+fits = outer_band >= 0
+report("PASS" if near and fits else "FAIL", "outline",
        f"die {die_box[2]:,.2f} x {die_box[3]:,.2f} um, core {core_box[2] - core_box[0]:,.2f} x "
        f"{core_box[3] - core_box[1]:,.2f} um; derived die {want_die[2]:,.2f} x {want_die[3]:,.2f} um "
+       f"at {target_ratio:g}:1 with {bus_channel:g} um bus channels and outer bands of {outer_band:.2f} um"
+       f"{'' if fits else ', less than none: the bank rows, bus channels and tile row do not fit'}, "
        f"from tile {tile_width} x {tile_height} um, bank {bank_width} x {bank_height} um, "
        f"west {west_width} um, east {east_width} um")
 
@@ -383,28 +408,27 @@ report("PASS" if near else "FAIL", "outline",
 ratio = (die_box[2] - die_box[0]) / (die_box[3] - die_box[1])
 low = args.aspect * (1 - args.aspect_tolerance)
 high = args.aspect * (1 + args.aspect_tolerance)
-listed = "; a listed miss, design review R14" if ratio > high else ""
 report("PASS" if low <= ratio <= high else "FAIL", "aspect ratio",
-       f"{ratio:.2f}:1, about {args.aspect:g}:1 wanted, {low:.2f} to {high:.2f}{listed}")
+       f"{ratio:.2f}:1, about {args.aspect:g}:1 wanted, {low:.2f} to {high:.2f}")
 
 # Check the tiles
 # The tiles stand in one row from west to east, a tile and a channel apart,
-# each above the south bank row and its bus channel. Macros are placed on
+# above the south outer band, bank row and bus channel. Macros are placed on
 # the site grid, so a position may be off by up to 0.06 um.
 tiles = [block.findInst(f"u_tile_{stage}") for stage in range(8)]
-tile_y = margin + bank_height + bus_channel
 misplaced = []
 for stage, tile in enumerate(tiles):
     if tile is None or tile.getMaster().getName() != "emt_tile":
         misplaced.append(f"u_tile_{stage} missing")
         continue
     box = tile.getBBox()
-    want_x = margin + west_width + stage * (tile_width + tile_channel)
+    want_x = tile_x0 + stage * (tile_width + tile_channel)
     if abs(microns(box.xMin()) - want_x) > 0.06 or abs(microns(box.yMin()) - tile_y) > 0.06 or tile.getOrient() != "R0":
         misplaced.append(f"u_tile_{stage} at ({microns(box.xMin()):.2f}, {microns(box.yMin()):.2f}) {tile.getOrient()}, "
                          f"({want_x:.2f}, {tile_y:.2f}) R0 wanted")
 report("PASS" if not misplaced else "FAIL", "tile row",
-       f"{8 - len(misplaced)} of 8 tiles in place{': ' + '; '.join(misplaced[:3]) if misplaced else ''}")
+       f"{8 - len(misplaced)} of 8 tiles in place at y {tile_y:.2f} um"
+       f"{': ' + '; '.join(misplaced[:3]) if misplaced else ''}")
 
 # Check the channels between neighbouring tiles
 gaps = []
@@ -434,14 +458,14 @@ for inst in block.getInsts():
             banks[(int(match.group(1)), int(match.group(2)))] = inst
 astray = []
 for stage in range(8):
-    column_x = margin + west_width + stage * (tile_width + tile_channel)
+    column_x = tile_x0 + stage * (tile_width + tile_channel)
     for number in range(4):
         inst = banks.get((stage, number))
         if inst is None:
             astray.append(f"bank {number} of tile {stage} missing")
             continue
         want_x = column_x + (tile_width - bank_width if number % 2 else 0)
-        want_y = tile_y + tile_height + bus_channel if number < 2 else margin
+        want_y = north_bank_y if number < 2 else south_bank_y
         box = inst.getBBox()
         if (abs(microns(box.xMin()) - want_x) > 0.06 or abs(microns(box.yMin()) - want_y) > 0.06
                 or inst.getOrient() != orients[number]):
@@ -450,7 +474,99 @@ for stage in range(8):
 unnamed = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_256x256") - len(banks)
 astray += [f"{unnamed} banks with no u_bank name"] if unnamed else []
 report("PASS" if not astray else "FAIL", "bank placement",
-       f"{32 - len(astray)} of 32 banks in place{': ' + '; '.join(astray[:3]) if astray else ''}")
+       f"{32 - len(astray)} of 32 banks in place, rows at y {south_bank_y:.2f} and {north_bank_y:.2f} um"
+       f"{': ' + '; '.join(astray[:3]) if astray else ''}")
+
+# Keep logic out of the outer bands
+# The west column and the east strip run the core's full height, so the
+# bands span the tile columns alone. The bank clock buffers stand beside the
+# banks' clock pins at the banks' outer edges and may reach into a band.
+bands = [("south", margin, south_bank_y), ("north", north_bank_y + bank_height, margin + core_height)]
+allowed = {"tap": 0, "fill": 0, "decap": 0, "bank clock buffer": 0}
+intruders = []
+unplaced = 0
+if fits:
+    x0, x1 = round(tile_x0 * dbu), round(tile_x1 * dbu)
+    edges = [(round(bottom * dbu), round(top * dbu)) for _, bottom, top in bands]
+    for inst in block.getInsts():
+        kind = kind_of(inst.getMaster())
+        if kind == "macro":
+            continue
+        if not inst.isPlaced():
+            unplaced += 1
+            continue
+        box = inst.getBBox()
+        if box.xMax() <= x0 or box.xMin() >= x1:
+            continue
+        if not any(box.yMax() > bottom and box.yMin() < top for bottom, top in edges):
+            continue
+        if kind in allowed:
+            allowed[kind] += 1
+        elif inst.getName().startswith("bank_clock_"):
+            allowed["bank clock buffer"] += 1
+        else:
+            intruders.append(inst)
+intruders.sort(key=lambda inst: (inst.getBBox().xMin(), inst.getBBox().yMin()))
+listed = [f"{inst.getName()} ({inst.getMaster().getName()}) at ({microns(inst.getBBox().xMin()):.2f}, "
+          f"{microns(inst.getBBox().yMin()):.2f})" for inst in intruders[:4]]
+spans = ", ".join(f"{name} y {bottom:.2f} to {top:.2f}" for name, bottom, top in bands)
+report("PASS" if fits and not intruders and not unplaced else "FAIL", "outer bands",
+       f"{len(intruders):,} logic cells in the bands ({spans}, x {tile_x0:.2f} to {tile_x1:.2f} um)"
+       f"{': ' + '; '.join(listed) if listed else ''}; allowed there: "
+       f"{', '.join(f'{count:,} {kind}' for kind, count in allowed.items())}"
+       f"{f'; {unplaced:,} cells not placed, so not judged' if unplaced else ''}"
+       f"{'' if fits else '; not judged, the outline leaves no band'}")
+
+# Hold the pins to their sides and layers
+# Keys, clock and reset face the ingress register level with the tile row,
+# the results tile 7's lookup bus outputs, and the AXI4-Lite, its clock and
+# reset and the scan pins the west column's south edge.
+sides = [
+    ("west", ["key_*", "clk", "rst_n"], "M4", (tile_y - 20, tile_y + tile_height + 20)),
+    ("east", ["res_*"], "M4", (tile_y, tile_y + tile_height)),
+    ("south", ["axi_*", "aclk", "aresetn", "scan_en", "scan_in*", "scan_out*"], "M5", (margin, tile_x0)),
+]
+edge_of = {"west": lambda box: box.xMin() == die.xMin(), "east": lambda box: box.xMax() == die.xMax(),
+           "south": lambda box: box.yMin() == die.yMin(), "north": lambda box: box.yMax() == die.yMax()}
+members = {side: [] for side, _, _, _ in sides}
+strays = []
+supplies = 0
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if bterm.getSigType() in ("POWER", "GROUND") or (net is not None and net.getSigType() in ("POWER", "GROUND")):
+        supplies += 1
+        continue
+    matched = [side for side, patterns, _, _ in sides if any(fnmatch.fnmatchcase(bterm.getName(), pattern)
+                                                              for pattern in patterns)]
+    if len(matched) == 1:
+        members[matched[0]].append(bterm)
+    else:
+        strays.append(f"{bterm.getName()} ({' and '.join(matched) if matched else 'no side'})")
+signals = sum(len(pins) for pins in members.values()) + len(strays)
+report("PASS" if not strays and signals else "FAIL", "pin sides",
+       f"{signals - len(strays)} of {signals} signal pins named for exactly one side"
+       f"{': ' + ', '.join(strays[:4]) if strays else ''}; {supplies} supply pins left out")
+
+for side, patterns, layer, (low, high) in sides:
+    faults = []
+    for bterm in members[side]:
+        boxes = [box for bpin in bterm.getBPins() if bpin.getPlacementStatus() != "NONE" for box in bpin.getBoxes()]
+        if not boxes:
+            faults.append(f"{bterm.getName()} unplaced")
+            continue
+        for box in boxes:
+            touched = [edge for edge, test in edge_of.items() if test(box)]
+            layer_name = box.getTechLayer().getName() if box.getTechLayer() is not None else "no layer"
+            along = (box.yMin(), box.yMax()) if side in ("west", "east") else (box.xMin(), box.xMax())
+            inside = along[0] >= round(low * dbu) and along[1] <= round(high * dbu)
+            if touched != [side] or layer_name != layer or not inside:
+                faults.append(f"{bterm.getName()} on {layer_name} at ({microns(box.xMin()):.2f}, "
+                              f"{microns(box.yMin()):.2f}), {'/'.join(touched) or 'no'} edge")
+                break
+    axis = "y" if side in ("west", "east") else "x"
+    report("PASS" if members[side] and not faults else "FAIL", f"{side} pins",
+           f"{len(members[side]) - len(faults)} of {len(members[side])} ({', '.join(patterns)}) on {layer} "
+           f"at the {side} edge, {axis} {low:.2f} to {high:.2f} um{': ' + '; '.join(faults[:4]) if faults else ''}")
 
 check_slvt("own cells")
 check_layers()

@@ -6,7 +6,7 @@ rm -rf build/ci
 mkdir -p build/ci
 placed=build/emt_tile/results/asap7/emt_tile/base/3_place.odb
 views=build/emt_tile/abstract-placed
-netlist=build/emt_top/results/asap7/emt_top/base/1_2_yosys.v
+top_placed=build/emt_top/results/asap7/emt_top/base/3_place.odb
 
 # Run one named check, keep its log and its verdict
 check() {
@@ -23,27 +23,26 @@ check() {
   fi
 }
 
-# The patched copies, which two checks below read
-make eco-src > build/ci/eco-src.log 2>&1 || echo "ci: make eco-src failed, see build/ci/eco-src.log"
-
 # Start the function checks beside the flow
 check model-test make model-test &
 check reset-sim make reset-sim &
 check top-function signoff run signoff/emt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function &
 check tile-function signoff run signoff/emt_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function &
-check eco-equiv-cases make eco-equiv-cases &
-check eco-mutant-proofs make eco-mutant-proofs &
-check eco-function bash -c "make eco-src && signoff run signoff/emt_top_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function" &
+check tile-mutant-probe make tile-mutant-probe &
 
 # Take the tile through global placement and hold it to its floorplan
 check tile-place make tile-place TILE_THREADS=6
 check floorplan-check make tile-check
 check tile-early signoff run signoff/emt_tile.toml --early $placed --out build/signoff/ci-tile-early
 
-# Synthesize the top against the placed tile's views
+# Synthesize and place the top against the placed tile's views
 check tile-views-placed make tile-views-placed TILE_THREADS=6
 check top-synth make top-synth TOP_THREADS=6 TOP_TILE_ABSTRACT=$PWD/$views
-check top-early signoff run signoff/emt_top.toml --early $netlist -D tile_views=$views --out build/signoff/ci-top-early
+check top-place make top-place TOP_THREADS=6 TOP_TILE_ABSTRACT=$PWD/$views
+
+# Hold the placed top to its constraints, outline, bands and pins
+check top-early signoff run signoff/emt_top.toml --early $top_placed -D tile_views=$views --out build/signoff/ci-top-early
+check top-layout python3 scripts/check_layout.py top $top_placed --tile-views $views --out build/ci/layout
 wait
 
 # Count the verdicts

@@ -123,106 +123,148 @@ sources.VDD = [
   ["M9", 15.0, 115.0], ["M9", 15.0, 125.0], ["M9", 25.0, 115.0], ["M9", 25.0, 125.0],
   ["M9", 15.0, 165.0], ["M9", 15.0, 175.0], ["M9", 25.0, 165.0], ["M9", 25.0, 175.0],
   ["M9", 15.0, 215.0], ["M9", 15.0, 225.0], ["M9", 25.0, 215.0], ["M9", 25.0, 225.0],
+  ["M9", 15.0, 265.0], ["M9", 15.0, 275.0], ["M9", 25.0, 265.0], ["M9", 25.0, 275.0],
+  ["M9", 15.0, 315.0], ["M9", 15.0, 325.0], ["M9", 25.0, 315.0], ["M9", 25.0, 325.0],
   ["M9", 65.0, 15.0], ["M9", 65.0, 25.0], ["M9", 75.0, 15.0], ["M9", 75.0, 25.0],
   ["M9", 65.0, 65.0], ["M9", 65.0, 75.0], ["M9", 75.0, 65.0], ["M9", 75.0, 75.0],
   ["M9", 65.0, 115.0], ["M9", 65.0, 125.0], ["M9", 75.0, 115.0], ["M9", 75.0, 125.0],
   ["M9", 65.0, 165.0], ["M9", 65.0, 175.0], ["M9", 75.0, 165.0], ["M9", 75.0, 175.0],
   ["M9", 65.0, 215.0], ["M9", 65.0, 225.0], ["M9", 75.0, 215.0], ["M9", 75.0, 225.0],
+  ["M9", 65.0, 265.0], ["M9", 65.0, 275.0], ["M9", 75.0, 265.0], ["M9", 75.0, 275.0],
+  ["M9", 65.0, 315.0], ["M9", 65.0, 325.0], ["M9", 75.0, 315.0], ["M9", 75.0, 325.0],
   ["M9", 115.0, 15.0], ["M9", 115.0, 25.0], ["M9", 125.0, 15.0], ["M9", 125.0, 25.0],
   ["M9", 115.0, 65.0], ["M9", 115.0, 75.0], ["M9", 125.0, 65.0], ["M9", 125.0, 75.0],
   ["M9", 115.0, 115.0], ["M9", 115.0, 125.0], ["M9", 125.0, 115.0], ["M9", 125.0, 125.0],
   ["M9", 115.0, 165.0], ["M9", 115.0, 175.0], ["M9", 125.0, 165.0], ["M9", 125.0, 175.0],
   ["M9", 115.0, 215.0], ["M9", 115.0, 225.0], ["M9", 125.0, 215.0], ["M9", 125.0, 225.0],
+  ["M9", 115.0, 265.0], ["M9", 115.0, 275.0], ["M9", 125.0, 265.0], ["M9", 125.0, 275.0],
+  ["M9", 115.0, 315.0], ["M9", 115.0, 325.0], ["M9", 125.0, 315.0], ["M9", 125.0, 325.0],
   ["M9", 165.0, 15.0], ["M9", 165.0, 25.0], ["M9", 175.0, 15.0], ["M9", 175.0, 25.0],
   ["M9", 165.0, 65.0], ["M9", 165.0, 75.0], ["M9", 175.0, 65.0], ["M9", 175.0, 75.0],
   ["M9", 165.0, 115.0], ["M9", 165.0, 125.0], ["M9", 175.0, 115.0], ["M9", 175.0, 125.0],
   ["M9", 165.0, 165.0], ["M9", 165.0, 175.0], ["M9", 175.0, 165.0], ["M9", 175.0, 175.0],
   ["M9", 165.0, 215.0], ["M9", 165.0, 225.0], ["M9", 175.0, 215.0], ["M9", 175.0, 225.0],
+  ["M9", 165.0, 265.0], ["M9", 165.0, 275.0], ["M9", 175.0, 265.0], ["M9", 175.0, 275.0],
+  ["M9", 165.0, 315.0], ["M9", 165.0, 325.0], ["M9", 175.0, 315.0], ["M9", 175.0, 325.0],
   ["M9", 215.0, 15.0], ["M9", 215.0, 25.0], ["M9", 225.0, 15.0], ["M9", 225.0, 25.0],
   ["M9", 215.0, 65.0], ["M9", 215.0, 75.0], ["M9", 225.0, 65.0], ["M9", 225.0, 75.0],
   ["M9", 215.0, 115.0], ["M9", 215.0, 125.0], ["M9", 225.0, 115.0], ["M9", 225.0, 125.0],
   ["M9", 215.0, 165.0], ["M9", 215.0, 175.0], ["M9", 225.0, 165.0], ["M9", 225.0, 175.0],
   ["M9", 215.0, 215.0], ["M9", 215.0, 225.0], ["M9", 225.0, 215.0], ["M9", 225.0, 225.0],
+  ["M9", 215.0, 265.0], ["M9", 215.0, 275.0], ["M9", 225.0, 265.0], ["M9", 225.0, 275.0],
+  ["M9", 215.0, 315.0], ["M9", 215.0, 325.0], ["M9", 225.0, 315.0], ["M9", 225.0, 325.0],
   ["M9", 265.0, 15.0], ["M9", 265.0, 25.0], ["M9", 275.0, 15.0], ["M9", 275.0, 25.0],
   ["M9", 265.0, 65.0], ["M9", 265.0, 75.0], ["M9", 275.0, 65.0], ["M9", 275.0, 75.0],
   ["M9", 265.0, 115.0], ["M9", 265.0, 125.0], ["M9", 275.0, 115.0], ["M9", 275.0, 125.0],
   ["M9", 265.0, 165.0], ["M9", 265.0, 175.0], ["M9", 275.0, 165.0], ["M9", 275.0, 175.0],
   ["M9", 265.0, 215.0], ["M9", 265.0, 225.0], ["M9", 275.0, 215.0], ["M9", 275.0, 225.0],
+  ["M9", 265.0, 265.0], ["M9", 265.0, 275.0], ["M9", 275.0, 265.0], ["M9", 275.0, 275.0],
+  ["M9", 265.0, 315.0], ["M9", 265.0, 325.0], ["M9", 275.0, 315.0], ["M9", 275.0, 325.0],
   ["M9", 315.0, 15.0], ["M9", 315.0, 25.0], ["M9", 325.0, 15.0], ["M9", 325.0, 25.0],
   ["M9", 315.0, 65.0], ["M9", 315.0, 75.0], ["M9", 325.0, 65.0], ["M9", 325.0, 75.0],
   ["M9", 315.0, 115.0], ["M9", 315.0, 125.0], ["M9", 325.0, 115.0], ["M9", 325.0, 125.0],
   ["M9", 315.0, 165.0], ["M9", 315.0, 175.0], ["M9", 325.0, 165.0], ["M9", 325.0, 175.0],
   ["M9", 315.0, 215.0], ["M9", 315.0, 225.0], ["M9", 325.0, 215.0], ["M9", 325.0, 225.0],
+  ["M9", 315.0, 265.0], ["M9", 315.0, 275.0], ["M9", 325.0, 265.0], ["M9", 325.0, 275.0],
+  ["M9", 315.0, 315.0], ["M9", 315.0, 325.0], ["M9", 325.0, 315.0], ["M9", 325.0, 325.0],
   ["M9", 365.0, 15.0], ["M9", 365.0, 25.0], ["M9", 375.0, 15.0], ["M9", 375.0, 25.0],
   ["M9", 365.0, 65.0], ["M9", 365.0, 75.0], ["M9", 375.0, 65.0], ["M9", 375.0, 75.0],
   ["M9", 365.0, 115.0], ["M9", 365.0, 125.0], ["M9", 375.0, 115.0], ["M9", 375.0, 125.0],
   ["M9", 365.0, 165.0], ["M9", 365.0, 175.0], ["M9", 375.0, 165.0], ["M9", 375.0, 175.0],
   ["M9", 365.0, 215.0], ["M9", 365.0, 225.0], ["M9", 375.0, 215.0], ["M9", 375.0, 225.0],
+  ["M9", 365.0, 265.0], ["M9", 365.0, 275.0], ["M9", 375.0, 265.0], ["M9", 375.0, 275.0],
+  ["M9", 365.0, 315.0], ["M9", 365.0, 325.0], ["M9", 375.0, 315.0], ["M9", 375.0, 325.0],
   ["M9", 415.0, 15.0], ["M9", 415.0, 25.0], ["M9", 425.0, 15.0], ["M9", 425.0, 25.0],
   ["M9", 415.0, 65.0], ["M9", 415.0, 75.0], ["M9", 425.0, 65.0], ["M9", 425.0, 75.0],
   ["M9", 415.0, 115.0], ["M9", 415.0, 125.0], ["M9", 425.0, 115.0], ["M9", 425.0, 125.0],
   ["M9", 415.0, 165.0], ["M9", 415.0, 175.0], ["M9", 425.0, 165.0], ["M9", 425.0, 175.0],
   ["M9", 415.0, 215.0], ["M9", 415.0, 225.0], ["M9", 425.0, 215.0], ["M9", 425.0, 225.0],
+  ["M9", 415.0, 265.0], ["M9", 415.0, 275.0], ["M9", 425.0, 265.0], ["M9", 425.0, 275.0],
+  ["M9", 415.0, 315.0], ["M9", 415.0, 325.0], ["M9", 425.0, 315.0], ["M9", 425.0, 325.0],
   ["M9", 465.0, 15.0], ["M9", 465.0, 25.0], ["M9", 475.0, 15.0], ["M9", 475.0, 25.0],
   ["M9", 465.0, 65.0], ["M9", 465.0, 75.0], ["M9", 475.0, 65.0], ["M9", 475.0, 75.0],
   ["M9", 465.0, 115.0], ["M9", 465.0, 125.0], ["M9", 475.0, 115.0], ["M9", 475.0, 125.0],
   ["M9", 465.0, 165.0], ["M9", 465.0, 175.0], ["M9", 475.0, 165.0], ["M9", 475.0, 175.0],
   ["M9", 465.0, 215.0], ["M9", 465.0, 225.0], ["M9", 475.0, 215.0], ["M9", 475.0, 225.0],
+  ["M9", 465.0, 265.0], ["M9", 465.0, 275.0], ["M9", 475.0, 265.0], ["M9", 475.0, 275.0],
+  ["M9", 465.0, 315.0], ["M9", 465.0, 325.0], ["M9", 475.0, 315.0], ["M9", 475.0, 325.0],
   ["M9", 515.0, 15.0], ["M9", 515.0, 25.0], ["M9", 525.0, 15.0], ["M9", 525.0, 25.0],
   ["M9", 515.0, 65.0], ["M9", 515.0, 75.0], ["M9", 525.0, 65.0], ["M9", 525.0, 75.0],
   ["M9", 515.0, 115.0], ["M9", 515.0, 125.0], ["M9", 525.0, 115.0], ["M9", 525.0, 125.0],
   ["M9", 515.0, 165.0], ["M9", 515.0, 175.0], ["M9", 525.0, 165.0], ["M9", 525.0, 175.0],
   ["M9", 515.0, 215.0], ["M9", 515.0, 225.0], ["M9", 525.0, 215.0], ["M9", 525.0, 225.0],
+  ["M9", 515.0, 265.0], ["M9", 515.0, 275.0], ["M9", 525.0, 265.0], ["M9", 525.0, 275.0],
+  ["M9", 515.0, 315.0], ["M9", 515.0, 325.0], ["M9", 525.0, 315.0], ["M9", 525.0, 325.0],
   ["M9", 565.0, 15.0], ["M9", 565.0, 25.0], ["M9", 575.0, 15.0], ["M9", 575.0, 25.0],
   ["M9", 565.0, 65.0], ["M9", 565.0, 75.0], ["M9", 575.0, 65.0], ["M9", 575.0, 75.0],
   ["M9", 565.0, 115.0], ["M9", 565.0, 125.0], ["M9", 575.0, 115.0], ["M9", 575.0, 125.0],
   ["M9", 565.0, 165.0], ["M9", 565.0, 175.0], ["M9", 575.0, 165.0], ["M9", 575.0, 175.0],
   ["M9", 565.0, 215.0], ["M9", 565.0, 225.0], ["M9", 575.0, 215.0], ["M9", 575.0, 225.0],
+  ["M9", 565.0, 265.0], ["M9", 565.0, 275.0], ["M9", 575.0, 265.0], ["M9", 575.0, 275.0],
+  ["M9", 565.0, 315.0], ["M9", 565.0, 325.0], ["M9", 575.0, 315.0], ["M9", 575.0, 325.0],
   ["M9", 615.0, 15.0], ["M9", 615.0, 25.0], ["M9", 625.0, 15.0], ["M9", 625.0, 25.0],
   ["M9", 615.0, 65.0], ["M9", 615.0, 75.0], ["M9", 625.0, 65.0], ["M9", 625.0, 75.0],
   ["M9", 615.0, 115.0], ["M9", 615.0, 125.0], ["M9", 625.0, 115.0], ["M9", 625.0, 125.0],
   ["M9", 615.0, 165.0], ["M9", 615.0, 175.0], ["M9", 625.0, 165.0], ["M9", 625.0, 175.0],
   ["M9", 615.0, 215.0], ["M9", 615.0, 225.0], ["M9", 625.0, 215.0], ["M9", 625.0, 225.0],
+  ["M9", 615.0, 265.0], ["M9", 615.0, 275.0], ["M9", 625.0, 265.0], ["M9", 625.0, 275.0],
+  ["M9", 615.0, 315.0], ["M9", 615.0, 325.0], ["M9", 625.0, 315.0], ["M9", 625.0, 325.0],
   ["M9", 665.0, 15.0], ["M9", 665.0, 25.0], ["M9", 675.0, 15.0], ["M9", 675.0, 25.0],
   ["M9", 665.0, 65.0], ["M9", 665.0, 75.0], ["M9", 675.0, 65.0], ["M9", 675.0, 75.0],
   ["M9", 665.0, 115.0], ["M9", 665.0, 125.0], ["M9", 675.0, 115.0], ["M9", 675.0, 125.0],
   ["M9", 665.0, 165.0], ["M9", 665.0, 175.0], ["M9", 675.0, 165.0], ["M9", 675.0, 175.0],
   ["M9", 665.0, 215.0], ["M9", 665.0, 225.0], ["M9", 675.0, 215.0], ["M9", 675.0, 225.0],
+  ["M9", 665.0, 265.0], ["M9", 665.0, 275.0], ["M9", 675.0, 265.0], ["M9", 675.0, 275.0],
+  ["M9", 665.0, 315.0], ["M9", 665.0, 325.0], ["M9", 675.0, 315.0], ["M9", 675.0, 325.0],
   ["M9", 715.0, 15.0], ["M9", 715.0, 25.0], ["M9", 725.0, 15.0], ["M9", 725.0, 25.0],
   ["M9", 715.0, 65.0], ["M9", 715.0, 75.0], ["M9", 725.0, 65.0], ["M9", 725.0, 75.0],
   ["M9", 715.0, 115.0], ["M9", 715.0, 125.0], ["M9", 725.0, 115.0], ["M9", 725.0, 125.0],
   ["M9", 715.0, 165.0], ["M9", 715.0, 175.0], ["M9", 725.0, 165.0], ["M9", 725.0, 175.0],
   ["M9", 715.0, 215.0], ["M9", 715.0, 225.0], ["M9", 725.0, 215.0], ["M9", 725.0, 225.0],
+  ["M9", 715.0, 265.0], ["M9", 715.0, 275.0], ["M9", 725.0, 265.0], ["M9", 725.0, 275.0],
+  ["M9", 715.0, 315.0], ["M9", 715.0, 325.0], ["M9", 725.0, 315.0], ["M9", 725.0, 325.0],
   ["M9", 765.0, 15.0], ["M9", 765.0, 25.0], ["M9", 775.0, 15.0], ["M9", 775.0, 25.0],
   ["M9", 765.0, 65.0], ["M9", 765.0, 75.0], ["M9", 775.0, 65.0], ["M9", 775.0, 75.0],
   ["M9", 765.0, 115.0], ["M9", 765.0, 125.0], ["M9", 775.0, 115.0], ["M9", 775.0, 125.0],
   ["M9", 765.0, 165.0], ["M9", 765.0, 175.0], ["M9", 775.0, 165.0], ["M9", 775.0, 175.0],
   ["M9", 765.0, 215.0], ["M9", 765.0, 225.0], ["M9", 775.0, 215.0], ["M9", 775.0, 225.0],
+  ["M9", 765.0, 265.0], ["M9", 765.0, 275.0], ["M9", 775.0, 265.0], ["M9", 775.0, 275.0],
+  ["M9", 765.0, 315.0], ["M9", 765.0, 325.0], ["M9", 775.0, 315.0], ["M9", 775.0, 325.0],
   ["M9", 815.0, 15.0], ["M9", 815.0, 25.0], ["M9", 825.0, 15.0], ["M9", 825.0, 25.0],
   ["M9", 815.0, 65.0], ["M9", 815.0, 75.0], ["M9", 825.0, 65.0], ["M9", 825.0, 75.0],
   ["M9", 815.0, 115.0], ["M9", 815.0, 125.0], ["M9", 825.0, 115.0], ["M9", 825.0, 125.0],
   ["M9", 815.0, 165.0], ["M9", 815.0, 175.0], ["M9", 825.0, 165.0], ["M9", 825.0, 175.0],
   ["M9", 815.0, 215.0], ["M9", 815.0, 225.0], ["M9", 825.0, 215.0], ["M9", 825.0, 225.0],
+  ["M9", 815.0, 265.0], ["M9", 815.0, 275.0], ["M9", 825.0, 265.0], ["M9", 825.0, 275.0],
+  ["M9", 815.0, 315.0], ["M9", 815.0, 325.0], ["M9", 825.0, 315.0], ["M9", 825.0, 325.0],
   ["M9", 865.0, 15.0], ["M9", 865.0, 25.0], ["M9", 875.0, 15.0], ["M9", 875.0, 25.0],
   ["M9", 865.0, 65.0], ["M9", 865.0, 75.0], ["M9", 875.0, 65.0], ["M9", 875.0, 75.0],
   ["M9", 865.0, 115.0], ["M9", 865.0, 125.0], ["M9", 875.0, 115.0], ["M9", 875.0, 125.0],
   ["M9", 865.0, 165.0], ["M9", 865.0, 175.0], ["M9", 875.0, 165.0], ["M9", 875.0, 175.0],
   ["M9", 865.0, 215.0], ["M9", 865.0, 225.0], ["M9", 875.0, 215.0], ["M9", 875.0, 225.0],
+  ["M9", 865.0, 265.0], ["M9", 865.0, 275.0], ["M9", 875.0, 265.0], ["M9", 875.0, 275.0],
+  ["M9", 865.0, 315.0], ["M9", 865.0, 325.0], ["M9", 875.0, 315.0], ["M9", 875.0, 325.0],
   ["M9", 915.0, 15.0], ["M9", 915.0, 25.0], ["M9", 925.0, 15.0], ["M9", 925.0, 25.0],
   ["M9", 915.0, 65.0], ["M9", 915.0, 75.0], ["M9", 925.0, 65.0], ["M9", 925.0, 75.0],
   ["M9", 915.0, 115.0], ["M9", 915.0, 125.0], ["M9", 925.0, 115.0], ["M9", 925.0, 125.0],
   ["M9", 915.0, 165.0], ["M9", 915.0, 175.0], ["M9", 925.0, 165.0], ["M9", 925.0, 175.0],
   ["M9", 915.0, 215.0], ["M9", 915.0, 225.0], ["M9", 925.0, 215.0], ["M9", 925.0, 225.0],
+  ["M9", 915.0, 265.0], ["M9", 915.0, 275.0], ["M9", 925.0, 265.0], ["M9", 925.0, 275.0],
+  ["M9", 915.0, 315.0], ["M9", 915.0, 325.0], ["M9", 925.0, 315.0], ["M9", 925.0, 325.0],
   ["M9", 965.0, 15.0], ["M9", 965.0, 25.0], ["M9", 975.0, 15.0], ["M9", 975.0, 25.0],
   ["M9", 965.0, 65.0], ["M9", 965.0, 75.0], ["M9", 975.0, 65.0], ["M9", 975.0, 75.0],
   ["M9", 965.0, 115.0], ["M9", 965.0, 125.0], ["M9", 975.0, 115.0], ["M9", 975.0, 125.0],
   ["M9", 965.0, 165.0], ["M9", 965.0, 175.0], ["M9", 975.0, 165.0], ["M9", 975.0, 175.0],
   ["M9", 965.0, 215.0], ["M9", 965.0, 225.0], ["M9", 975.0, 215.0], ["M9", 975.0, 225.0],
+  ["M9", 965.0, 265.0], ["M9", 965.0, 275.0], ["M9", 975.0, 265.0], ["M9", 975.0, 275.0],
+  ["M9", 965.0, 315.0], ["M9", 965.0, 325.0], ["M9", 975.0, 315.0], ["M9", 975.0, 325.0],
   ["M9", 1015.0, 15.0], ["M9", 1015.0, 25.0], ["M9", 1025.0, 15.0], ["M9", 1025.0, 25.0],
   ["M9", 1015.0, 65.0], ["M9", 1015.0, 75.0], ["M9", 1025.0, 65.0], ["M9", 1025.0, 75.0],
   ["M9", 1015.0, 115.0], ["M9", 1015.0, 125.0], ["M9", 1025.0, 115.0], ["M9", 1025.0, 125.0],
   ["M9", 1015.0, 165.0], ["M9", 1015.0, 175.0], ["M9", 1025.0, 165.0], ["M9", 1025.0, 175.0],
   ["M9", 1015.0, 215.0], ["M9", 1015.0, 225.0], ["M9", 1025.0, 215.0], ["M9", 1025.0, 225.0],
+  ["M9", 1015.0, 265.0], ["M9", 1015.0, 275.0], ["M9", 1025.0, 265.0], ["M9", 1025.0, 275.0],
+  ["M9", 1015.0, 315.0], ["M9", 1015.0, 325.0], ["M9", 1025.0, 315.0], ["M9", 1025.0, 325.0],
 ]
 sources.VSS = [
   ["M9", 40.0, 40.0], ["M9", 40.0, 50.0], ["M9", 50.0, 40.0], ["M9", 50.0, 50.0],
@@ -230,104 +272,146 @@ sources.VSS = [
   ["M9", 40.0, 140.0], ["M9", 40.0, 150.0], ["M9", 50.0, 140.0], ["M9", 50.0, 150.0],
   ["M9", 40.0, 190.0], ["M9", 40.0, 200.0], ["M9", 50.0, 190.0], ["M9", 50.0, 200.0],
   ["M9", 40.0, 240.0], ["M9", 40.0, 250.0], ["M9", 50.0, 240.0], ["M9", 50.0, 250.0],
+  ["M9", 40.0, 290.0], ["M9", 40.0, 300.0], ["M9", 50.0, 290.0], ["M9", 50.0, 300.0],
+  ["M9", 40.0, 340.0], ["M9", 40.0, 350.0], ["M9", 50.0, 340.0], ["M9", 50.0, 350.0],
   ["M9", 90.0, 40.0], ["M9", 90.0, 50.0], ["M9", 100.0, 40.0], ["M9", 100.0, 50.0],
   ["M9", 90.0, 90.0], ["M9", 90.0, 100.0], ["M9", 100.0, 90.0], ["M9", 100.0, 100.0],
   ["M9", 90.0, 140.0], ["M9", 90.0, 150.0], ["M9", 100.0, 140.0], ["M9", 100.0, 150.0],
   ["M9", 90.0, 190.0], ["M9", 90.0, 200.0], ["M9", 100.0, 190.0], ["M9", 100.0, 200.0],
   ["M9", 90.0, 240.0], ["M9", 90.0, 250.0], ["M9", 100.0, 240.0], ["M9", 100.0, 250.0],
+  ["M9", 90.0, 290.0], ["M9", 90.0, 300.0], ["M9", 100.0, 290.0], ["M9", 100.0, 300.0],
+  ["M9", 90.0, 340.0], ["M9", 90.0, 350.0], ["M9", 100.0, 340.0], ["M9", 100.0, 350.0],
   ["M9", 140.0, 40.0], ["M9", 140.0, 50.0], ["M9", 150.0, 40.0], ["M9", 150.0, 50.0],
   ["M9", 140.0, 90.0], ["M9", 140.0, 100.0], ["M9", 150.0, 90.0], ["M9", 150.0, 100.0],
   ["M9", 140.0, 140.0], ["M9", 140.0, 150.0], ["M9", 150.0, 140.0], ["M9", 150.0, 150.0],
   ["M9", 140.0, 190.0], ["M9", 140.0, 200.0], ["M9", 150.0, 190.0], ["M9", 150.0, 200.0],
   ["M9", 140.0, 240.0], ["M9", 140.0, 250.0], ["M9", 150.0, 240.0], ["M9", 150.0, 250.0],
+  ["M9", 140.0, 290.0], ["M9", 140.0, 300.0], ["M9", 150.0, 290.0], ["M9", 150.0, 300.0],
+  ["M9", 140.0, 340.0], ["M9", 140.0, 350.0], ["M9", 150.0, 340.0], ["M9", 150.0, 350.0],
   ["M9", 190.0, 40.0], ["M9", 190.0, 50.0], ["M9", 200.0, 40.0], ["M9", 200.0, 50.0],
   ["M9", 190.0, 90.0], ["M9", 190.0, 100.0], ["M9", 200.0, 90.0], ["M9", 200.0, 100.0],
   ["M9", 190.0, 140.0], ["M9", 190.0, 150.0], ["M9", 200.0, 140.0], ["M9", 200.0, 150.0],
   ["M9", 190.0, 190.0], ["M9", 190.0, 200.0], ["M9", 200.0, 190.0], ["M9", 200.0, 200.0],
   ["M9", 190.0, 240.0], ["M9", 190.0, 250.0], ["M9", 200.0, 240.0], ["M9", 200.0, 250.0],
+  ["M9", 190.0, 290.0], ["M9", 190.0, 300.0], ["M9", 200.0, 290.0], ["M9", 200.0, 300.0],
+  ["M9", 190.0, 340.0], ["M9", 190.0, 350.0], ["M9", 200.0, 340.0], ["M9", 200.0, 350.0],
   ["M9", 240.0, 40.0], ["M9", 240.0, 50.0], ["M9", 250.0, 40.0], ["M9", 250.0, 50.0],
   ["M9", 240.0, 90.0], ["M9", 240.0, 100.0], ["M9", 250.0, 90.0], ["M9", 250.0, 100.0],
   ["M9", 240.0, 140.0], ["M9", 240.0, 150.0], ["M9", 250.0, 140.0], ["M9", 250.0, 150.0],
   ["M9", 240.0, 190.0], ["M9", 240.0, 200.0], ["M9", 250.0, 190.0], ["M9", 250.0, 200.0],
   ["M9", 240.0, 240.0], ["M9", 240.0, 250.0], ["M9", 250.0, 240.0], ["M9", 250.0, 250.0],
+  ["M9", 240.0, 290.0], ["M9", 240.0, 300.0], ["M9", 250.0, 290.0], ["M9", 250.0, 300.0],
+  ["M9", 240.0, 340.0], ["M9", 240.0, 350.0], ["M9", 250.0, 340.0], ["M9", 250.0, 350.0],
   ["M9", 290.0, 40.0], ["M9", 290.0, 50.0], ["M9", 300.0, 40.0], ["M9", 300.0, 50.0],
   ["M9", 290.0, 90.0], ["M9", 290.0, 100.0], ["M9", 300.0, 90.0], ["M9", 300.0, 100.0],
   ["M9", 290.0, 140.0], ["M9", 290.0, 150.0], ["M9", 300.0, 140.0], ["M9", 300.0, 150.0],
   ["M9", 290.0, 190.0], ["M9", 290.0, 200.0], ["M9", 300.0, 190.0], ["M9", 300.0, 200.0],
   ["M9", 290.0, 240.0], ["M9", 290.0, 250.0], ["M9", 300.0, 240.0], ["M9", 300.0, 250.0],
+  ["M9", 290.0, 290.0], ["M9", 290.0, 300.0], ["M9", 300.0, 290.0], ["M9", 300.0, 300.0],
+  ["M9", 290.0, 340.0], ["M9", 290.0, 350.0], ["M9", 300.0, 340.0], ["M9", 300.0, 350.0],
   ["M9", 340.0, 40.0], ["M9", 340.0, 50.0], ["M9", 350.0, 40.0], ["M9", 350.0, 50.0],
   ["M9", 340.0, 90.0], ["M9", 340.0, 100.0], ["M9", 350.0, 90.0], ["M9", 350.0, 100.0],
   ["M9", 340.0, 140.0], ["M9", 340.0, 150.0], ["M9", 350.0, 140.0], ["M9", 350.0, 150.0],
   ["M9", 340.0, 190.0], ["M9", 340.0, 200.0], ["M9", 350.0, 190.0], ["M9", 350.0, 200.0],
   ["M9", 340.0, 240.0], ["M9", 340.0, 250.0], ["M9", 350.0, 240.0], ["M9", 350.0, 250.0],
+  ["M9", 340.0, 290.0], ["M9", 340.0, 300.0], ["M9", 350.0, 290.0], ["M9", 350.0, 300.0],
+  ["M9", 340.0, 340.0], ["M9", 340.0, 350.0], ["M9", 350.0, 340.0], ["M9", 350.0, 350.0],
   ["M9", 390.0, 40.0], ["M9", 390.0, 50.0], ["M9", 400.0, 40.0], ["M9", 400.0, 50.0],
   ["M9", 390.0, 90.0], ["M9", 390.0, 100.0], ["M9", 400.0, 90.0], ["M9", 400.0, 100.0],
   ["M9", 390.0, 140.0], ["M9", 390.0, 150.0], ["M9", 400.0, 140.0], ["M9", 400.0, 150.0],
   ["M9", 390.0, 190.0], ["M9", 390.0, 200.0], ["M9", 400.0, 190.0], ["M9", 400.0, 200.0],
   ["M9", 390.0, 240.0], ["M9", 390.0, 250.0], ["M9", 400.0, 240.0], ["M9", 400.0, 250.0],
+  ["M9", 390.0, 290.0], ["M9", 390.0, 300.0], ["M9", 400.0, 290.0], ["M9", 400.0, 300.0],
+  ["M9", 390.0, 340.0], ["M9", 390.0, 350.0], ["M9", 400.0, 340.0], ["M9", 400.0, 350.0],
   ["M9", 440.0, 40.0], ["M9", 440.0, 50.0], ["M9", 450.0, 40.0], ["M9", 450.0, 50.0],
   ["M9", 440.0, 90.0], ["M9", 440.0, 100.0], ["M9", 450.0, 90.0], ["M9", 450.0, 100.0],
   ["M9", 440.0, 140.0], ["M9", 440.0, 150.0], ["M9", 450.0, 140.0], ["M9", 450.0, 150.0],
   ["M9", 440.0, 190.0], ["M9", 440.0, 200.0], ["M9", 450.0, 190.0], ["M9", 450.0, 200.0],
   ["M9", 440.0, 240.0], ["M9", 440.0, 250.0], ["M9", 450.0, 240.0], ["M9", 450.0, 250.0],
+  ["M9", 440.0, 290.0], ["M9", 440.0, 300.0], ["M9", 450.0, 290.0], ["M9", 450.0, 300.0],
+  ["M9", 440.0, 340.0], ["M9", 440.0, 350.0], ["M9", 450.0, 340.0], ["M9", 450.0, 350.0],
   ["M9", 490.0, 40.0], ["M9", 490.0, 50.0], ["M9", 500.0, 40.0], ["M9", 500.0, 50.0],
   ["M9", 490.0, 90.0], ["M9", 490.0, 100.0], ["M9", 500.0, 90.0], ["M9", 500.0, 100.0],
   ["M9", 490.0, 140.0], ["M9", 490.0, 150.0], ["M9", 500.0, 140.0], ["M9", 500.0, 150.0],
   ["M9", 490.0, 190.0], ["M9", 490.0, 200.0], ["M9", 500.0, 190.0], ["M9", 500.0, 200.0],
   ["M9", 490.0, 240.0], ["M9", 490.0, 250.0], ["M9", 500.0, 240.0], ["M9", 500.0, 250.0],
+  ["M9", 490.0, 290.0], ["M9", 490.0, 300.0], ["M9", 500.0, 290.0], ["M9", 500.0, 300.0],
+  ["M9", 490.0, 340.0], ["M9", 490.0, 350.0], ["M9", 500.0, 340.0], ["M9", 500.0, 350.0],
   ["M9", 540.0, 40.0], ["M9", 540.0, 50.0], ["M9", 550.0, 40.0], ["M9", 550.0, 50.0],
   ["M9", 540.0, 90.0], ["M9", 540.0, 100.0], ["M9", 550.0, 90.0], ["M9", 550.0, 100.0],
   ["M9", 540.0, 140.0], ["M9", 540.0, 150.0], ["M9", 550.0, 140.0], ["M9", 550.0, 150.0],
   ["M9", 540.0, 190.0], ["M9", 540.0, 200.0], ["M9", 550.0, 190.0], ["M9", 550.0, 200.0],
   ["M9", 540.0, 240.0], ["M9", 540.0, 250.0], ["M9", 550.0, 240.0], ["M9", 550.0, 250.0],
+  ["M9", 540.0, 290.0], ["M9", 540.0, 300.0], ["M9", 550.0, 290.0], ["M9", 550.0, 300.0],
+  ["M9", 540.0, 340.0], ["M9", 540.0, 350.0], ["M9", 550.0, 340.0], ["M9", 550.0, 350.0],
   ["M9", 590.0, 40.0], ["M9", 590.0, 50.0], ["M9", 600.0, 40.0], ["M9", 600.0, 50.0],
   ["M9", 590.0, 90.0], ["M9", 590.0, 100.0], ["M9", 600.0, 90.0], ["M9", 600.0, 100.0],
   ["M9", 590.0, 140.0], ["M9", 590.0, 150.0], ["M9", 600.0, 140.0], ["M9", 600.0, 150.0],
   ["M9", 590.0, 190.0], ["M9", 590.0, 200.0], ["M9", 600.0, 190.0], ["M9", 600.0, 200.0],
   ["M9", 590.0, 240.0], ["M9", 590.0, 250.0], ["M9", 600.0, 240.0], ["M9", 600.0, 250.0],
+  ["M9", 590.0, 290.0], ["M9", 590.0, 300.0], ["M9", 600.0, 290.0], ["M9", 600.0, 300.0],
+  ["M9", 590.0, 340.0], ["M9", 590.0, 350.0], ["M9", 600.0, 340.0], ["M9", 600.0, 350.0],
   ["M9", 640.0, 40.0], ["M9", 640.0, 50.0], ["M9", 650.0, 40.0], ["M9", 650.0, 50.0],
   ["M9", 640.0, 90.0], ["M9", 640.0, 100.0], ["M9", 650.0, 90.0], ["M9", 650.0, 100.0],
   ["M9", 640.0, 140.0], ["M9", 640.0, 150.0], ["M9", 650.0, 140.0], ["M9", 650.0, 150.0],
   ["M9", 640.0, 190.0], ["M9", 640.0, 200.0], ["M9", 650.0, 190.0], ["M9", 650.0, 200.0],
   ["M9", 640.0, 240.0], ["M9", 640.0, 250.0], ["M9", 650.0, 240.0], ["M9", 650.0, 250.0],
+  ["M9", 640.0, 290.0], ["M9", 640.0, 300.0], ["M9", 650.0, 290.0], ["M9", 650.0, 300.0],
+  ["M9", 640.0, 340.0], ["M9", 640.0, 350.0], ["M9", 650.0, 340.0], ["M9", 650.0, 350.0],
   ["M9", 690.0, 40.0], ["M9", 690.0, 50.0], ["M9", 700.0, 40.0], ["M9", 700.0, 50.0],
   ["M9", 690.0, 90.0], ["M9", 690.0, 100.0], ["M9", 700.0, 90.0], ["M9", 700.0, 100.0],
   ["M9", 690.0, 140.0], ["M9", 690.0, 150.0], ["M9", 700.0, 140.0], ["M9", 700.0, 150.0],
   ["M9", 690.0, 190.0], ["M9", 690.0, 200.0], ["M9", 700.0, 190.0], ["M9", 700.0, 200.0],
   ["M9", 690.0, 240.0], ["M9", 690.0, 250.0], ["M9", 700.0, 240.0], ["M9", 700.0, 250.0],
+  ["M9", 690.0, 290.0], ["M9", 690.0, 300.0], ["M9", 700.0, 290.0], ["M9", 700.0, 300.0],
+  ["M9", 690.0, 340.0], ["M9", 690.0, 350.0], ["M9", 700.0, 340.0], ["M9", 700.0, 350.0],
   ["M9", 740.0, 40.0], ["M9", 740.0, 50.0], ["M9", 750.0, 40.0], ["M9", 750.0, 50.0],
   ["M9", 740.0, 90.0], ["M9", 740.0, 100.0], ["M9", 750.0, 90.0], ["M9", 750.0, 100.0],
   ["M9", 740.0, 140.0], ["M9", 740.0, 150.0], ["M9", 750.0, 140.0], ["M9", 750.0, 150.0],
   ["M9", 740.0, 190.0], ["M9", 740.0, 200.0], ["M9", 750.0, 190.0], ["M9", 750.0, 200.0],
   ["M9", 740.0, 240.0], ["M9", 740.0, 250.0], ["M9", 750.0, 240.0], ["M9", 750.0, 250.0],
+  ["M9", 740.0, 290.0], ["M9", 740.0, 300.0], ["M9", 750.0, 290.0], ["M9", 750.0, 300.0],
+  ["M9", 740.0, 340.0], ["M9", 740.0, 350.0], ["M9", 750.0, 340.0], ["M9", 750.0, 350.0],
   ["M9", 790.0, 40.0], ["M9", 790.0, 50.0], ["M9", 800.0, 40.0], ["M9", 800.0, 50.0],
   ["M9", 790.0, 90.0], ["M9", 790.0, 100.0], ["M9", 800.0, 90.0], ["M9", 800.0, 100.0],
   ["M9", 790.0, 140.0], ["M9", 790.0, 150.0], ["M9", 800.0, 140.0], ["M9", 800.0, 150.0],
   ["M9", 790.0, 190.0], ["M9", 790.0, 200.0], ["M9", 800.0, 190.0], ["M9", 800.0, 200.0],
   ["M9", 790.0, 240.0], ["M9", 790.0, 250.0], ["M9", 800.0, 240.0], ["M9", 800.0, 250.0],
+  ["M9", 790.0, 290.0], ["M9", 790.0, 300.0], ["M9", 800.0, 290.0], ["M9", 800.0, 300.0],
+  ["M9", 790.0, 340.0], ["M9", 790.0, 350.0], ["M9", 800.0, 340.0], ["M9", 800.0, 350.0],
   ["M9", 840.0, 40.0], ["M9", 840.0, 50.0], ["M9", 850.0, 40.0], ["M9", 850.0, 50.0],
   ["M9", 840.0, 90.0], ["M9", 840.0, 100.0], ["M9", 850.0, 90.0], ["M9", 850.0, 100.0],
   ["M9", 840.0, 140.0], ["M9", 840.0, 150.0], ["M9", 850.0, 140.0], ["M9", 850.0, 150.0],
   ["M9", 840.0, 190.0], ["M9", 840.0, 200.0], ["M9", 850.0, 190.0], ["M9", 850.0, 200.0],
   ["M9", 840.0, 240.0], ["M9", 840.0, 250.0], ["M9", 850.0, 240.0], ["M9", 850.0, 250.0],
+  ["M9", 840.0, 290.0], ["M9", 840.0, 300.0], ["M9", 850.0, 290.0], ["M9", 850.0, 300.0],
+  ["M9", 840.0, 340.0], ["M9", 840.0, 350.0], ["M9", 850.0, 340.0], ["M9", 850.0, 350.0],
   ["M9", 890.0, 40.0], ["M9", 890.0, 50.0], ["M9", 900.0, 40.0], ["M9", 900.0, 50.0],
   ["M9", 890.0, 90.0], ["M9", 890.0, 100.0], ["M9", 900.0, 90.0], ["M9", 900.0, 100.0],
   ["M9", 890.0, 140.0], ["M9", 890.0, 150.0], ["M9", 900.0, 140.0], ["M9", 900.0, 150.0],
   ["M9", 890.0, 190.0], ["M9", 890.0, 200.0], ["M9", 900.0, 190.0], ["M9", 900.0, 200.0],
   ["M9", 890.0, 240.0], ["M9", 890.0, 250.0], ["M9", 900.0, 240.0], ["M9", 900.0, 250.0],
+  ["M9", 890.0, 290.0], ["M9", 890.0, 300.0], ["M9", 900.0, 290.0], ["M9", 900.0, 300.0],
+  ["M9", 890.0, 340.0], ["M9", 890.0, 350.0], ["M9", 900.0, 340.0], ["M9", 900.0, 350.0],
   ["M9", 940.0, 40.0], ["M9", 940.0, 50.0], ["M9", 950.0, 40.0], ["M9", 950.0, 50.0],
   ["M9", 940.0, 90.0], ["M9", 940.0, 100.0], ["M9", 950.0, 90.0], ["M9", 950.0, 100.0],
   ["M9", 940.0, 140.0], ["M9", 940.0, 150.0], ["M9", 950.0, 140.0], ["M9", 950.0, 150.0],
   ["M9", 940.0, 190.0], ["M9", 940.0, 200.0], ["M9", 950.0, 190.0], ["M9", 950.0, 200.0],
   ["M9", 940.0, 240.0], ["M9", 940.0, 250.0], ["M9", 950.0, 240.0], ["M9", 950.0, 250.0],
+  ["M9", 940.0, 290.0], ["M9", 940.0, 300.0], ["M9", 950.0, 290.0], ["M9", 950.0, 300.0],
+  ["M9", 940.0, 340.0], ["M9", 940.0, 350.0], ["M9", 950.0, 340.0], ["M9", 950.0, 350.0],
   ["M9", 990.0, 40.0], ["M9", 990.0, 50.0], ["M9", 1000.0, 40.0], ["M9", 1000.0, 50.0],
   ["M9", 990.0, 90.0], ["M9", 990.0, 100.0], ["M9", 1000.0, 90.0], ["M9", 1000.0, 100.0],
   ["M9", 990.0, 140.0], ["M9", 990.0, 150.0], ["M9", 1000.0, 140.0], ["M9", 1000.0, 150.0],
   ["M9", 990.0, 190.0], ["M9", 990.0, 200.0], ["M9", 1000.0, 190.0], ["M9", 1000.0, 200.0],
   ["M9", 990.0, 240.0], ["M9", 990.0, 250.0], ["M9", 1000.0, 240.0], ["M9", 1000.0, 250.0],
+  ["M9", 990.0, 290.0], ["M9", 990.0, 300.0], ["M9", 1000.0, 290.0], ["M9", 1000.0, 300.0],
+  ["M9", 990.0, 340.0], ["M9", 990.0, 350.0], ["M9", 1000.0, 340.0], ["M9", 1000.0, 350.0],
   ["M9", 1040.0, 40.0], ["M9", 1040.0, 50.0], ["M9", 1050.0, 40.0], ["M9", 1050.0, 50.0],
   ["M9", 1040.0, 90.0], ["M9", 1040.0, 100.0], ["M9", 1050.0, 90.0], ["M9", 1050.0, 100.0],
   ["M9", 1040.0, 140.0], ["M9", 1040.0, 150.0], ["M9", 1050.0, 140.0], ["M9", 1050.0, 150.0],
   ["M9", 1040.0, 190.0], ["M9", 1040.0, 200.0], ["M9", 1050.0, 190.0], ["M9", 1050.0, 200.0],
   ["M9", 1040.0, 240.0], ["M9", 1040.0, 250.0], ["M9", 1050.0, 240.0], ["M9", 1050.0, 250.0],
+  ["M9", 1040.0, 290.0], ["M9", 1040.0, 300.0], ["M9", 1050.0, 290.0], ["M9", 1050.0, 300.0],
+  ["M9", 1040.0, 340.0], ["M9", 1040.0, 350.0], ["M9", 1050.0, 340.0], ["M9", 1050.0, 350.0],
 ]

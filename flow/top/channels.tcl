@@ -18,7 +18,7 @@ for {set stage 0} {$stage < 8} {incr stage} {
   lappend channels [list [expr {$x + $bank_width}] [expr {$bottom_bank_y + $outer_pocket}] \
     [expr {$x_right - $bank_width}] [expr {$bottom_bank_y + $bank_height}]]
   lappend channels [list [expr {$x + $bank_width}] $top_bank_y \
-    [expr {$x_right - $bank_width}] [expr {$core_top - $outer_pocket}]]
+    [expr {$x_right - $bank_width}] [expr {$top_bank_y + $bank_height - $outer_pocket}]]
 }
 
 # Find the rows that lie inside a channel

@@ -60,6 +60,20 @@ foreach net [get_nets -quiet row_clock_*_clock] {
   lappend arrivals row_$group [expr {$sum / $count}]
 }
 
+# Add the mean arrival at the key registers, and theirs to be
+# The key registers are balanced to 25 ps before the clk registers' mean.
+set sum 0.0
+set count 0
+foreach net [get_nets -quiet key_clock_leaf_*_clock] {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set sum [expr {$sum + [midway $pin]}]
+    incr count
+  }
+}
+if {$count > 0} {
+  lappend arrivals keys [expr {$sum / $count}] key_target [expr {[dict get $arrivals clk] - 25.0}]
+}
+
 # Write the arrivals
 set file [open $::env(RESULTS_DIR)/4_0_arrivals_$corner.txt w]
 puts $file $arrivals

@@ -38,8 +38,9 @@ export SYNTH_HIERARCHICAL = 0
 # Floorplan
 # Synthesis gives 1,805 um2 of the top's own cells and the scan swap adds
 # about 260. They crowd towards tile 0's west pins, so the 24 um west column
-# (6,200 um2) starts at 33% overall. Its 21 um of south edge takes the 127
-# AXI, clock, reset and scan pins on every second M5 track. The 8 um east
+# (8,450 um2) starts at 24% overall. Its 21 um of south edge takes the 127
+# AXI, clock, reset and scan pins on every second M5 track. The die height
+# follows from the target ratio in outline.tcl. The 8 um east
 # strip holds the egress register, the output buffers and the 278 ties of
 # tile 7's response inputs.
 export TOP_WEST_WIDTH = 24

@@ -63,7 +63,25 @@ for {set half 0} {$half < 2} {incr half} {
   for {set quarter [expr {2 * $half}]} {$quarter < 2 * $half + 2} {incr quarter} {
     set level2 [clock_buffer $block $trunk_master tile_clock_pair_$quarter $level1 [lindex $level2_x $quarter] $channel_y]
     for {set stage [expr {2 * $quarter}]} {$stage < 2 * $quarter + 2} {incr stage} {
-      set leaf [clock_buffer $block $trunk_master tile_clock_$stage $level2 [lindex $leaf_x $stage] $channel_y]
+      # Tile 0's clock pin faces the west column, whose cells crowd towards
+      # the tile's west pins: its leaf wire ran 38 um down from the bus
+      # channel among them and read 72.0 ps of slew at SS in release 1.0, where
+      # the other tiles' pins, reached down an empty tile channel, read 53.8
+      # to 57.8 ps. Its leaf buffer stands beside the pin instead.
+      # Delay each tile's pin behind its banks' feeds by one small buffer
+      # The 30 um bus channels lengthen every bank feed by about 15 um, which
+      # brings the banks' clocks about 8 ps later, and at FF release 1.0's
+      # south banks were clocked only 24.0 ps before their tile's earliest
+      # read register, against the 10 ps that the banks' address hold needs.
+      set tile_feed [clock_buffer $block $delay_master tile_clock_delay_$stage $level2 \
+        [lindex $leaf_x $stage] $channel_y]
+      if {$stage == 0} {
+        lassign [[[lindex $tiles 0] findITerm clk] getAvgXY] found pin_x pin_y
+        set leaf [clock_buffer $block $trunk_master tile_clock_$stage $tile_feed \
+          [expr {$pin_x / double($dbu) - 3.0}] [expr {$pin_y / double($dbu)}]]
+      } else {
+        set leaf [clock_buffer $block $trunk_master tile_clock_$stage $tile_feed [lindex $leaf_x $stage] $channel_y]
+      }
       [[lindex $tiles $stage] findITerm clk] connect $leaf
       foreach row {north south} {
         dict set bank_feeds $stage $row [clock_buffer $block $trunk_master bank_clock_feed_${row}_$stage $level2 \
@@ -177,6 +195,73 @@ for {set step 1} {$step < $count} {incr step} {
 foreach iterm $clk_loads {
   $iterm connect $source
 }
+set register_return $source
+
+# Give the key registers a tree of their own
+# The tree builder hung them on leaves that reached them about 26 ps after
+# the mean of the clk registers at FF and 20 ps after it at SS. Sign-off
+# derates both the reference register's clock and theirs by 5%, so their
+# hold at FF took some 100 ps of hold buffers, about three times that at SS,
+# which the same inputs' setup could not give (release 1.0: setup +24.7 ps,
+# hold 16 ps short of the flow's margin). Their own tree, from the return
+# path, is balanced below to 25 ps before the mean, inside the port
+# registers' 45.5 ps.
+set key_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^lk_(key|tag|valid)} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend key_registers [list [lindex [$inst getLocation] 1] $inst]
+  }
+}
+set key_registers [lmap entry [lsort -integer -index 0 $key_registers] {lindex $entry 1}]
+set sum_x 0
+set sum_y 0
+foreach inst $key_registers {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set key_count [llength $key_registers]
+set key_root [clock_buffer $block $trunk_master key_clock $register_return \
+  [expr {$sum_x / $key_count / double($dbu)}] [expr {$sum_y / $key_count / double($dbu)}]]
+set emptied {}
+for {set first 0} {$first < $key_count} {incr first 24} {
+  set leaf_registers [lrange $key_registers $first [expr {$first + 23}]]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $leaf_registers {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set leaf [clock_buffer $block $bank_master key_clock_leaf_[expr {$first / 24}] $key_root \
+    [expr {$sum_x / [llength $leaf_registers] / double($dbu)}] [expr {$sum_y / [llength $leaf_registers] / double($dbu)}]]
+  foreach inst $leaf_registers {
+    set clock_pin [$inst findITerm CLK]
+    dict set emptied [$clock_pin getNet] 1
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  }
+}
+
+# Remove the tree builder's leaves that drive nothing now
+set removed 0
+dict for {net unused} $emptied {
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && $driver ne ""} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Clock trunk: $key_count key registers on [expr {($key_count + 23) / 24}] leaves of their own, $removed emptied leaves removed"
 set aclk_net [[$block findBTerm aclk] getNet]
 set aclk_loads [move_loads $aclk_net ""]
 set source $aclk_net
@@ -283,6 +368,7 @@ proc balance_trees {block delay_master trunk_master trees arrivals} {
         [dict get $gaps SS] $target [dict get $gaps FF]]
       set count 0
       set best [expr {max(abs([dict get $gaps SS]), abs([dict get $gaps FF]))}]
+      set worst_gap $best
       for {set trial 1} {$trial < 40} {incr trial} {
         set worst [expr {max(abs([dict get $gaps SS] - $trial * [dict get $steps SS]), \
           abs([dict get $gaps FF] - $trial * [dict get $steps FF]))}]
@@ -296,11 +382,14 @@ proc balance_trees {block delay_master trunk_master trees arrivals} {
       # The delay per buffer is only a guess until the tree's first chain is
       # measured, and a chain that overshoots cannot be taken back. Where one
       # corner's gap is below a step, a tree whose step is still a guess gets
-      # nothing: the register tree 3 ps before the tiles at SS and 21.8 ps at
-      # FF got one buffer, which took 26.4 ps at SS, where 20 were guessed,
-      # and left it 23.4 ps late there.
+      # nothing, unless the guess halves its worst gap: the register tree
+      # 3 ps before the tiles at SS and 21.8 ps at FF got one buffer, which
+      # took 26.4 ps at SS, where 20 were guessed, and left it 23.4 ps late
+      # there. Stopped short in every round, a tree 28.3 ps before the tiles
+      # at SS and 1.8 ps at FF kept its gap, which the response path from
+      # tile 0 into the engine lost at SS.
       set short [expr {max(0, int(min([dict get $gaps SS] / [dict get $steps SS], [dict get $gaps FF] / [dict get $steps FF])))}]
-      if {![dict exists $measured $key]} {
+      if {![dict exists $measured $key] && $best > 0.5 * $worst_gap} {
         set count [expr {min($count, $short)}]
       }
       if {$count < 1} continue
@@ -349,6 +438,8 @@ dict for {group head} $row_heads {
   dict set trees row_$group [list tile_[expr {$group eq "east" ? 7 : $group}] $root_net $loads \
     [dict create SS 15.5 FF 9.0]]
 }
+dict set trees keys [list key_target $register_return [list [[$block findInst key_clock] findITerm A]] \
+  [dict create SS 20.0 FF 11.0]]
 set arrivals [balance_trees $block $delay_master $trunk_master $trees $arrivals]
 set trees [dict create aclk [list clk [[lindex $aclk_loads 0] getNet] $aclk_loads [dict create SS 20.0 FF 11.0]]]
 set arrivals [balance_trees $block $delay_master $trunk_master $trees $arrivals]
