@@ -11,7 +11,7 @@ include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench fill-run mutants tile-mutant-probe early reset-sim layout-check ir-map scan-shift flat-timing signoff
+.PHONY: ci bench fill-run mutants tile-mutant-probe error-log-proof early reset-sim layout-check ir-map scan-shift flat-timing signoff
 
 # Check the RTL against the testbench at both levels
 bench:
@@ -29,6 +29,10 @@ mutants:
 # Drive the tile and copies with its two surviving mutants from the same inputs
 tile-mutant-probe:
 	python3 scripts/tile_mutant_probe.py
+
+# Prove the error log's properties on the engine's log block, and that they catch a log without saturation
+error-log-proof:
+	python3 scripts/error_log_proof.py
 
 # Run the RTL from unknown state through both resets in Icarus
 reset-sim:

@@ -29,6 +29,7 @@ check reset-sim make reset-sim &
 check top-function signoff run signoff/emt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function &
 check tile-function signoff run signoff/emt_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function &
 check tile-mutant-probe make tile-mutant-probe &
+check error-log-proof make error-log-proof &
 
 # Take the tile through global placement and hold it to its floorplan
 check tile-place make tile-place TILE_THREADS=6
@@ -46,7 +47,7 @@ check top-layout python3 scripts/check_layout.py top $top_placed --tile-views $v
 wait
 
 # Count the verdicts
-expected=13
+expected=14
 passed=$(grep -l passed build/ci/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l failed build/ci/*.verdict 2>/dev/null | wc -l)
 if [ $((passed + failed)) -ne $expected ]; then

@@ -1,11 +1,11 @@
-  // Properties of the engine's error log, from the specification's "Error log"
-  // scripts/eco_mutant_proofs.py places this text inside a harness beside the
-  // engine's log block, whose inputs are free at every clk edge. Each assertion
-  // compares the log after an edge with what the specification gives for the
-  // inputs and the log before it. The log is judged from the first core reset
-  // edge on, since the specification says nothing of it before.
+  // Error log properties
 
-  // The inputs and the log at the previous edge
+  // Check the log after each clk edge against the specification, given the inputs and the log before
+  // the edge. scripts/error_log_proof.py places this text beside the engine's log block, whose inputs
+  // are free, so it has no module of its own. The log is judged from the first core reset edge on,
+  // since the specification says nothing of it before.
+
+  // Keep the previous edge
   logic             f_armed = 1'b0;
   logic             f_rst_n;
   logic             f_arrives;
@@ -26,13 +26,13 @@
     f_valid <= error_valid_q;
     f_location <= error_location_q;
     f_count <= error_count_q;
-    // A clear request is held for two clk edges and acts at the first
+    // Act on a clear request at the first of the two clk edges that see it, as the slave holds it for
+    // one aclk cycle.
     f_first <= clear_log && !f_seen;
     f_seen <= rst_n && clear_log;
   end
 
-  // The count that the specification gives: one a flagged slot, stopping at
-  // 65,535, on the empty log at a clear's acting edge
+  // Expect a saturating count
   logic [16:0] f_sum;
   logic [15:0] f_expect;
 
@@ -42,18 +42,18 @@
   always_comb begin
     if (f_armed) begin
       if (!f_rst_n) begin
-        // a core reset empties the log
+        // Expect reset to empty it
         assert (!error_valid_q && error_location_q == '0 && error_count_q == 16'd0);
       end else if (f_arrives && f_unc != 2'b00) begin
-        // a response with a flagged slot is logged, on the empty log at a clear
+        // Expect the response logged
         assert (error_valid_q);
         assert (error_location_q == {f_loc[LOC_W-1:1], f_unc[1]});
         assert (error_count_q == f_expect);
       end else if (f_first) begin
-        // a clear without such a response empties the log
+        // Expect a clear to empty it
         assert (!error_valid_q && error_location_q == '0 && error_count_q == 16'd0);
       end else begin
-        // otherwise the log holds
+        // Expect the log held
         assert (error_valid_q == f_valid && error_location_q == f_location && error_count_q == f_count);
       end
     end
