@@ -210,18 +210,18 @@ Registers
      - bit ``4 * stage + bank`` set if that bank failed the last BIST
    * - 0x028
      - ``ERR_LOG``
-     - read, write 1 to clear (release 1.1; read only in 1.0)
+     - read, write 1 to clear
      - bit 0 valid, bits 14:1 location of the last uncorrectable slot seen by the engine, bits 31:16 count (saturating).
        A write with ``axi_wstrb[0]`` set and bit 0 of ``axi_wdata`` set clears all three fields.
 
 Unused register bits read 0. Byte strobes apply to the writable registers, and
 ``CTRL`` starts a command only if ``axi_wstrb[0]`` is set.
 
-Log clear (release 1.1). A write to 0x028 always answers OKAY, busy or not.
+Log clear. A write to 0x028 always answers OKAY, busy or not.
 It clears the log if and only if ``axi_wstrb[0]`` and bit 0 of ``axi_wdata``
 are both set; every other bit and strobe is ignored, and a write with either
-of those two bits clear changes nothing. Only a core reset cleared the log in
-release 1.0, where a write to 0x028 answers SLVERR. The log clear crosses to
+of those two bits clear changes nothing. In release 1.0, where only a core
+reset cleared the log, a write to 0x028 answers SLVERR. The log clear crosses to
 ``clk`` and acts on the log once, one ``clk`` cycle after the write is
 accepted; the specification, section "Error log", gives its timing against the
 engine's own logging. Reads of ``ERR_LOG`` are one sample behind: a read
@@ -261,7 +261,7 @@ The slave answers SLVERR, and changes nothing, for:
 * a write of a nonzero command to ``CTRL`` while busy;
 * a write to ``KEY0`` to ``KEY3`` or ``ACTION`` while busy;
 * a write to a read-only register (``ID``, ``STATUS``, ``CYCLES``,
-  ``BIST_FAIL``, and in release 1.0 ``ERR_LOG``), and any access to an unused
+  ``BIST_FAIL``), and any access to an unused
   address.
 
 Busy is set from the acceptance of a start to the result, and also while the

@@ -423,7 +423,7 @@ slot 1 if that slot's flag is set, else slot 0. A core reset empties the log
 (valid 0, location 0, count 0) at edge 1 of the reset, counting as in "Clocks
 and resets"; an AXI reset keeps it.
 
-Release 1.1 adds a log clear by software: a write to ``ERR_LOG`` with
+Software clears the log by a write to ``ERR_LOG`` with
 ``axi_wstrb[0]`` set and bit 0 of ``axi_wdata`` set (:doc:`interface`,
 "Registers"). Let edge ``c`` be the ``clk`` edge that coincides with the
 ``aclk`` edge accepting the write. The slave holds a clear request on an
@@ -566,10 +566,9 @@ chain. Each ``clk`` chain passes through tiles 0 to 7 in order, straight from
 its ``scan_in`` port, and then through the top's own ``clk`` flops to its
 ``scan_out`` port, so that each tile's scan inputs are driven as in the RTL.
 Chains never mix clocks. Clock
-gates are ICGs with their test enable on ``scan_en``. Release 1.1 adds its two
-registers to the chains by the ECO: the slave's clear request to the ``aclk``
-chain and the engine's copy of it to the ``clk`` chain that passes the
-engine's error log, each one flop longer. A shift leaves every register at an
+gates are ICGs with their test enable on ``scan_en``. The log clear's two
+registers sit on the chains like every other flop: the slave's clear request
+on the ``aclk`` chain and the engine's copy of it on a ``clk`` chain. A shift leaves every register at an
 arbitrary value, so both resets must follow it before functional use. In mode ``shift`` both
 clock ports carry the 100 MHz shift clock and ``scan_en`` is 1. In mode
 ``func`` ``scan_en`` is 0.

@@ -41,6 +41,14 @@ for {set stage 0} {$stage < 8} {incr stage} {
 }
 set tiles [expr {[tcl::mathop::+ {*}$pins] / 8 + ($tile_min + $tile_max) / 2}]
 set arrivals [list pins $pins tiles $tiles clk [mean_clock_arrival clk] aclk [mean_clock_arrival aclk]]
+
+# Clock the top's registers 30 ps after the tiles' registers at SS, 10 at FF
+# Tile 0's response reaches the engine's slot words through the check bits'
+# XOR trees, the top's worst setup paths, while the engine's requests into
+# tile 0 kept 190 ps of setup at the tree stage of top run 009. The offset
+# is smaller at FF, where the tile's response into the engine must hold.
+set skew [expr {$corner eq "SS" ? 30.0 : 10.0}]
+lappend arrivals clk_target [expr {$tiles + $skew}] tile_target [expr {[dict get $arrivals clk] - $skew}]
 for {set stage 0} {$stage < 8} {incr stage} {
   lappend arrivals tile_$stage [expr {[lindex $pins $stage] + ($tile_min + $tile_max) / 2}]
 }

@@ -131,10 +131,10 @@ global_connect
 # Each group hangs on a buffer from the bank feed of the tile nearest it,
 # which is clocked with the tile's clock pin, and the balance below puts
 # delay buffers ahead of it until the group is clocked with its tile's
-# registers. Without such a chain on the reset line, its last register
-# launched 98 ps before the egress register captured, and hold repair put
-# five delay cells on that path, which then missed setup by 238 ps in flat
-# timing.
+# registers, or the east strip with the clk registers. Without such a chain
+# on the reset line, its last register launched 98 ps before the egress
+# register captured, and hold repair put five delay cells on that path,
+# which then missed setup by 238 ps in flat timing.
 set groups {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -420,7 +420,7 @@ proc balance_trees {block delay_master trunk_master trees arrivals} {
   return $arrivals
 }
 
-# Balance clk and the row groups to the tiles, then aclk to clk
+# Balance clk after the tiles, the row groups to their tiles, then aclk to clk
 # Where the register tree is deeper than the tiles' trunk, the delay goes
 # ahead of the trunk's root instead, which the banks and the row groups
 # follow.
@@ -428,14 +428,17 @@ set arrivals [clock_arrivals]
 puts "Clock balance: tile pins at SS [dict get $arrivals SS pins]"
 puts "Clock balance: tile pins at FF [dict get $arrivals FF pins]"
 set root_input [[$block findInst tile_clock_root] findITerm A]
-if {[dict get $arrivals SS tiles] + [dict get $arrivals FF tiles] >= [dict get $arrivals SS clk] + [dict get $arrivals FF clk]} {
-  set trees [dict create clk [list tiles [[lindex $clk_loads 0] getNet] $clk_loads [dict create SS 20.0 FF 11.0]]]
+if {[dict get $arrivals SS clk_target] + [dict get $arrivals FF clk_target] >= [dict get $arrivals SS clk] + [dict get $arrivals FF clk]} {
+  set trees [dict create clk [list clk_target [[lindex $clk_loads 0] getNet] $clk_loads [dict create SS 20.0 FF 11.0]]]
 } else {
-  set trees [dict create tiles [list clk [$root_input getNet] [list $root_input] [dict create SS 20.0 FF 11.0]]]
+  set trees [dict create tiles [list tile_target [$root_input getNet] [list $root_input] [dict create SS 20.0 FF 11.0]]]
 }
+# The east strip's result registers are port registers, and follow the
+# mean of the clk registers, not tile 7, which the offset above leaves
+# 42 ps earlier at SS.
 dict for {group head} $row_heads {
   lassign $head root_net loads
-  dict set trees row_$group [list tile_[expr {$group eq "east" ? 7 : $group}] $root_net $loads \
+  dict set trees row_$group [list [expr {$group eq "east" ? "clk" : "tile_$group"}] $root_net $loads \
     [dict create SS 15.5 FF 9.0]]
 }
 dict set trees keys [list key_target $register_return [list [[$block findInst key_clock] findITerm A]] \
