@@ -132,9 +132,12 @@ fault. The pipeline model with the new rule found no error.
      - Eight tiles in a row and two 84 um bank rows give about 1,050 x
        290 um, 3.6:1, where the requirement asks for about 3:1.
      - medium
-     - No change: stacking banks would cost about 28% more area or 190 um
-       read wires. The floorplan document derives the outline and its ratio.
-     - layout check: 4.08:1, listed in signoff/pending
+     - Release 1.0: no change, since stacking banks would cost about 28%
+       more area or 190 um read wires, and the outline frozen with the RTL
+       allowed no empty height. Release 2.0: bus channels of 30 um and two
+       outer bands give 3.00:1 within a die of 380,000 um2, as the floorplan
+       document derives.
+     - layout check: 4.07:1 in release 1.0; RUN_R14
    * - R15
      - With a typical-only bank view, a tile register clocked 235 ps after
        its bank fails hold on all 8,192 read bits, and one clocked before
@@ -144,8 +147,9 @@ fault. The pipeline model with the new rule found no error.
        bank clock pins attached after clock tree synthesis at the level of
        the tile clock pins.
      - flat timing (flat run 002): 5.3 to 122.0 ps at SS and -20.9 to
-       87.2 ps at FF, so 1 bank at SS and 11 at FF are outside the window,
-       listed in signoff/pending
+       87.2 ps at FF, so 1 bank at SS and 11 at FF were outside the window;
+       release 1.0: 24.0 to 118.9 ps, all 32 banks inside (sign-off run
+       003); RUN_R15
    * - S1
      - An insert with all 64 candidate slots full probes its victim K1,
        which is still in the table, so the probe hits and returns K1's own
@@ -291,8 +295,7 @@ found to follow from the text. Nothing was run in that reading.
      - medium
      - "Scan" names the chain of each, one flop longer; both reset to 0, and
        both resets must follow a shift.
-     - scan shift of the ECO database (not yet run, see :doc:`floorplan`,
-       section "Functional ECO")
+     - scan shift of the ECO database in sign-off run 003; RUN_E7
    * - E8
      - The specification said the log's contents were dropped but not that
        the location reads 0 after a log clear with no new slot.

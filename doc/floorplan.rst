@@ -983,7 +983,7 @@ The plan gives about 400 mW in all and 8 mW a bank at peak. The other 144 mW
 are split between the tiles and the top logic by their planned cells,
 21,000 a tile and 12,000 at the top, so the top takes
 144 x 12,000 / (12,000 + 8 x 21,000) = 9.6 mW. At 0.70 V the block draws
-571 mA, or 5.4 mA per bump of each net. The bank figure is a plan value and
+571 mA, or 3.9 mA per bump of each net (5.4 mA on release 1.0's 105 bumps). The bank figure is a plan value and
 not taken from the macro's view.
 
 Sign-off's power takes a bank's power from its Liberty view, whose read

@@ -339,3 +339,13 @@ something.
      - 0 (judged)
      - 7,250 and 277,190 die
      - signoff-003-make-signoff
+   * - top run 009
+     - top 2.0
+     - global route, three clock trials (3:1 outline, key tree, clk after the tiles)
+     - +43.0 (global route)
+     - 0
+     - +6.1 (FF, global route)
+     - 0
+     - not routed
+     - 376,477 die
+     - top-009-outline-3to1
