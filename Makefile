@@ -11,7 +11,7 @@ include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench fill-run mutants tile-mutant-probe error-log-proof early reset-sim layout-check ir-map scan-shift flat-timing signoff
+.PHONY: ci bench fill-run mutants tile-mutant-probe error-log-proof tile-clock-pins early reset-sim layout-check ir-map scan-shift flat-timing signoff
 
 # Check the RTL against the testbench at both levels
 bench:
@@ -49,6 +49,10 @@ ir-map:
 	IR_TOP_POWER=$${IR_TOP_POWER:-$(SIGNOFF_OUT)/top/power/instances.tsv} \
 	IR_TILE_POWER=$${IR_TILE_POWER:-$(SIGNOFF_OUT)/tile/power/instances.tsv} \
 	  openroad -exit -no_splash -threads 2 scripts/ir_map.tcl
+
+# Hold every tile's clk pin on the final top to 60 ps of slew at SS
+tile-clock-pins:
+	openroad -exit -no_splash -threads 1 scripts/tile_clock_pins.tcl
 
 # Shift a pattern through every scan chain of both levels' final netlists
 scan-shift:

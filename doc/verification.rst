@@ -487,6 +487,13 @@ Project scripts
        at all registers at SS
      - see the run records; fails as it should with tightened limits or a
        tile moved by 3 um
+   * - Tile clock pins
+     - ``make tile-clock-pins`` (``scripts/tile_clock_pins.tcl``)
+     - holds each tile's ``clk`` pin on the top's final database to 60 ps of
+       slew at SS with the extracted wires, since sign-off judges register
+       clock pins only
+     - fails as it should on release 1.0's top, whose tile 0 pin reads
+       72.0 ps
    * - Tile mutant probe
      - ``make tile-mutant-probe`` (``scripts/tile_mutant_probe.py``)
      - plants the tile's two surviving mutants in copies of the tile and

@@ -64,6 +64,7 @@ wait
 (
   step top-scan python3 scripts/scan_shift.py emt_top
   step top-layout python3 scripts/check_layout.py top $top/6_final.odb
+  step tile-clock-pins make tile-clock-pins
   step flat-timing scripts/flat_timing.sh
   # The views and the grid report read the built databases only
   step views make views
