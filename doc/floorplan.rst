@@ -453,7 +453,12 @@ the bank gap, among the pin columns and the grid's M5 and M6 straps. The
 detailed router's first pass left 21,849 violations, the largest groups V4
 cut spacing (3,161) and M5 shorts (2,824), and the route took 86 minutes
 (top run 008 as rebuilt in sign-off run 003). At 30 um a channel holds 1,093
-tracks. Each of the 12,608 bank nets grows by about 15 um, about 189 mm of
+tracks. Built, the wider channels lowered global route's usage of M4 from
+19.1% to 11.0% and of M5 from 22.5% to 18.8% (top run 009), but not the
+detailed router's first pass, which left 25,692 violations with the same
+largest groups (V4 cut spacing 3,796, M5 shorts 3,307; top run 010). Those
+violations therefore come from the pin access at the macros rather than
+from the channels' tracks. Each of the 12,608 bank nets grows by about 15 um, about 189 mm of
 wire, 15% of release 1.0's 1,264 mm after global route.
 
 The bank clock feeds and the read data grow with the channel. The read wire

@@ -9,25 +9,27 @@ You place it as one macro, feed it from a bump array over its whole area, and
 connect the ports described in :doc:`interface`. How the outline, grid and
 clocking are derived is explained in :doc:`floorplan`.
 
-Figures marked "top run 008" or "tile run 006" come from the builds that
-the views describe (records "Sign-off run 002: make signoff after the routed
-ECO's fix" and "Sign-off run 001: make signoff from an empty build"; tile run
-006 equals tile run 005 in every recorded figure). Figures marked with an
+Figures marked "top run 010" or "tile run 006" come from the builds that
+the views describe, both made by ``make signoff`` from a clean checkout in
+sign-off run 004 (the tile rebuilt equal to tile run 006 in every recorded
+figure, and its netlist and views byte for byte). Figures marked with an
 earlier run were measured there and have not been measured again.
 
 Outline and tile row
 --------------------
 
 The block is a rectangle with its origin at the lower left corner, 1,062.77
-x 260.82 um in the LEF of top run 008, with tile channels of 9.912 to
-9.960 um. The width follows from the tile row and the height from the two
-bank rows, so the block is about four times as wide as tall.
+x 354.24 um (3.00:1) in the LEF of top run 010, with tile channels of 9.912
+to 9.960 um. The width follows from the tile row. The height holds the two
+bank rows, the bus channels between them and the tiles, and an outer band
+along the north and the south edge that carries the supply mesh and no
+logic.
 
 The eight tiles stand in one row, unrotated (R0), between the north and south
 bank rows, with the west column (engine, BIST, AXI4-Lite slave, ingress
 register) to their west and the east strip (egress register) to their east.
-Each tile is 119.88 x 60.48 um. In top run 008 the row spans y = 100.032 to
-160.512 um:
+Each tile is 119.88 x 60.48 um. In top run 010 the row spans y = 146.88 to
+207.36 um:
 
 .. list-table::
    :header-rows: 1
@@ -73,26 +75,26 @@ integrate.
      - Pins
      - Layer
      - Region
-     - Placed in top run 008
+     - Placed in top run 010
    * - West
      - ``clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
      - 119
      - M4
-     - the tile row widened by 20 um each way, y = 80.08 to 180.56 um
-     - y = 124.70 to 135.96 um, ``clk`` at 180.48 um
+     - the tile row widened by 20 um each way, y = 126.88 to 227.36 um
+     - y = 171.47 to 182.70 um, ``clk`` at 227.34 um
    * - East
      - ``res_*``
      - 37
      - M4
-     - level with the tile row, y = 100.08 to 160.56 um
-     - y = 128.64 to 132.12 um
+     - level with the tile row, y = 146.88 to 207.36 um
+     - y = 175.40 to 178.86 um
    * - South, west end
      - ``axi_*``, ``aclk``, ``aresetn``, ``scan_en``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
      - 127
      - M5
      - x = 2 to 23.08 um
-     - x = 2.02 to 23.06 um, ``scan_out`` at 11.52 to 12.31 um
+     - x = 2.03 to 23.05 um, ``scan_out`` at 11.53 to 12.30 um
 
 The keys feed the ingress register in the west column, so their region is
 centred on the tile row. Chains 0 to 7 end in tile 7, so their outputs leave
@@ -131,16 +133,16 @@ each net has 106 straps. The grid as built, layer by layer, is tabulated in
    * - VDD
      - (20 + 50i, 20 + 50j)
      - 50 um
-     - 105 (21 x 5)
+     - 147 (21 x 7)
    * - VSS
      - (45 + 50i, 45 + 50j)
      - 50 um
-     - 105 (21 x 5)
+     - 147 (21 x 7)
 
 Each bump has a 16 um pad, and only bumps whose pad lies on the die are
 counted. The grid takes its supply at the four points 5 um either side of each
 bump centre in x and y, where two M9 straps of the bump's own net pass under
-the pad. These 420 points of each net are the sources in the sign-off
+the pad. These 588 points of each net are the sources in the sign-off
 settings, and the grid report finds every one of them on an M9 strap of its
 net. If your bump map differs, change ``flow/top/bumps.tcl`` so that the mesh
 and the feed points follow it. Inside the block the tiles' supply pins are M6
@@ -152,7 +154,7 @@ measured 1.69% (11.85 mV) on the top grid with its workload and 8 mW a bank
 (top run 008), and the IR map at 1.25 times the planned peak gives 2.19% on
 VDD and 2.28% on VSS for both levels together (top run 008 with tile run
 006). Any drop in the package and the bumps comes on top of this. The planned power is about 400 mW, or 571 mA at 0.70 V
-(5.4 mA a bump).
+(3.9 mA a bump).
 
 Clocks
 ------
