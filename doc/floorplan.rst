@@ -1237,7 +1237,13 @@ figures above.
 After routing, the routed ECO stage (``flow/top/routed_eco.tcl``) reads the
 extracted wires and the flow's constraints, with their margins, and repairs
 slew, setup and hold; only the changed nets are routed again, while every
-other net's wires are held as fixed shapes. It also gives each register whose
+other net's wires are held as fixed shapes. It first puts two ``BUFx4f``
+behind the key registers' own root buffer. Their tree is balanced to 25 ps
+before the mean of the ``clk`` registers at the tree stage, and routed, the
+mean came later against them than estimated: in top run 010 the keys were
+clocked 47.9 ps before it at FF and 45.1 ps at TT, outside sign-off's
+45.5 ps for port registers, while their hold at FF kept 40.2 ps. The two
+buffers move them about 22 ps later at FF and 40 ps at SS. It also gives each register whose
 clock pin is over 60 ps of slew at SS a ``BUFx12f`` repeater of its own,
 placed at the register: a tree leaf whose wire runs far to one register left
 ``u_engine.req_valid``'s clock pin at 68.1 ps at TT in top run 006, 90 um from

@@ -14,6 +14,7 @@ set hold_margin [setting EMT_ECO_HOLD_MARGIN 10]
 set setup_margin [setting EMT_ECO_SETUP_MARGIN 20]
 set slew_margin [setting EMT_ECO_SLEW_MARGIN 5]
 set clock_slew_limit [setting EMT_ECO_CLOCK_SLEW 60]
+set key_delay [setting EMT_ECO_KEY_DELAY 2]
 set spef [file join $::env(RESULTS_DIR) routed_eco.spef]
 set started [clock seconds]
 
@@ -146,8 +147,10 @@ set clock_slew_misses [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}]
 puts "Routed ECO:   $clock_slew_misses register clock pins over $clock_slew_limit ps"
 
 # Leave a clean input as it is
+set key_root [$block findInst key_clock]
+set key_delay_due [expr {$key_delay > 0 && $key_root ne "NULL" && [$block findInst key_clock_delay_0] eq "NULL"}]
 if {[worst $before hold] >= 0 && [worst $before setup] >= 0 && $clock_slew_misses == 0
-    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && !$key_delay_due} {
   file copy -force $input $output
   puts "Routed ECO: PASS, nothing to repair, input copied to $output\
     in [expr {[clock seconds] - $started}] s"
@@ -253,6 +256,59 @@ foreach {pin slew} [clock_pins_over $clock_slew_limit] {
   incr repeaters
 }
 puts "Routed ECO: $repeaters clock repeaters added"
+
+# Delay the key registers' clock behind their own root buffer
+# Routed, the mean of the clk registers came 14 ps later against the key
+# registers than the tree stage's estimate, which left the keys 47.9 ps
+# before it at FF and 45.1 ps at TT (top run 010), outside sign-off's 45.5 ps
+# for port registers. Each BUFx4f here takes about 11 ps at FF and 20 ps at
+# SS off that, and only the key tree's own nets are routed again.
+if {$key_delay_due} {
+  set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set root_net [[$key_root findITerm Y] getNet]
+  set key_leaves {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend key_leaves $iterm
+    }
+  }
+  $root_net setDoNotTouch 0
+  set source $root_net
+  set key_chain {}
+  for {set index 0} {$index < $key_delay} {incr index} {
+    set name key_clock_delay_$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$key_root getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend key_chain $buffer $net
+    set source $net
+  }
+  foreach iterm $key_leaves {
+    set leaf [$iterm getInst]
+    $leaf setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $source
+    $leaf setDoNotTouch 1
+  }
+
+  # Keep the chain as built, once it is whole
+  # odb refuses to connect a pin to a dont_touch net or instance (ODB-0370,
+  # 0373).
+  foreach {buffer net} $key_chain {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    dict set clock_cells $buffer 1
+    dict set clock_nets $net 1
+    dict set repeated_nets $net 1
+  }
+  $root_net setDoNotTouch 1
+  dict set repeated_nets $root_net 1
+  puts "Routed ECO: key registers' clock delayed by $key_delay BUFx4f behind key_clock"
+}
 
 # Repair slew, setup and hold
 set_dont_use $::env(DONT_USE_CELLS)
