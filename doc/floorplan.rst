@@ -568,11 +568,11 @@ of its centre. Sign-off reads these points as the sources of its drop
 analysis, and the report checks each of them against the M9 wires of its net.
 
 The tables below are printed by ``scripts/grid_report.tcl`` (``make
-grid-report``) from the final top database of top run 003. VSS has one M7
-strap more than the regular ones, in the channel between tiles 0 and 1,
-which gives its two unequal steps.
+grid-report``) from the final top database of top run 010 in sign-off run
+004. VSS has one M7 strap more than the regular ones, in the channel between
+tiles 0 and 1, which gives its two unequal steps.
 
-Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260.82 um and the core starts at (1.08, 1.08) um. An offset is the first centre line's distance from the core's lower left corner.
+Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 354.24 um and the core starts at (1.08, 1.08) um. An offset is the first centre line's distance from the core's lower left corner.
 
 .. list-table:: Straps and rails
    :header-rows: 1
@@ -596,8 +596,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.54
      - -
      - 0.27
-     - 479
-     - 3518
+     - 652
+     - 3804
      - 5.886
    * - M1
      - VSS
@@ -607,8 +607,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.54
      - -
      - 0
-     - 480
-     - 3535
+     - 653
+     - 3820
      - 5.886
    * - M2
      - VDD
@@ -618,8 +618,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.54
      - -
      - 0.27
-     - 479
-     - 3518
+     - 652
+     - 3804
      - 5.886
    * - M2
      - VSS
@@ -629,8 +629,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.54
      - -
      - 0
-     - 480
-     - 3535
+     - 653
+     - 3820
      - 5.886
    * - M3
      - VDD
@@ -640,8 +640,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.54
      - -
      - 0.27
-     - 479
-     - 31466
+     - 652
+     - 97532
      - 0.09
    * - M3
      - VSS
@@ -651,8 +651,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.54
      - -
      - 0
-     - 480
-     - 31710
+     - 653
+     - 98665
      - 0.09
    * - M5
      - VDD
@@ -664,7 +664,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.492
      - 393
      - 755
-     - 96.706
+     - 143.354
    * - M5
      - VSS
      - stripe
@@ -675,7 +675,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 0.3
      - 393
      - 755
-     - 96.875
+     - 143.686
    * - M6
      - VDD
      - stripe
@@ -684,8 +684,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 5.4
      - -
      - 0.897
-     - 48
-     - 144
+     - 66
+     - 162
      - 5.52
    * - M6
      - VSS
@@ -695,8 +695,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 5.4
      - -
      - 0.513
-     - 48
-     - 136
+     - 66
+     - 162
      - 1060.432
    * - M7
      - VDD
@@ -708,7 +708,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 7.4
      - 98
      - 98
-     - 254.088
+     - 351.288
    * - M7
      - VSS
      - stripe
@@ -718,8 +718,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 6.488 (1), 4.312 (1)
      - 2
      - 100
-     - 100
-     - 254.088
+     - 102
+     - 351.288
    * - M8
      - VDD
      - stripe
@@ -728,8 +728,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 10
      - -
      - 3.92
-     - 26
-     - 26
+     - 35
+     - 35
      - 1062.774
    * - M8
      - VSS
@@ -739,8 +739,8 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 10
      - -
      - 8.92
-     - 25
-     - 25
+     - 35
+     - 35
      - 1062.774
    * - M9
      - VDD
@@ -752,7 +752,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 3.92
      - 106
      - 106
-     - 260.82
+     - 354.24
    * - M9
      - VSS
      - stripe
@@ -763,7 +763,7 @@ Power grid of ``emt_top`` as built in ``6_final.odb``. The die is 1062.774 x 260
      - 8.92
      - 106
      - 106
-     - 260.82
+     - 354.24
 
 The grid has no rings.
 
@@ -778,23 +778,23 @@ The grid has no rings.
    * - V1
      - 0.018 x 0.018
      - 0.036 x 0.036
-     - 1 x 163 (4585), 1 x 166 (877), 1 x 610 (877), 2 other shapes
-     - 7053
+     - 1 x 163 (4676), 1 x 166 (891), 1 x 610 (891), 2 other shapes
+     - 7624
    * - V2
      - 0.018 x 0.018
      - 0.036 x 0.036
-     - 1 x 3 (63176)
-     - 63176
+     - 1 x 3 (196197)
+     - 196197
    * - V3
      - 0.018 x 0.024
      - 0.052 x 0.058
-     - 1 x 2 (63176)
-     - 63176
+     - 1 x 2 (196197)
+     - 196197
    * - V4
      - 0.024 x 0.024
      - 0.058 x 0.058
-     - 1 x 2 (149680)
-     - 149680
+     - 1 x 2 (282701)
+     - 282701
    * - V4
      - 0.024 x 0.024
      - -
@@ -803,23 +803,23 @@ The grid has no rings.
    * - V5
      - 0.024 x 0.288
      - 0.058 x 0.322
-     - 1 x 2 (29402)
-     - 29402
+     - 1 x 2 (43188)
+     - 43188
    * - V6
      - 0.032 x 0.032
      - 0.078 x 0.078
-     - 4 x 7 (9955), 4 x 6 (26), 4 x 3 (26), 1 other shapes
-     - 10022
+     - 4 x 7 (13411), 4 x 3 (27), 4 x 6 (25), 1 other shapes
+     - 13480
    * - V7
      - 0.032 x 0.032
      - 0.078 x 0.078
-     - 21 x 7 (5030)
-     - 5030
+     - 21 x 7 (6902)
+     - 6902
    * - V8
      - 0.04 x 0.04
      - 0.114 x 0.114
-     - 14 x 14 (5406)
-     - 5406
+     - 14 x 14 (7420)
+     - 7420
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -845,7 +845,7 @@ The grid has no rings.
      - 3.92
      - 106
      - 106
-     - 260.82
+     - 354.24
    * - M9
      - VSS
      - pin
@@ -856,9 +856,9 @@ The grid has no rings.
      - 8.92
      - 106
      - 106
-     - 260.82
+     - 354.24
 
-Besides these, 526 pin shapes narrower than 0.05 um stand where straps meet the die edge.
+Besides these, 564 pin shapes narrower than 0.05 um stand where straps meet the die edge.
 
 .. list-table:: Supply pins of the macros
    :header-rows: 1
@@ -921,14 +921,14 @@ A macro pin's first centre line is measured from the macro's own origin.
      - First centre (um)
      - Pad (um)
    * - VDD
-     - 105
-     - 21 x 5
+     - 147
+     - 21 x 7
      - 50
      - (20, 20)
      - 16
    * - VSS
-     - 105
-     - 21 x 5
+     - 147
+     - 21 x 7
      - 50
      - (45, 45)
      - 16
@@ -942,15 +942,15 @@ A macro pin's first centre line is measured from the macro's own origin.
      - On a wire of the net
      - At the bump feed points
    * - VDD
-     - 420
+     - 588
      - M9
-     - 420
-     - 420 of 420
+     - 588
+     - 588 of 588
    * - VSS
-     - 420
+     - 588
      - M9
-     - 420
-     - 420 of 420
+     - 588
+     - 588 of 588
 
 IR budget and planned power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
