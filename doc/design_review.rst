@@ -137,7 +137,7 @@ fault. The pipeline model with the new rule found no error.
        allowed no empty height. Release 2.0: bus channels of 30 um and two
        outer bands give 3.00:1 within a die of 380,000 um2, as the floorplan
        document derives.
-     - layout check: 4.07:1 in release 1.0; RUN_R14
+     - layout check: 4.07:1 in release 1.0; 3.00:1 on top run 010 (sign-off run 004)
    * - R15
      - With a typical-only bank view, a tile register clocked 235 ps after
        its bank fails hold on all 8,192 read bits, and one clocked before
@@ -149,7 +149,7 @@ fault. The pipeline model with the new rule found no error.
      - flat timing (flat run 002): 5.3 to 122.0 ps at SS and -20.9 to
        87.2 ps at FF, so 1 bank at SS and 11 at FF were outside the window;
        release 1.0: 24.0 to 118.9 ps, all 32 banks inside (sign-off run
-       003); RUN_R15
+       003); release 2.0: 31.4 to 124.7 ps, all 32 banks inside (flat timing of top run 010, sign-off run 004)
    * - S1
      - An insert with all 64 candidate slots full probes its victim K1,
        which is still in the table, so the probe hits and returns K1's own
@@ -295,7 +295,7 @@ found to follow from the text. Nothing was run in that reading.
      - medium
      - "Scan" names the chain of each, one flop longer; both reset to 0, and
        both resets must follow a shift.
-     - scan shift of the ECO database in sign-off run 003; RUN_E7
+     - scan shift of the ECO database in sign-off run 003, and of top run 010 in sign-off run 004 (the ``aclk`` chain of 311 flops)
    * - E8
      - The specification said the log's contents were dropped but not that
        the location reads 0 after a log clear with no new slot.
@@ -337,7 +337,7 @@ are what it found. Nothing was run in that reading but small calculations.
      - high
      - The sources are written again by ``scripts/ir_estimate.tcl`` on the
        2.0 floorplan, 147 bumps and 588 points of each net.
-     - RUN_F1
+     - sign-off ``ir`` on top run 010 passed from the 588 points of each net, and the grid report found every point on an M9 strap of its net (sign-off run 004); the IR map at 1.25 times on the 2.0 top has not yet run
    * - F2
      - The bus channels lengthen each bank feed by about 15 um, which would
        bring the south banks' clocks 7 to 10 ps later and leave their
@@ -347,14 +347,14 @@ are what it found. Nothing was run in that reading but small calculations.
      - A ``BUFx4f`` stands ahead of every tile's leaf buffer, after the bank
        feeds branch off, so that each tile is clocked about 11 ps later at FF
        and 20 ps at SS.
-     - RUN_F2
+     - flat timing of top run 010: every bank's earliest read register 31.4 to 124.7 ps after it (sign-off run 004)
    * - F3
      - :doc:`integration` still gave release 1.0's outline, pin regions and
        bump table, so a package built from it would miss 42 bumps of each
        net.
      - medium
      - The integration notes give the 2.0 outline, pin regions and bumps.
-     - RUN_F3
+     - the integration notes' outline, pin regions and bump table against the LEF and the grid report of top run 010
    * - F4
      - The floorplan document both kept logic out of the outer bands and let
        cells use them beside the bank clock pins, and no blockage keeps
@@ -363,7 +363,7 @@ are what it found. Nothing was run in that reading but small calculations.
      - One rule in both sections: the bands take taps and fill, and no
        logic. The layout check fails on any other cell there, on the placed
        top in CI and on the final top.
-     - RUN_F4
+     - layout check on the placed top in CI and on top run 010's final database (sign-off run 004): both bands hold no logic
    * - F5
      - The outline table put the clock trunk in the bus channel's repeater
        lane, while the trunk, tree and feed buffers stand 2 um from the tile
@@ -372,7 +372,7 @@ are what it found. Nothing was run in that reading but small calculations.
      - The document says where the trunk stands. It stays 2 um from the
        tile edge, as in release 1.0, since its branches reach the tiles'
        corners.
-     - RUN_F5
+     - the floorplan document, section "Clock trees"
    * - F6
      - Beside tile 0 the west column holds 1,452 um2 of the 2,065 um2 of
        logic, so the logic spans about 172 um, and the engine's far
@@ -380,18 +380,18 @@ are what it found. Nothing was run in that reading but small calculations.
        had 8.8 ps of flat setup.
      - low
      - The document states the span. No placement region was added.
-     - RUN_F6
+     - flat timing of top run 010: setup +9.7 ps, hold +6.7 ps (sign-off run 004)
    * - F7
      - The outline section counted 119 pins on the south edge (54%), where
        it carries 127 (58%), and ``flow/top/config.mk`` gave release 1.0's
        west column figures.
      - low
      - Both corrected.
-     - RUN_F7
+     - the outline section and ``flow/top/config.mk``; the layout check's pin regions on top run 010
    * - F8
      - The pending list, the README and "Differences from the plan" still
        gave the 4.07:1 ratio, and the IR budget 5.4 mA a bump.
      - low
      - The pending row is gone and the texts give the 2.0 figures. R14 is
        closed by the 2.0 outline.
-     - RUN_F8
+     - ``signoff/pending`` holds no row, and the README and "Differences from the plan" give the 2.0 figures

@@ -425,7 +425,7 @@ The core is built from columns and bands, each sized by what it holds:
    * - Bus channels
      - 2 x 30 um
      - the bank nets between a bank row and the tile row, the clock trunk
-       and a repeater lane
+       2 um from the tile row, and a repeater lane
      - the horizontal tracks that the bank nets turn into
    * - Tile row
      - 60.48 um
@@ -1184,7 +1184,9 @@ After it, the post-tree hook adds:
 * a trunk from the ``clk`` port along the north bus channel, with a repeater
   every 130 um, to a root at the middle of the tile row, and a mirrored tree of
   three levels from the root to the eight tile clock pins. All buffers are
-  ``BUFx16f`` in the north bus channel, so the branches are mirror images,
+  ``BUFx16f`` 2 um above the tile row, inside the strip that the bank nets
+  cross rather than in the channel's repeater lane, because the branches
+  end at the tiles' corners. The branches are mirror images,
   except tile 0's leaf buffer, which stands beside the tile's clock pin on
   its west edge. Reached from the bus channel, that pin's wire ran 38 um down
   among the west column's cells and read 72.0 ps of slew at SS in release

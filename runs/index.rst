@@ -349,3 +349,33 @@ something.
      - not routed
      - 376,477 die
      - top-009-outline-3to1
+   * - top run 010, make signoff (sign-off run 004)
+     - top 2.0
+     - ``make signoff`` from empty at ``5fe691f``, to GDS; sign-off FAIL on the key registers' port skew at FF (47.93 ps against 45.45 ps); flat timing, scan, layout (13 of 13) and tile clock pins passed; logs lost with the machine
+     - +26.7 (final report); flat +9.7
+     - 0
+     - +10.2 (FF, final report); flat +6.7
+     - 0
+     - 0 (router)
+     - 376,477 die
+     - top-010-011-release-2.0
+   * - tile 006, make signoff (sign-off run 005)
+     - tile
+     - rebuilt from empty at ``5fa4981``, SIGNOFF PASS (26 checks), ``runs/signoff.csv`` unchanged
+     - +4.1 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 (judged)
+     - 7,250 die
+     - top-010-011-release-2.0
+   * - release 2.0, tile
+     - tile
+     - ``signoff run --release`` on tile run 006 of sign-off run 005 from ``49adf69``: SIGNOFF PASS (28 checks, record 19 of 19)
+     - +4.1 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 (judged)
+     - 7,250 die
+     - release-2.0
