@@ -56,7 +56,15 @@ machine that replaced run 010's. Its synthesis gave 11,258 cells
 and 010 to the last digit: -27.9 ps and -437 ps TNS at placement, +34.9 ps
 and -7.8 ps after the tree, +43.0 ps and +6.1 ps at global route, and
 1,459,937 um of wire. The detailed router's first pass again left 25,692
-violations. It ran far slower on this machine: its first two passes took
-more than 2.5 hours, where run 010's whole route took 7,664 s. The route had
-not ended when this record was written, so the routed ECO, the final stage
-and sign-off of run 011 are still to come.
+violations, and its passes left 25,692, 1,600, 1,065, 33, 8, 8 and 0, with
+1,401,599 um of wire. It ran far slower on this machine, 4 h 6 min against
+run 010's 7,664 s. The routed ECO then passed in 711 s, as on the copy of
+run 010::
+
+   Routed ECO:   setup WNS SS     17.1 ps, FF    264.3 ps, 0 endpoints failing
+   Routed ECO:   hold  WNS SS      3.6 ps, FF      9.9 ps, 0 endpoints failing
+   Routed ECO: PASS, hold WNS -3.9 to 3.6 ps, setup WNS 15.6 to 17.1 ps, slew violations 3 to 0, clock pins over the limit 0 to 0, 0 clock repeaters, 43 cells added, 2 resized, 209 nets routed in 507 s, 0 violations, 711 s in all
+
+The worst hold at SS is ``lk_key[845]``'s scan input (+3.6 ps), then
+``lk_key[933]``'s (+5.5 ps). The final stage, the top's sign-off and the
+project's checks on run 011 did not fit in the session that built it.

@@ -33,9 +33,10 @@ as tall within 376,477 um2. It is not signed off yet.
   (`runs/top-010-011-release-2.0.rst`).
 - The routed ECO now delays the key registers' clock by two buffers
   (`5fa4981`). Top run 011 builds that flow in sign-off run 005. It equals
-  run 010 to global route, and its detailed route, the ECO, its sign-off,
-  the IR map and the top's release run were still to come when this
-  README was written.
+  run 010 to global route and through detailed routing, and its routed ECO
+  passed with +17.1 ps of setup at SS and +9.9 ps of hold at FF in the
+  flow's timing. Its final stage, its sign-off, the IR map and the top's
+  release run were still to come when this README was written.
 
 ## Targets
 
@@ -82,8 +83,8 @@ both levels are in `runs/signoff.csv`; the 2.0 top has none recorded yet.
 Each item that a check measures goes to `signoff/pending` once a sign-off
 run of that build has shown it. The list holds no row now.
 
-- The top of release 2.0 is not signed off. Run 011's detailed route, routed
-  ECO, final stage and sign-off, the project's checks on it (scan shift,
+- The top of release 2.0 is not signed off. Run 011's final stage and
+  sign-off, the project's checks on it (scan shift,
   layout, tile clock pins, flat timing, IR map, views, grid report) and the
   top's `--release` run remain to be made, from the build of sign-off run
   005.
@@ -91,7 +92,7 @@ run of that build has shown it. The list holds no row now.
   and its databases were lost with its machine, so no top figure of release
   2.0 is recorded in `runs/signoff.csv` yet.
 - The key clock delay leaves the flow's hold at SS on `lk_key[845]`'s scan
-  input at +3.6 ps (measured on a copy of run 010), short of the flow's
+  input at +3.6 ps (routed ECO of run 011), short of the flow's
   10 ps margin. Sign-off's own hold figure there has not been read.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
