@@ -376,9 +376,12 @@ module emt_tb;
                      total.occupancy, total.error));
     if (watching && from >= watch_from && flight[at].key == watch_key) begin
       watch_checked++;
-      if (!res_hit || res_action != watch_action)
+      if (watch_hit && (!res_hit || res_action != watch_action))
         fail($sformatf("key %026x of cycle %0d: hit %0d action %04x, expected hit with the first copy's action %04x",
                        flight[at].key, from, res_hit, res_action, watch_action));
+      if (!watch_hit && (res_hit || res_occupancy != watch_occupancy))
+        fail($sformatf("key %026x of cycle %0d: hit %0d occupancy %0d, expected a miss with occupancy %0d",
+                       flight[at].key, from, res_hit, res_occupancy, watch_occupancy));
     end
     if (flight[at].drain) begin
       drain_checked++;
@@ -518,6 +521,9 @@ module emt_tb;
   // Shared state
   localparam int AXI_WAIT = 64;
 
+  // Shortest probe: request hops, tile pipeline and response hops, no idle wait
+  localparam int PROBE_CYCLES = 8 + 7 + 8;
+
   int        write_accept_cycle;
   int        write_offer_cycle;
   int        read_accept_cycle;
@@ -528,6 +534,7 @@ module emt_tb;
   int        moves_done;
   int        expect_result;
   int        expect_moves;
+  int        status_moves;
   bit [31:0] expect_fails;
   int        command_start;
   int        command_code;
@@ -535,30 +542,60 @@ module emt_tb;
   insert_t   last_insert;
 
   // AXI rules before each aclk edge
-  // Both resets reach the slave through an aclk register, so the readies
-  // are judged against the resets as the aclk edge before sampled them.
+  // The checks run a quarter cycle after the falling edge of clk, so they
+  // see what the coming aclk edge samples. The readies are low at an edge
+  // that samples a reset low and at the edge after it. A response waits
+  // until it is taken, except that an AXI reset drops it at the first edge
+  // that samples aresetn low.
   bit reset_sampled;
   bit reset_before;
+  bit axi_reset_sampled;
+  bit axi_reset_before;
+  bit bvalid_before;
+  bit bready_before;
+  bit rvalid_before;
+  bit rready_before;
 
   initial begin
     reset_sampled = 1'b1;
+    axi_reset_sampled = 1'b1;
     forever begin
       @(negedge clk);
       while (aclk !== 1'b0) @(negedge clk);
       #(quarter_ns);
       reset_before = reset_sampled;
       reset_sampled = !rst_n || !aresetn;
-      if (!judging) continue;
-      if (trace_axi)
-        $display("trace: cycle %0d aw %0d/%0d %03x w %0d/%0d %08x %x b %0d/%0d %0d ar %0d/%0d %03x r %0d/%0d %08x %0d",
-                 cycle, axi_awvalid, axi_awready, axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_wstrb, axi_bvalid,
-                 axi_bready, axi_bresp, axi_arvalid, axi_arready, axi_araddr, axi_rvalid, axi_rready, axi_rdata, axi_rresp);
-      if (!axi_bvalid && axi_bresp != 0) fail("axi_bresp not 0 while axi_bvalid is low");
-      if (!axi_rvalid && (axi_rresp != 0 || axi_rdata != 0)) fail("axi_rresp or axi_rdata not 0 while axi_rvalid is low");
-      if (reset_before && (axi_awready || axi_wready || axi_arready))
-        fail($sformatf("a ready is high after an aclk edge that sampled a reset low (rst_n %0d aresetn %0d now)", rst_n,
-                       aresetn));
-      if (axi_awready !== axi_wready) fail("axi_awready and axi_wready differ");
+      axi_reset_before = axi_reset_sampled;
+      axi_reset_sampled = !aresetn;
+      if (judging) begin
+        if (trace_axi)
+          $display("trace: cycle %0d aw %0d/%0d %03x w %0d/%0d %08x %x b %0d/%0d %0d ar %0d/%0d %03x r %0d/%0d %08x %0d",
+                   cycle, axi_awvalid, axi_awready, axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_wstrb, axi_bvalid,
+                   axi_bready, axi_bresp, axi_arvalid, axi_arready, axi_araddr, axi_rvalid, axi_rready, axi_rdata,
+                   axi_rresp);
+        if (!axi_bvalid && axi_bresp != 0) fail("axi_bresp not 0 while axi_bvalid is low");
+        if (!axi_rvalid && (axi_rresp != 0 || axi_rdata != 0)) fail("axi_rresp or axi_rdata not 0 while axi_rvalid is low");
+        if (reset_sampled && (axi_awready || axi_wready || axi_arready))
+          fail($sformatf("a ready is high at an aclk edge that samples a reset low (rst_n %0d aresetn %0d, awready %0d wready %0d arready %0d)",
+                         rst_n, aresetn, axi_awready, axi_wready, axi_arready));
+        if (reset_before && (axi_awready || axi_wready || axi_arready))
+          fail($sformatf("a ready is high after an aclk edge that sampled a reset low (rst_n %0d aresetn %0d now)", rst_n,
+                         aresetn));
+        if (axi_awready !== axi_wready) fail("axi_awready and axi_wready differ");
+
+        // Responses across an AXI reset
+        if (axi_reset_before && (axi_bvalid || axi_rvalid))
+          fail($sformatf("axi_bvalid %0d axi_rvalid %0d after an aclk edge that sampled aresetn low, expected both low",
+                         axi_bvalid, axi_rvalid));
+        if (!axi_reset_before && bvalid_before && !bready_before && !axi_bvalid)
+          fail("axi_bvalid fell before axi_bready was high");
+        if (!axi_reset_before && rvalid_before && !rready_before && !axi_rvalid)
+          fail("axi_rvalid fell before axi_rready was high");
+      end
+      bvalid_before = axi_bvalid;
+      bready_before = axi_bready;
+      rvalid_before = axi_rvalid;
+      rready_before = axi_rready;
     end
   end
 
@@ -577,9 +614,12 @@ module emt_tb;
   bit          displaced [32][2];
   int          displacements;
   bit [255:0]  table_before [32][256];
+  bit [255:0]  table_saved [32][256];
   bit          watching;
   bit [103:0]  watch_key;
+  bit          watch_hit;
   bit [14:0]   watch_action;
+  int          watch_occupancy;
   int          watch_from;
   int          watch_checked;
 
@@ -815,13 +855,14 @@ module emt_tb;
       if (data != value) fail($sformatf("%s: 0x%03x reads %08x, expected %08x", what, addr, data, value));
     endtask
 
-    // Check busy, ready and a result (-1 for any)
-    task automatic expect_status(bit busy, int result, string what);
+    // Check busy, ready, a result and the moves (-1 for any)
+    task automatic expect_status(bit busy, int result, string what, input int moves = -1);
       bit [31:0] status;
       reg_read(REG_STATUS, status);
       if (status[0] != busy || !status[1] || (result >= 0 && status_result(status) != result) ||
-          status[31:12] != 0 || status[3:2] != 0)
-        fail($sformatf("%s: STATUS %08x, expected busy %0d, engine ready and result %0d", what, status, busy, result));
+          (moves >= 0 && int'(status[11:8]) != moves) || status[31:12] != 0 || status[3:2] != 0)
+        fail($sformatf("%s: STATUS %08x, expected busy %0d, engine ready and result %0d%s", what, status, busy, result,
+                       moves >= 0 ? $sformatf(" with %0d moves", moves) : ""));
     endtask
 
     task automatic expect_write_error(bit [11:0] addr, bit [31:0] data, string what, input bit now = 1'b0);
@@ -996,19 +1037,25 @@ module emt_tb;
         fail($sformatf("the expected table gives result %0d for an update of %026x", expect_result, key));
     endtask
 
-    // Start an insert with its CTRL write taken at a planned aclk edge
-    task automatic start_at_edge(bit [103:0] key, bit [14:0] action, int edge_at);
+    // Start an insert, or a delete, with its CTRL write offered to a planned
+    // aclk edge; the slave takes it at the aclk edge after
+    task automatic start_at_edge(bit [103:0] key, bit [14:0] action, int edge_at, input int code = CMD_INSERT);
       bit [1:0] resp;
       while (cycle < edge_at) to_aclk_edge();
-      last_insert = mirror::insert_key(key, action);
-      expect_result = last_insert.result;
-      expect_moves = last_insert.moves;
+      if (code == CMD_INSERT) begin
+        last_insert = mirror::insert_key(key, action);
+        expect_result = last_insert.result;
+        expect_moves = last_insert.moves;
+      end else begin
+        expect_result = mirror::delete_key(key);
+        expect_moves = -1;
+      end
       volatile_key = key;
       volatile_action = action;
       drain_active = 1'b1;
-      command_code = CMD_INSERT;
-      axi_write(REG_CTRL, CMD_INSERT, 4'hF, resp, 1'b1);
-      if (resp != 2'b00) fail($sformatf("start of an insert answered %0d, expected OKAY", resp));
+      command_code = code;
+      axi_write(REG_CTRL, 32'(code), 4'hF, resp, 1'b1);
+      if (resp != 2'b00) fail($sformatf("start of command %0d answered %0d, expected OKAY", code, resp));
       if (write_accept_cycle - edge_at > 4)
         fail($sformatf("CTRL write taken at edge %0d, %0d cycles after the planned edge", write_accept_cycle,
                        write_accept_cycle - edge_at));
@@ -1086,10 +1133,13 @@ module emt_tb;
       if (!status[1]) fail($sformatf("%s: engine not ready after the command", what));
       if (expect_moves >= 0 && int'(status[11:8]) != expect_moves)
         fail($sformatf("%s: %0d moves, expected %0d", what, status[11:8], expect_moves));
+      if (expect_moves < 0 && int'(status[11:8]) != status_moves)
+        fail($sformatf("%s: STATUS moves %0d, expected %0d, those of the last insert", what, status[11:8], status_moves));
+      if (command_code == CMD_INSERT) status_moves = expect_moves;
       if (expect_moves > 0) moves_done += expect_moves;
       reg_read(REG_CYCLES, data);
-      if (data[31:16] != 0 || data == 0 || int'(data) > span)
-        fail($sformatf("%s: CYCLES reads %0d, expected 1 to %0d", what, data, span));
+      if (data[31:16] != 0 || int'(data) < PROBE_CYCLES || int'(data) > span)
+        fail($sformatf("%s: CYCLES reads %0d, expected %0d to %0d", what, data, PROBE_CYCLES, span));
       if (expect_result == RES_BIST_PASS || expect_result == RES_BIST_FAIL) begin
         reg_read(REG_BIST_FAIL, data);
         if (data != expect_fails) fail($sformatf("%s: 0x%03x reads %08x, expected %08x", what, REG_BIST_FAIL, data, expect_fails));
@@ -1267,6 +1317,25 @@ module emt_tb;
       reset_release(length);
     endtask
 
+    // Drive rst_n low from a planned edge
+    task automatic reset_at(int edge_at, int length);
+      @(negedge clk);
+      while (cycle < edge_at) @(negedge clk);
+      if (cycle != edge_at) fail($sformatf("core reset planned for edge %0d, which had passed", edge_at));
+      rst_n = 1'b0;
+      reads_watched = 1'b0;
+      note($sformatf("rst_n low from edge %0d", cycle));
+      reset_release(length);
+    endtask
+
+    // Leave every key slot idle from one edge up to another, except one
+    task automatic plan_sparse(int from, int to, int key_at);
+      idle_planned.delete();
+      for (int at = from; at < to; at++) if (at != key_at) idle_planned[at] = 1'b1;
+      planned_to = to;
+      key_mode = KEYS_PLANNED;
+    endtask
+
     // Hold aresetn low for some aclk cycles, and return at the falling edge of
     // clk before the first rising edge of aclk that sees it high
     task automatic axi_reset(int length);
@@ -1278,6 +1347,7 @@ module emt_tb;
       repeat (length) to_aclk_edge();
       aresetn = 1'b1;
       log_known = 1'b0;
+      status_moves = 0;
     endtask
 
     task automatic start_up();
@@ -1803,6 +1873,19 @@ module emt_tb;
 
     // Look a key up eight times and check the action of each result
     task automatic expect_lookups(bit [103:0] key, bit [14:0] action, string what);
+      watch_hit = 1'b1;
+      watch_lookups(key, action, what);
+    endtask
+
+    // Look a key up eight times and check that each misses, with the
+    // occupancy that the expected table gives
+    task automatic expect_absent(bit [103:0] key, string what);
+      watch_hit = 1'b0;
+      watch_occupancy = mirror::image_occupancy(key);
+      watch_lookups(key, '0, what);
+    endtask
+
+    task automatic watch_lookups(bit [103:0] key, bit [14:0] action, string what);
       int saved_mode;
       saved_mode = key_mode;
       watch_key = key;
@@ -2725,6 +2808,8 @@ module emt_tb;
     // Core resets
     task automatic run_core_reset();
       int span;
+      int response_stages [10] = '{7, 7, 7, 7, 7, 7, 5, 5, 3, 1};
+      int response_offsets [10] = '{11, 12, 14, 16, 19, 20, 13, 16, 20, 22};
       bit [31:0] data;
       bit [31:0] status;
       bit [1:0] held_resp;
@@ -2820,7 +2905,7 @@ module emt_tb;
       phase("one-cycle core reset at edge c - 1 of a clear of ERR_LOG, its response held");
       clear_meets_reset(-1);
 
-      phase("two-cycle core reset sampled first at edge c, which takes a clear of ERR_LOG, its response held");
+      phase("two-cycle core reset sampled first at edge c, where a clear of ERR_LOG waits, its response held");
       clear_meets_reset(0);
 
       phase("one-cycle core reset from edge c + 1 of a clear of ERR_LOG, its response held");
@@ -2846,6 +2931,32 @@ module emt_tb;
       wait_ready("clear after a core reset of 60 cycles on an aclk edge");
       expect_status(0, RES_NOT_FOUND, "STATUS after a core reset of 60 cycles with no command");
       key_mode = KEYS_IDLE16;
+
+      phase("transfers offered to the aclk edge that first samples a three-cycle core reset");
+      run_command(CMD_DELETE, mirror::fresh_key(), '0, "delete before the transfers", span);
+      reg_write(REG_KEY0, 32'h5EED_0001);
+      transfer_meets_core_reset(1'b0, REG_KEY0, 32'h5EED_0002, "KEY0 write at a core reset");
+      transfer_meets_core_reset(1'b0, REG_CTRL, CMD_INSERT, "start at a core reset");
+      transfer_meets_core_reset(1'b1, REG_STATUS, 32'h0, "STATUS read at a core reset");
+
+      phase("one-cycle core reset between aclk edges, writes offered to the aclk edge after it");
+      reg_write(REG_ACTION, 32'h0000_1357);
+      write_meets_short_reset(REG_CTRL, CMD_INSERT, "start at aclk edge 1 of a one-cycle core reset");
+      write_meets_short_reset(REG_CTRL, CMD_DELETE, "delete start at aclk edge 1 of a one-cycle core reset");
+      write_meets_short_reset(REG_KEY0, 32'hBAD0_0001, "KEY0 write at aclk edge 1 of a one-cycle core reset");
+      write_meets_short_reset(REG_ACTION, 32'h0000_0246, "ACTION write at aclk edge 1 of a one-cycle core reset");
+
+      phase("one-edge core resets against the response of a delete");
+      key_mode = KEYS_IDLE16;
+      foreach (response_offsets[i])
+        reset_meets_response(response_stages[i], response_offsets[i], i % 3 != 2);
+      key_mode = KEYS_IDLE16;
+
+      phase("moves of an insert with a core reset around its end");
+      moves_meet_reset();
+
+      phase("moves of the last insert kept through a core reset and deletes, cleared by an AXI reset");
+      moves_kept();
     endtask
 
     // Log an error word, then offer a clear of ERR_LOG while rst_n is low.
@@ -2883,15 +2994,16 @@ module emt_tb;
     // Log an error word, offer a clear of ERR_LOG with its response held, and
     // reset the core from edge c + offset, c being the edge that takes the
     // clear without a reset. A reset at c - 1, between aclk edges, is
-    // sampled by no aclk edge, and one sampled first at c still lets c take
-    // the clear, since rst_n reaches the slave through a register. The
-    // response waits until it is taken, and the log is empty after the reset
-    // either way.
+    // sampled by no aclk edge. One sampled first at c holds the readies low
+    // there, and the slave takes the clear at the aclk edge after the first
+    // one that samples rst_n high again. The response waits until it is
+    // taken, and the log is empty after the reset either way.
     task automatic clear_meets_reset(int offset);
       int latency;
       int clear_at;
       int planned;
       int reset_from;
+      int taken_at;
       bit [1:0] resp;
       bit [103:0] key;
       error_word(1, key);
@@ -2907,14 +3019,16 @@ module emt_tb;
       reset_from = cycle;
       if (reset_from != planned) fail($sformatf("core reset from edge %0d, planned for edge %0d", reset_from, planned));
       reset_release((planned - clear_at) % 2 == 0 ? 2 : 1);
+      taken_at = clear_at;
+      if (reset_from <= clear_at && clear_at < reset_end) taken_at = reset_end + (reset_end - clear_at) % 2 + 2;
 
       // Take the held response, then check the edges and the log
       wait fork;
       take_response(resp);
       if (resp != 2'b00) fail($sformatf("clear of ERR_LOG met by a core reset answered %0d, expected OKAY", resp));
-      if (write_accept_cycle != clear_at)
-        fail($sformatf("clear of ERR_LOG taken at edge %0d, expected %0d with the core reset from edge %0d", write_accept_cycle,
-                       clear_at, reset_from));
+      if (write_accept_cycle != taken_at)
+        fail($sformatf("clear of ERR_LOG taken at edge %0d, expected %0d with the core reset from edge %0d to edge %0d",
+                       write_accept_cycle, taken_at, reset_from, reset_end));
       note($sformatf("clear of ERR_LOG taken at edge %0d, core reset from edge %0d to edge %0d", write_accept_cycle,
                      reset_from, reset_end));
       mirror::log_clear();
@@ -2924,52 +3038,406 @@ module emt_tb;
       expect_log("ERR_LOG after the clear of the banks");
     endtask
 
-    // Log an error word, offer a clear of ERR_LOG, and reset the AXI side
-    // from the aclk edge c + offset, c being the edge that takes the clear.
-    // A reset sampled first at c still lets c take the clear. The clear acts
-    // on the log either way; its response is taken at c + 2 only if
-    // axi_bready is high there, and is lost otherwise.
-    task automatic clear_meets_axi_reset(bit [103:0] key, int offset, bit take);
+    // Fill every candidate slot of one group of keys in the stages below the
+    // one given, insert one more key of the group, which lands in that stage,
+    // and delete it with a one-edge core reset at an offset from the edge
+    // that takes the start. The reset moves east along the tiles while the
+    // probe's response moves west, and none of that response may be left
+    // for the command after the clear.
+    task automatic reset_meets_response(int stage, int offset, bit insert_next);
+      int span;
+      int edge_at;
+      int reset_from;
+      bit free;
+      bit [14:0] action;
+      bit [103:0] model;
+      bit [103:0] key;
+      bit [103:0] other;
+      bit [103:0] group [$];
+      bit [255:0] all;
+      string what;
+      what = $sformatf("delete of a key in stage %0d, one-edge core reset %0d edges after the start", stage, offset);
+
+      // Pick a group of keys whose candidate words are all empty
+      do begin
+        model = mirror::random_key();
+        all = mirror::key_indices(model);
+        free = 1'b1;
+        for (int n = 0; n < 32; n++) if (image[n][mirror::index_of(all, n)] != '0) free = 1'b0;
+      end while (!free);
+      mirror::basis_build('1);
+      group.delete();
+      while (group.size() < 8 * stage + 1) begin
+        key = mirror::random_key();
+        if (mirror::basis_solve(key, all) && !used_key.exists(key)) begin
+          used_key[key] = 1'b1;
+          group.push_back(key);
+        end
+      end
+
+      // Fill the stages below, then insert the last key of the group
+      for (int c = 0; c < 8 * stage; c++)
+        image[c / 2][mirror::index_of(all, c / 2)][128 * (c % 2) +: 128] = mirror::make_entry(group[c], random_action());
+      preload_table();
+      key = group[8 * stage];
+      run_command(CMD_INSERT, key, random_action(), $sformatf("insert into stage %0d behind %0d keys of its group", stage,
+                                                              8 * stage), span);
+      if (last_insert.target[13:11] != stage)
+        fail($sformatf("%s: the key went to %s", what, mirror::location_text(last_insert.target)));
+
+      // Start the delete with every key slot idle but one, whose result is due at the reset's edge 0
+      if (!log_known) adopt_log();
+      write_key(key, '0);
+      to_aclk_edge();
+      edge_at = cycle + 2 * LATENCY;
+      reset_from = edge_at + 2 + offset;
+      plan_sparse(edge_at - LATENCY, reset_from + 2, reset_from + 1 - LATENCY);
+      start_at_edge(key, '0, edge_at, CMD_DELETE);
+      if (write_accept_cycle != edge_at + 2)
+        fail($sformatf("%s: start taken at edge %0d, planned for %0d", what, write_accept_cycle, edge_at + 2));
+      reset_at(write_accept_cycle + offset, 1);
+      wait_ready(what);
+      expect_status(0, RES_ABORTED, what);
+
+      // Run the next command on the cleared table
+      if (insert_next) begin
+        other = mirror::fresh_key();
+        action = random_action();
+        run_command(CMD_INSERT, other, action, "insert of a key of another group after the clear", span);
+        expect_lookups(other, action, "lookup of the key inserted after the clear");
+      end else begin
+        run_command(CMD_DELETE, mirror::fresh_key(), '0, "delete of a missing key after the clear", span);
+      end
+      expect_absent(key, "lookup of the key whose delete the reset aborted");
+    endtask
+
+    // Offer a transfer to the aclk edge that first samples a three-edge core
+    // reset. The slave takes it at the aclk edge after the first one that
+    // samples rst_n high again, during the clear that refuses starts and key
+    // writes, so nothing changes.
+    task automatic transfer_meets_core_reset(bit read, bit [11:0] addr, bit [31:0] data, string what);
+      int taken_at;
+      int expected_at;
+      bit [31:0] status_before;
+      bit [31:0] key_before;
+      bit [31:0] value;
+      bit [1:0] resp;
+      reg_read(REG_STATUS, status_before);
+      reg_read(REG_KEY0, key_before);
+
+      // Offer the transfer, and reset the core from the next aclk edge
+      to_aclk_edge();
+      fork
+        if (read) axi_read(addr, value, resp, 1'b1);
+        else axi_write(addr, data, 4'hF, resp, 1'b1);
+      join_none
+      reset_begin(1'b1);
+      expected_at = cycle + 6;
+      reset_release(3);
+      wait fork;
+
+      // Check the edge and the answer
+      taken_at = read ? read_accept_cycle : write_accept_cycle;
+      note($sformatf("%s: taken at edge %0d, the core reset from edge %0d to edge %0d", what, taken_at, reset_end - 3,
+                     reset_end));
+      if (taken_at != expected_at)
+        fail($sformatf("%s: taken at edge %0d, expected %0d, the aclk edge after the first one that samples rst_n high",
+                       what, taken_at, expected_at));
+      if (read && (resp != 2'b00 || value[1:0] != 2'b01))
+        fail($sformatf("%s: answered %0d with %08x, expected OKAY with busy and engine not ready", what, resp, value));
+      if (!read && resp != 2'b10) fail($sformatf("%s: answered %0d, expected SLVERR during the clear", what, resp));
+
+      // Check that nothing changed
+      wait_ready(what);
+      expect_status(0, status_result(status_before), {what, ": STATUS after the clear"}, int'(status_before[11:8]));
+      expect_read(REG_KEY0, key_before, {what, ": KEY0 after the clear"});
+    endtask
+
+    // Offer a write to aclk edge 1 of a one-edge core reset whose edge 0 lies
+    // between aclk edges. engine_ready is low from edge 0, so the slave
+    // refuses the write with SLVERR at whichever edge it takes it.
+    task automatic write_meets_short_reset(bit [11:0] addr, bit [31:0] data, string what);
+      int reset_from;
+      bit [31:0] status_before;
+      bit [31:0] key_before;
+      bit [31:0] action_before;
+      bit [1:0] resp;
+      reg_read(REG_STATUS, status_before);
+      reg_read(REG_KEY0, key_before);
+      reg_read(REG_ACTION, action_before);
+
+      // Offer the write to the aclk edge before edge 0
+      to_aclk_edge();
+      fork
+        axi_write(addr, data, 4'hF, resp, 1'b1);
+      join_none
+      reset_begin(1'b0);
+      reset_from = cycle;
+      reset_release(1);
+      wait fork;
+      note($sformatf("%s: taken at edge %0d of the core reset, answered %0d", what, write_accept_cycle - reset_from,
+                     resp));
+      if (resp != 2'b10) fail($sformatf("%s: answered %0d, expected SLVERR with engine_ready low", what, resp));
+
+      // Check that nothing changed
+      wait_ready(what);
+      expect_status(0, status_result(status_before), {what, ": STATUS after the clear"}, int'(status_before[11:8]));
+      expect_read(REG_KEY0, key_before, {what, ": KEY0 after the clear"});
+      expect_read(REG_ACTION, action_before, {what, ": ACTION after the clear"});
+    endtask
+
+    // Run one insert of four moves again and again from the same start: once
+    // to its end, then with a two-edge core reset whose edge 0 sweeps the
+    // edges around that end. STATUS shows the insert with its four moves, or
+    // the insert aborted with the moves and CYCLES of the insert before it.
+    // Each pass starts from an empty table and victim pointer 0, inserts one
+    // key, loads the same table and starts at the same phase of the idle
+    // slots, so that the insert runs alike in every pass.
+    task automatic moves_meet_reset();
+      int span;
+      int edge_at;
+      int length;
+      int shift;
+      int finished;
+      int aborted;
+      bit [31:0] status;
+      bit [31:0] data;
+      bit [31:0] first_cycles;
+      bit [14:0] first_action;
+      bit [14:0] action;
+      bit [103:0] first;
+      bit [103:0] key;
+      string what;
+      first = mirror::fresh_key();
+      first_action = random_action();
+      action = random_action();
+      length = 0;
+      finished = 0;
+      aborted = 0;
+      key_mode = KEYS_IDLE16;
+      repeat (LATENCY) @(negedge clk);
+      for (int pass = 0; pass <= 11 && (errors == 0 || keep_going); pass++) begin
+        if (pass < 2) begin
+          core_reset(3, 1'b1);
+          wait_ready("clear before an insert of four moves");
+        end
+        key_mode = KEYS_IDLE16;
+        run_command(CMD_INSERT, first, first_action, "insert into the empty table", span);
+        reg_read(REG_CYCLES, first_cycles);
+
+        // Build the table once, and load it again in every later pass
+        if (pass == 0) begin
+          build_insert(4, 0, "insert of four moves", key);
+          for (int n = 0; n < 32; n++)
+            for (int a = 0; a < 256; a++) table_saved[n][a] = image[n][a];
+        end else begin
+          for (int n = 0; n < 32; n++)
+            for (int a = 0; a < 256; a++) image[n][a] = table_saved[n][a];
+          preload_table();
+        end
+
+        // Start at the same phase of the idle slots
+        if (!log_known) adopt_log();
+        write_key(key, action);
+        to_aclk_edge();
+        edge_at = cycle + 2 * LATENCY;
+        while ((edge_at - idle_phase) % 16 >= 2) edge_at += 2;
+        start_at_edge(key, action, edge_at);
+        if (expect_result != RES_INSERTED || expect_moves != 4)
+          fail($sformatf("the expected table gives result %0d with %0d moves, expected 4 moves", expect_result,
+                         expect_moves));
+
+        // Measure the insert in the first pass
+        if (pass == 0) begin
+          finish_command("insert of four moves", span);
+          reg_read(REG_CYCLES, data);
+          length = int'(data[15:0]);
+          continue;
+        end
+
+        // Reset around its end
+        shift = pass - 3;
+        what = $sformatf("insert of four moves taking %0d cycles, core reset from %0d edges after the start", length,
+                         length + shift);
+        reset_at(write_accept_cycle + length + shift, 2);
+        wait_ready(what);
+        reg_read(REG_STATUS, status);
+        reg_read(REG_CYCLES, data);
+        note($sformatf("%s: STATUS %08x, CYCLES %0d", what, status, data));
+        if (status[0] || status[31:12] != 0) fail($sformatf("%s: STATUS %08x after the clear", what, status));
+        if (status_result(status) == RES_INSERTED) begin
+          finished++;
+          status_moves = 4;
+          if (status[11:8] != 4 || data != 32'(length))
+            fail($sformatf("%s: inserted with %0d moves and CYCLES %0d, expected 4 moves and %0d", what, status[11:8],
+                           data, length));
+        end else if (status_result(status) == RES_ABORTED) begin
+          aborted++;
+          if (status[11:8] != 0 || data != first_cycles)
+            fail($sformatf("%s: aborted with %0d moves and CYCLES %0d, expected 0 moves and %0d, those of the insert before",
+                           what, status[11:8], data, first_cycles));
+        end else begin
+          fail($sformatf("%s: result %0d, expected %0d or %0d", what, status_result(status), RES_INSERTED,
+                         RES_ABORTED));
+        end
+      end
+      note($sformatf("insert of four moves: %0d resets after its end, %0d before", finished, aborted));
+      if (finished == 0 || aborted == 0)
+        fail($sformatf("the resets around the end of the insert gave %0d inserted and %0d aborted, expected some of each",
+                       finished, aborted));
+    endtask
+
+    // Keep the moves of the last insert through a core reset and the
+    // deletes after it; an AXI reset clears them with the result and CYCLES
+    task automatic moves_kept();
+      int span;
+      bit [103:0] key;
+      key_mode = KEYS_IDLE16;
+      walk_insert(1, 0, "one-move insert before a core reset", span);
+      core_reset(3, 1'b0);
+      wait_ready("clear after a core reset with no command pending");
+      expect_status(0, RES_INSERTED, "STATUS after a core reset with no command pending", 1);
+      run_command(CMD_DELETE, mirror::fresh_key(), '0, "delete of a missing key after the core reset", span);
+      expect_status(0, RES_NOT_FOUND, "STATUS after a delete that follows a one-move insert", 1);
+      key = mirror::place_entry(13, 8'($urandom), 1);
+      preload_table();
+      run_command(CMD_DELETE, key, '0, "delete of a stored key after the core reset", span);
+      expect_status(0, RES_DELETED, "STATUS after a second delete", 1);
+      axi_reset(2);
+      expect_read(REG_STATUS, 32'h0000_0002, "STATUS after an AXI reset: engine ready, result none and no moves");
+      expect_read(REG_CYCLES, 32'h0, "CYCLES after an AXI reset");
+    endtask
+
+    // Log an error word, take a clear of ERR_LOG at aclk edge c with its
+    // response held, and reset the AXI side from edge c + 2. The clear acts
+    // on the log, and the reset drops its response at c + 2.
+    task automatic clear_meets_axi_reset(bit [103:0] key);
       int latency;
       int clear_at;
-      string fate;
       log_error(key, "delete that logs an error word before an AXI reset");
       latency = write_accept_cycle - write_offer_cycle;
 
-      // Offer the clear, and drive aresetn low for the planned aclk edge
+      // Offer the clear, and drive aresetn low for edge c + 2
       offer_clear();
-      axi_bready = take;
       clear_at = write_offer_cycle + latency;
-      while (cycle < clear_at + offset) to_aclk_edge();
+      while (cycle < clear_at + 2) to_aclk_edge();
       aresetn = 1'b0;
 
-      // Look for the response at the aclk edge after c
-      while (cycle < clear_at + 2) to_aclk_edge();
-      #(quarter_ns);
-      if (take && !(axi_bvalid && axi_bresp == 2'b00))
-        fail($sformatf("no OKAY response to the clear of ERR_LOG at edge %0d (bvalid %0d bresp %0d)", cycle, axi_bvalid,
-                       axi_bresp));
-
-      // Release the reset after two aclk edges, then check the response gone
-      repeat (2) to_aclk_edge();
+      // Release the reset after three aclk edges, then check the response gone
+      repeat (3) to_aclk_edge();
       aresetn = 1'b1;
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
+      status_moves = 0;
       wait fork;
       if (write_accept_cycle != clear_at)
         fail($sformatf("clear of ERR_LOG taken at edge %0d, expected %0d with aresetn low from edge %0d", write_accept_cycle,
-                       clear_at, clear_at + offset));
+                       clear_at, clear_at + 2));
       if (axi_bvalid) fail("the clear's write response survived the AXI reset");
       axi_bready = 1'b1;
-      fate = "lost";
-      if (take) fate = "taken at the next aclk edge";
-      note($sformatf("clear of ERR_LOG taken at edge %0d, aresetn low from edge %0d, response %s", write_accept_cycle,
-                     clear_at + offset, fate));
+      note($sformatf("clear of ERR_LOG taken at edge %0d, aresetn low from edge %0d, response lost", write_accept_cycle,
+                     clear_at + 2));
 
       // Check that the clear acted
       mirror::log_clear();
       log_known = 1'b1;
       expect_log("ERR_LOG after an AXI reset that met a clear");
+    endtask
+
+    // Offer a transfer to the aclk edge that first samples a three-edge AXI
+    // reset, and drop its valids after that edge, as the master's own reset
+    // does. The slave takes nothing there and answers nothing. A read of the
+    // register offered to the first aclk edge that samples aresetn high is
+    // taken at the aclk edge after, and returns the value given.
+    task automatic transfer_meets_axi_reset(bit read, bit [11:0] addr, bit [31:0] data, bit [31:0] after, string what);
+      int start;
+      bit [31:0] value;
+      bit [1:0] resp;
+
+      // Offer the transfer, and reset the AXI side from the next aclk edge
+      to_aclk_edge();
+      if (read) begin
+        axi_arvalid = 1'b1;
+        axi_araddr = addr;
+      end else begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = addr;
+        axi_wvalid = 1'b1;
+        axi_wdata = data;
+        axi_wstrb = 4'hF;
+      end
+      to_aclk_edge();
+      aresetn = 1'b0;
+      note($sformatf("%s: aresetn low from edge %0d", what, cycle));
+      #(quarter_ns);
+      if (axi_awready || axi_wready || axi_arready)
+        fail($sformatf("%s: taken at edge %0d, the first aclk edge that samples aresetn low", what, cycle));
+
+      // Drop the valids, and release the reset after three aclk edges
+      @(negedge clk);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      repeat (3) to_aclk_edge();
+      aresetn = 1'b1;
+      status_moves = 0;
+      if (axi_bvalid || axi_rvalid)
+        fail($sformatf("%s: axi_bvalid %0d axi_rvalid %0d after an AXI reset, expected no response", what, axi_bvalid,
+                       axi_rvalid));
+
+      // Read the register back in the first cycle after the reset
+      start = cycle;
+      axi_read(addr, value, resp, 1'b1);
+      if (read_accept_cycle != start + 2)
+        fail($sformatf("%s: read after the AXI reset taken at edge %0d, expected %0d", what, read_accept_cycle, start + 2));
+      if (resp != 2'b00 || value != after)
+        fail($sformatf("%s: 0x%03x reads %08x (%0d) after the AXI reset, expected %08x", what, addr, value, resp, after));
+    endtask
+
+    // Hold a write response and read data, and reset the AXI side for three
+    // aclk edges. Both responses are dropped at the first edge that samples
+    // aresetn low, and the register file is back at its reset values.
+    task automatic responses_meet_axi_reset();
+      int waited;
+      write_and_hold(REG_KEY0, 32'h0DD0_BEEF);
+
+      // Hold the read data of ID as well
+      axi_rready = 1'b0;
+      to_aclk_edge();
+      axi_arvalid = 1'b1;
+      axi_araddr = REG_ID;
+      waited = 0;
+      #(quarter_ns);
+      while (!axi_arready && waited < AXI_WAIT) begin
+        waited++;
+        to_aclk_edge();
+        #(quarter_ns);
+      end
+      to_aclk_edge();
+      axi_arvalid = 1'b0;
+      #(quarter_ns);
+      if (!axi_bvalid || !axi_rvalid)
+        fail($sformatf("axi_bvalid %0d axi_rvalid %0d before the AXI reset, expected both responses waiting", axi_bvalid,
+                       axi_rvalid));
+
+      // Reset from the next aclk edge, and look after it
+      to_aclk_edge();
+      aresetn = 1'b0;
+      note($sformatf("aresetn low from edge %0d with a write response and read data waiting", cycle));
+      to_aclk_edge();
+      #(quarter_ns);
+      if (axi_bvalid || axi_rvalid)
+        fail($sformatf("axi_bvalid %0d axi_rvalid %0d after the first aclk edge that samples aresetn low, expected both low",
+                       axi_bvalid, axi_rvalid));
+      repeat (2) to_aclk_edge();
+      aresetn = 1'b1;
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      log_known = 1'b0;
+      status_moves = 0;
+
+      // Check the register file
+      expect_read(REG_KEY0, 32'h0, "KEY0 after an AXI reset");
+      expect_read(REG_STATUS, 32'h0000_0002, "STATUS after an AXI reset: engine ready, result none and no moves");
+      expect_read(REG_CYCLES, 32'h0, "CYCLES after an AXI reset");
     endtask
 
     // AXI resets
@@ -3042,14 +3510,24 @@ module emt_tb;
       expect_log("ERR_LOG after a clear in the first cycle after an AXI reset");
       note($sformatf("clear of ERR_LOG taken at edge %0d, the AXI reset ending at edge %0d", write_accept_cycle, start));
 
-      phase("AXI reset sampled first at edge c, which takes a clear of ERR_LOG, response taken at c + 2");
-      clear_meets_axi_reset(key, 0, 1'b1);
-
-      phase("AXI reset sampled first at edge c, which takes a clear of ERR_LOG, response not taken");
-      clear_meets_axi_reset(key, 0, 1'b0);
-
       phase("AXI reset sampled first at edge c + 2 after a clear of ERR_LOG, response held");
-      clear_meets_axi_reset(key, 2, 1'b0);
+      clear_meets_axi_reset(key);
+
+      phase("AXI reset sampled first at the edge that would take a clear of ERR_LOG");
+      log_error(key, "delete that logs an error word before an AXI reset");
+      transfer_meets_axi_reset(1'b0, REG_ERR_LOG, 32'h1, mirror::log_word(), "clear of ERR_LOG at an AXI reset");
+      clear_log("ERR_LOG cleared by a write offered again after the AXI reset");
+
+      phase("AXI reset sampled first at the edge that would take a KEY0 write or an ID read");
+      reg_write(REG_KEY0, 32'h7E57_0001);
+      transfer_meets_axi_reset(1'b0, REG_KEY0, 32'h7E57_0002, 32'h0, "KEY0 write at an AXI reset");
+      reg_write(REG_KEY0, 32'h7E57_0003);
+      expect_read(REG_KEY0, 32'h7E57_0003, "KEY0 written again after the AXI reset");
+      transfer_meets_axi_reset(1'b1, REG_ID, 32'h0, ID_VALUE, "ID read at an AXI reset");
+
+      phase("write response and read data waiting at an AXI reset");
+      responses_meet_axi_reset();
+      run_command(CMD_DELETE, mirror::fresh_key(), '0, "delete after an AXI reset that dropped two responses", span);
     endtask
 
     // Read and write one unused address
@@ -3512,6 +3990,7 @@ module emt_tb;
     drain_checked = 0;
     commands_run = 0;
     moves_done = 0;
+    status_moves = 0;
     window_results = 0;
     command_code = 0;
     quiet = 1'b0;
@@ -3533,6 +4012,7 @@ module emt_tb;
       "workload": watchdog_cycles = 12000;
       "bist": watchdog_cycles = 24000;
       "collide": watchdog_cycles = 20000;
+      "core_reset": watchdog_cycles = 56000;
       "axi_reset": watchdog_cycles = 5000;
       "axi": watchdog_cycles = 8000;
       "ecc_sweep": watchdog_cycles = 35000;

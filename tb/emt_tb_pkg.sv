@@ -668,6 +668,21 @@ package emt_tb_pkg;
           end
     endfunction
 
+    // Count the stored candidate slots of a key in the expected table
+    static function int image_occupancy(bit [103:0] key);
+      int count;
+      bit [255:0] all;
+      slot_t info;
+      count = 0;
+      all = key_indices(key);
+      for (int n = 0; n < 32; n++)
+        for (int s = 0; s < 2; s++) begin
+          info = image_slot(n, index_of(all, n), s);
+          if (info.valid) count++;
+        end
+      return count;
+    endfunction
+
     // Count the valid slots of the expected table
     static function int image_entries();
       int count;
