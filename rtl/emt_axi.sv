@@ -62,7 +62,6 @@ module emt_axi
   logic                reset_q;
   logic                core_reset_q;
   logic                engine_busy_q;
-  logic                engine_ready_q;
   logic                done_q;
   logic                done_seen_q;
   logic [31:0]         bist_fail_q;
@@ -89,13 +88,17 @@ module emt_axi
   logic [ACTION_W-1:0] action_q;
 
   // Sample both resets and the core side through plain registers
-  // aclk rises with clk, so rst_n is sampled here directly and the readies fall at the first aclk
-  // edge of a core reset.
+  // The samples of the resets hold the readies low for one more edge after a reset, so that the
+  // first transfer is accepted at the edge after the first one that samples both resets high.
+  // Every reaction to a reset or to engine_ready takes the port or the engine's output itself,
+  // so it comes at the edge that samples the reset: the readies are low there, the register
+  // file and the responses are reset there, and a start there is refused. engine_ready falls
+  // with the engine's reset register, so a core reset sampled at a clk edge between two aclk
+  // edges refuses a start at the next aclk edge.
   always_ff @(posedge aclk) begin
     reset_q <= aresetn;
     core_reset_q <= rst_n;
     engine_busy_q <= engine_busy;
-    engine_ready_q <= engine_ready;
     done_q <= engine_done;
     done_seen_q <= done_q;
   end
@@ -118,7 +121,7 @@ module emt_axi
 
   assign live = reset_q && core_reset_q;
   assign finished = done_q != done_seen_q;
-  assign busy = pending_q || engine_busy_q || !engine_ready_q;
+  assign busy = pending_q || engine_busy_q || !engine_ready;
 
   // Accept a write with both channels together
   logic        write_take;
@@ -134,8 +137,8 @@ module emt_axi
   logic        write_error;
   logic        write_commit;
 
-  assign axi_awready = write_ready_q && live;
-  assign axi_wready = write_ready_q && live;
+  assign axi_awready = write_ready_q && live && aresetn && rst_n;
+  assign axi_wready = write_ready_q && live && aresetn && rst_n;
   assign write_take = axi_awready && axi_awvalid && axi_wvalid;
 
   always_ff @(posedge aclk) begin
@@ -163,7 +166,7 @@ module emt_axi
   assign write_commit = write_take && !write_error;
 
   always_ff @(posedge aclk) begin
-    if (!reset_q) begin
+    if (!aresetn) begin
       bvalid_q <= 1'b0;
       berror_q <= 1'b0;
     end else if (write_take) begin
@@ -180,7 +183,7 @@ module emt_axi
 
   // Write the key and action under their byte strobes
   always_ff @(posedge aclk) begin
-    if (!reset_q) begin
+    if (!aresetn) begin
       key_q <= '0;
       action_q <= '0;
     end else if (write_commit) begin
@@ -198,8 +201,9 @@ module emt_axi
   // A done toggle with nothing pending belongs to a command that an AXI reset orphaned, and is
   // dropped. The engine drops busy at the edge of the toggle, so a new start cannot overtake it.
   // A core reset also clears the toggle, and engine_ready falls first, so the abort comes first.
+  // Only an insert's end copies the moves, which are those of the last insert.
   always_ff @(posedge aclk) begin
-    if (!reset_q) begin
+    if (!aresetn) begin
       start_q <= 1'b0;
       pending_q <= 1'b0;
       result_q <= RESULT_NONE;
@@ -209,13 +213,13 @@ module emt_axi
       start_q <= write_commit && starts;
       if (write_commit && starts) begin
         pending_q <= 1'b1;
-      end else if (pending_q && !engine_ready_q) begin
+      end else if (pending_q && !engine_ready) begin
         pending_q <= 1'b0;
         result_q <= RESULT_ABORTED;
       end else if (pending_q && finished) begin
         pending_q <= 1'b0;
         result_q <= engine_result;
-        moves_q <= engine_moves;
+        if (command_q == CMD_INSERT) moves_q <= engine_moves;
         cycles_q <= engine_cycles;
       end
     end
@@ -228,7 +232,7 @@ module emt_axi
   // Pass a clear of the error log to the engine
   // The engine acts on it in the first clk cycle of the two that it is high.
   always_ff @(posedge aclk) begin
-    if (!reset_q) clear_q <= 1'b0;
+    if (!aresetn) clear_q <= 1'b0;
     else clear_q <= write_commit && clears;
   end
 
@@ -244,7 +248,7 @@ module emt_axi
   logic [31:0] read_value;
   logic        read_error;
 
-  assign axi_arready = read_ready_q && live;
+  assign axi_arready = read_ready_q && live && aresetn && rst_n;
   assign read_take = axi_arready && axi_arvalid;
 
   always_ff @(posedge aclk) begin
@@ -257,7 +261,7 @@ module emt_axi
     case (read_reg_q)
       REG_ID:        read_value = ID_VALUE;
       REG_CTRL:      read_value = '0;
-      REG_STATUS:    read_value = {20'b0, moves_q, result_q, 2'b0, engine_ready_q, busy};
+      REG_STATUS:    read_value = {20'b0, moves_q, result_q, 2'b0, engine_ready, busy};
       REG_CYCLES:    read_value = {16'b0, cycles_q};
       REG_KEY0:      read_value = key_q[31:0];
       REG_KEY1:      read_value = key_q[63:32];
@@ -275,7 +279,7 @@ module emt_axi
   end
 
   always_ff @(posedge aclk) begin
-    if (!reset_q) begin
+    if (!aresetn) begin
       rvalid_q <= 1'b0;
       rerror_q <= 1'b0;
       rdata_q <= '0;

@@ -409,10 +409,12 @@ module emt_engine
     end
   end
 
-  // Keep the moves of the last insert, none after a reset
+  // Keep the moves of the last insert
+  // Like the result and the cycle count, it has no reset: the slave copies it
+  // after an insert only, which sets it first, so a core reset leaves the
+  // last insert's count in STATUS.
   always_ff @(posedge clk) begin
-    if (!rst_n) moves_q <= '0;
-    else if (probe_back && !walk_on && insert_q) moves_q <= found ? level_number(level_q) : 4'd0;
+    if (probe_back && !walk_on && insert_q) moves_q <= found ? level_number(level_q) : 4'd0;
   end
 
   // Take a clear of the log once

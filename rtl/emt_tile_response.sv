@@ -53,6 +53,9 @@ module emt_tile_response
 
   logic                response_clk;
 
+  logic                reset_q;
+  logic                chain_reset_n;
+
   // Hold the probe findings of this stage
   emt_icg u_result_icg (
     .clk(clk),
@@ -68,6 +71,16 @@ module emt_tile_response
     result_word          <= probe_word;
   end
 
+  // Hold the chain's state in reset one edge longer than the tile
+  // The core reset moves east one tile a cycle and the records west one tile
+  // a cycle, so a record that the east tile sent before its own reset reaches
+  // this tile one edge after this tile's reset. Two edges of reset here cover
+  // it, whatever the length of the reset at the port, and at power-up the
+  // east tile's first output before its reset too.
+  always_ff @(posedge clk) reset_q <= reset_n;
+
+  assign chain_reset_n = reset_n && reset_q;
+
   // Wait for the own part and for the record from the east. The east tile
   // keeps its record on the port until it sends the next one, so only the
   // arrival is noted here. Tile 7 has no record to wait for.
@@ -77,7 +90,7 @@ module emt_tile_response
   assign response_load = merge_now || pass_now || write_done;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!chain_reset_n) begin
       own_done     <= 1'b0;
       east_waiting <= 1'b0;
     end else begin
@@ -112,7 +125,7 @@ module emt_tile_response
   );
 
   always_ff @(posedge clk) begin
-    if (!reset_n) mrsp_out_valid <= 1'b0;
+    if (!chain_reset_n) mrsp_out_valid <= 1'b0;
     else mrsp_out_valid <= response_load;
   end
 

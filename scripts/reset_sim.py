@@ -30,10 +30,10 @@ CASES = {
 # Registers whose reset can be removed to show that the check fails. Each edit replaces exactly
 # one line of a copy of the RTL.
 DROPS = {
-    "rvalid": ("rtl/emt_axi.sv", "    if (!reset_q) begin\n      rvalid_q <= 1'b0;",
-               "    if (!reset_q) begin\n      rvalid_q <= rvalid_q;"),
-    "bvalid": ("rtl/emt_axi.sv", "    if (!reset_q) begin\n      bvalid_q <= 1'b0;",
-               "    if (!reset_q) begin\n      bvalid_q <= bvalid_q;"),
+    "rvalid": ("rtl/emt_axi.sv", "    if (!aresetn) begin\n      rvalid_q <= 1'b0;",
+               "    if (!aresetn) begin\n      rvalid_q <= rvalid_q;"),
+    "bvalid": ("rtl/emt_axi.sv", "    if (!aresetn) begin\n      bvalid_q <= 1'b0;",
+               "    if (!aresetn) begin\n      bvalid_q <= bvalid_q;"),
 }
 
 SUMMARY_KEYS = {"case", "cycles", "checked", "unknown", "errors", "results", "expected", "reads", "unknown_bank_reads"}
