@@ -155,14 +155,6 @@ step "reading flow/constraints/emt_top_$mode.sdc"
 set ::clock_tree_built 1
 read_sdc flow/constraints/emt_top_$mode.sdc
 
-# Leave scan_en free in shift mode
-# With SE held at 1, OpenSTA drops the clock gates' rising CLK to GCLK arc and
-# four registers in five lose their clock. Free, it times the shift and the
-# functional paths together at the shift clock, which covers shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Time the whole design
 step "timing setup and hold"
 set figures {}

@@ -19,12 +19,12 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan enable
+# Mode shift leaves scan_en free, with the budget of the broadcast inputs
+# below. Held at 1, it would make the timer drop every clock gate's CLK to
+# GCLK arc, and with it the clock of every register behind a gate.
 if {$mode eq "func"} {
   # Hold scan_en low, as the chip does outside test
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Hold scan_en high while the chains shift
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port groups

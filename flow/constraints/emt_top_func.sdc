@@ -101,12 +101,23 @@ set_output_delay {*}$bus -min 0 $axi_outputs
 # Resets
 # rst_n feeds tile 0, the first register of the reset line along the tile
 # row, the key register and the AXI4-Lite slave, all at the west end, and
-# the outside keeps a fifth of the period. aresetn is timed like the other AXI
-# inputs.
+# the outside keeps a fifth of the period. Both resets also hold the slave's
+# readies low at the aclk edge that samples them low, through gates alone,
+# and a ready must be out 910 ps before that edge. So aresetn keeps 600 ps
+# outside.
 set_input_delay {*}$core -max 180 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$bus -max 910 [get_ports aresetn]
+set_input_delay {*}$bus -max 600 [get_ports aresetn]
 set_input_delay {*}$bus -min 0 [get_ports aresetn]
+
+# Launch rst_n's path to the readies at the aclk edge
+# rst_n changes only within 180 ps after a rising edge of aclk (integration
+# guide, Resets), so a change that an aclk edge samples starts at the clk edge
+# of the aclk edge before, one clk period ahead of the clk edge in between that
+# the timer takes by default.
+set readies [get_ports {axi_awready axi_wready axi_arready}]
+set_multicycle_path -setup -start 2 -from [get_ports rst_n] -to $readies
+set_multicycle_path -hold -start 1 -from [get_ports rst_n] -to $readies
 
 # Scan ports
 # Chains 0 to 7 shift on clk and chain 8 on aclk. The scan outputs come from

@@ -28,8 +28,9 @@ set_timing_derate -early 0.90 -cell_delay $banks
 set_timing_derate -late 1.10 -cell_delay $banks
 
 # Scan enable
-# Hold scan_en high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, with the 3 ns of the other inputs below. Held at 1,
+# it would make the timer drop every clock gate's CLK to GCLK arc, and with it
+# the clock of every register behind a gate.
 
 # Port groups
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
