@@ -219,10 +219,17 @@ Resets
 ------
 
 Both resets are active low and synchronous to their own clocks, so the clock
-must run while a reset is low. One rising edge of the clock with the reset low
-is enough, and the two resets may be applied in either order or alone. The
-core reset reaches tile k k cycles after the port, along a registered line
-beside the tile row.
+must run while a reset is low. The two resets may be applied in either order
+or alone. The core reset reaches tile k k cycles after the port, along a
+registered line beside the tile row.
+
+Both resets also drop the AXI4-Lite slave's readies at the ``aclk`` edge that
+samples them low, through gates alone, and a ready must be settled 910 ps
+before that edge. So you must change ``rst_n`` only within 180 ps after a
+rising edge of ``aclk``, and ``aresetn`` within 600 ps. A core reset then
+covers two ``clk`` edges at least, and one ``aclk`` edge with ``aresetn`` low
+is enough. The block itself also handles ``rst_n`` low for a single ``clk``
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +329,7 @@ so you add the block's insertion delay when you budget the chip-level path.
      -
    * - ``aresetn``
      - ``aclk``
-     - 910 ps, 0
+     - 600 ps, 0
      -
    * - ``scan_en``, ``scan_in[7:0]``
      - ``clk``
@@ -338,10 +345,11 @@ so you add the block's insertion delay when you budget the chip-level path.
      - 910 ps, 0
 
 The key, result and AXI4-Lite budgets are fixed by the specification, and the
-others are the block's own. Because ``rst_n`` feeds tile 0, the reset line,
-the key register and the AXI4-Lite slave, the outside keeps only a fifth of
-the period for it. In the shift
-mode every port has 3,000 ps of the 10 ns cycle on each side.
+others are the block's own. ``rst_n`` feeds tile 0, the reset line, the key
+register and the AXI4-Lite slave, and ``aresetn`` the slave, so both keep
+little of the cycle outside (see "Resets"). In the shift mode every port has
+3,000 ps of the 10 ns cycle on each side, and ``scan_en`` is left free, so
+that the clock gates pass the shift clock and every register is timed.
 
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF
 load. Uncertainty is 27 ps for setup and 10 ps for hold, and 47 ps and 30 ps

@@ -138,14 +138,16 @@ Top-level ports
      - south
      - chains 0 to 7 on ``clk``, chain 8 on ``aclk``
 
-A key taken at a rising edge of ``clk`` (``key_valid`` high) gives its result
-at the 50th rising edge after it. Every ``res_`` field other than
+A key taken at rising edge ``t`` of ``clk`` (``key_valid`` high) has its
+result registered at edge ``t + 49``, so the receiver samples it at edge
+``t + 50``. Every ``res_`` field other than
 ``res_valid`` is 0 in a cycle in which ``res_valid`` is low. There is no flow
 control on either port.
 
 ``aclk`` rises within 20 ps of every second rising edge of ``clk`` at the
 ports. ``rst_n`` and ``aresetn`` are sampled at rising edges of their own
-clocks.
+clocks, and both change only shortly after a rising edge of ``aclk``
+(:doc:`integration`, "Resets").
 
 AXI4-Lite slave
 ---------------
@@ -162,13 +164,15 @@ from the rise of valid until the handshake. ``axi_bresp``, ``axi_rresp`` and ``a
 is low. The responses are OKAY (0) and SLVERR (2). The low two address bits
 are ignored.
 
-No ready is high while ``aresetn`` or ``rst_n`` is low, from the first
-``aclk`` edge that samples it low on: a transfer can still be accepted at that
-edge, since both resets reach the slave through a register. After a reset the
-first transfer is accepted at the ``aclk`` edge after the first one that
-samples both resets high. A response already waiting when the core reset
-starts is kept until it is taken. Two writes are accepted at least three
-``aclk`` edges apart.
+The slave raises a ready one ``aclk`` cycle after it samples the valids, so
+a transfer is accepted at the second ``aclk`` edge that samples them high. No
+ready is high at an ``aclk`` edge that samples ``aresetn`` or ``rst_n`` low. A
+transfer that waits through a core reset alone is accepted at the ``aclk``
+edge after the first one that samples both resets high. A response waiting
+when an AXI reset is first sampled is dropped at that edge, so
+``axi_bvalid`` and ``axi_rvalid`` are low during an AXI reset. A response
+waiting when a core reset starts is kept until it is taken. Two writes are
+accepted at least three ``aclk`` edges apart.
 
 Registers
 ---------
@@ -191,11 +195,16 @@ Registers
    * - 0x008
      - ``STATUS``
      - read
-     - bit 0 busy, bit 1 engine ready, bits 7:4 result, bits 11:8 moves of the last insert
+     - bit 0 busy, bit 1 engine ready, bits 7:4 result, bits 11:8 moves of the last insert.
+       While busy the result is the previous command's, and 8 from the core
+       reset on for a command that the reset aborts. The moves keep their
+       value through every other command, an aborted insert too, and are 0
+       after an insert that ends "full"
    * - 0x00C
      - ``CYCLES``
      - read
-     - bits 15:0 core cycles of the last command, from its hand-over to its result
+     - bits 15:0 core cycles of the last finished command, from its hand-over
+       to its result, modulo 65,536. The count stays while a command runs
    * - 0x010 to 0x01C
      - ``KEY0`` to ``KEY3``
      - read, write
@@ -238,7 +247,7 @@ since.
    * - Code
      - Result
    * - 0
-     - none (no command since the AXI reset)
+     - none (no command has ended since the AXI reset)
    * - 1
      - inserted
    * - 2
@@ -266,8 +275,15 @@ The slave answers SLVERR, and changes nothing, for:
 
 Busy is set from the acceptance of a start to the result, and also while the
 engine is working on a command that the slave no longer tracks, and whenever
-``engine_ready`` is low. The key and action are taken by the engine at the
-hand-over, so software may write the next ones once busy has cleared.
+``engine_ready`` is low. The slave hands an accepted start to the engine at the
+next ``clk`` edge, so an AXI reset after the acceptance never stops the
+command. The key and action are taken by the engine at the hand-over, so
+software may write the next ones once busy has cleared.
+
+An AXI reset sets ``KEY0`` to ``KEY3``, ``ACTION``, ``CYCLES`` and the result
+and moves of ``STATUS`` to 0, the result to none also for a command that a
+core reset aborted, in either order. ``BIST_FAIL`` and ``ERR_LOG`` keep their
+values.
 
 Meeting requests
 ----------------
@@ -328,15 +344,12 @@ Meeting requests
      - OKAY; the log is empty and stays empty
    * - a log clear in the first cycle after an AXI reset alone
      - OKAY; the log, which the AXI reset keeps, is cleared
-   * - a core reset while a log clear crosses to ``clk``, or at its accepting
-       edge
+   * - a core reset while a log clear crosses to ``clk``
      - the log is empty after the reset either way; the response waits until
        it is taken
-   * - an AXI reset while a log clear crosses to ``clk``, or sampled first at
-       its accepting edge
-     - the log clear still acts at ``c + 1``; after a reset sampled at the
-       accepting edge its response is lost unless ``axi_bready`` is high at
-       the next edge
+   * - an AXI reset while a log clear crosses to ``clk``
+     - the log clear still acts at ``c + 1``; a response still waiting is
+       dropped at the first edge that samples the reset
 
 Stage tile ports
 ----------------

@@ -181,8 +181,9 @@ the key was inserted elsewhere. The copy that comes first in candidate order
 action, a probe returns its word, an insert rewrites its action and a delete
 clears it alone, so that the next copy serves the key after the delete.
 
-The result leaves the east edge 50 cycles after the key was taken: an ingress
-register, six cycles in each of the eight tiles and an egress register. The
+A key taken at edge ``t`` has its result in the egress register at edge
+``t + 49``, and the receiver samples it at edge ``t + 50``: the ingress
+register loads at edge ``t``, and each of the eight tiles takes six cycles. The
 port carries one key in every cycle with no stall.
 
 Tile pipeline
@@ -451,12 +452,10 @@ Two writes are accepted at least three ``aclk`` edges apart, so each accepted
 log clear acts on its own. A log clear is taken while busy, during the bank
 clear after a core reset and during BIST alike, and changes nothing but the
 log. A core reset also resets the engine's copy of the request, and the log is
-empty after the reset in any case. Both resets reach the slave through
-registers, so a write can still be accepted at the first ``aclk`` edge that
-samples ``aresetn`` or ``rst_n`` low. A log clear accepted there acts at edge
-``c + 1`` as any other. After an AXI reset its response is held for one
-``aclk`` cycle only and is lost unless ``axi_bready`` is high at the next edge;
-after a core reset it waits until it is taken, as any response does.
+empty after the reset in any case. No write is accepted at an ``aclk`` edge
+that samples ``aresetn`` or ``rst_n`` low. The response of a log clear is
+dropped at the first edge that samples an AXI reset, and waits through a core
+reset until it is taken, as any response does.
 
 The slave samples the log at every ``aclk`` edge, and a read accepted at the
 ``aclk`` edge of ``clk`` edge ``r`` returns the log as it stood after edge
@@ -480,23 +479,35 @@ An eight-move insert, counted from the AXI write of the command to the status:
      - 6
    * - nine probes: 8 request hops, 16 idle wait, 7 pipeline, 8 response hops, 2
      - 9 x 41 = 369
-   * - first write: 8 hops, 16 idle wait, 3
-     - 27
-   * - eight further writes: drain up to 48, idle wait up to 16, 2
-     - 8 x 66 = 528
+   * - first write, at stage 7: 10 to its bank edge, 16 idle wait, 9 back
+     - 35
+   * - eight further writes, each the registered cycle, ``W``, and for the old
+       copy's stage ``a`` ``a + 3`` to its bank edge, 16 idle wait and ``a + 2``
+       back: two moves across more than one stage, six within a stage or to
+       the next
+     - 74 + 60 + 6 x 36 = 350
    * - status back to the AXI domain
      - 6
    * - total
-     - 936, against the limit of 1,000
+     - 766, against the limit of 1,000
 
-The bench measures the figure on the RTL as built (``insert8_cycles``).
+The write rows follow "Maintenance timing" and "Drain". A further write costs
+``W + 2a + 22`` cycles, at most 36 when the old and new copies lie in one stage
+or in neighbouring ones. A walk's victims lie in consecutive banks, so only two
+of its moves can cross more than one stage: the move across the pointer's wrap
+from stage 7 to stage 0 (``a`` = 7, ``b`` = 0, ``W`` = 38, 74 cycles) and the
+last victim's move into the free slot, which then starts in stage 0 or 1 and
+costs at most 60. Without a wrap the last move alone can cross the row, and
+the further writes take at most 74 + 7 x 36 = 326 cycles. The bench measures the figure on the RTL as built
+(``insert8_cycles``).
 
 Clear after reset
 -----------------
 
 After a core reset ends the engine clears every bank: 256 clear operations on
 consecutive cycles, all banks written in parallel. ``engine_ready`` rises once
-the last clear has passed tile 7. Keys presented during the clear are not
+the last clear has passed tile 7, at ``clk`` edge 266 when the first edge that
+samples ``rst_n`` high is edge 0. Keys presented during the clear are not
 serviced in a stage whose bank cycle went to the clear, and otherwise read
 cleared words, so their results have hit, occupancy and error flag 0.
 
@@ -544,8 +555,8 @@ gets it as usual. Every other key in flight at edge 0 is dropped.
 ``res_valid`` is low after edge 7 and after every later edge until the result
 of the first key taken after the reset. The key taken at the first edge that
 samples ``rst_n`` high again gets its result. The AXI4-Lite slave holds
-``axi_awready``, ``axi_wready`` and ``axi_arready`` low while ``rst_n`` is
-low. ``engine_ready`` is low from the first
+``axi_awready``, ``axi_wready`` and ``axi_arready`` low at every ``aclk`` edge
+that samples ``rst_n`` or ``aresetn`` low. ``engine_ready`` is low from the first
 cycle of the reset to the end of the clear that follows, at least 256 cycles,
 so every ``aclk`` edge sees it. A command pending when ``engine_ready`` falls
 ends with result "aborted". The AXI side shows busy while ``engine_ready`` is
@@ -596,3 +607,10 @@ release 1.0's routed top. Release 2.0 carries it in ``rtl/``, with its bench
 cases in ``tb/``, and the RTL is frozen again at the commit that applied it;
 the README's release table names that commit and those of releases 1.0
 and 1.1.
+
+Release 2.1 changes the RTL for three faults at the ports that bench cases
+showed. The tile's response chain holds its state in reset for one edge more
+than the tile, so no record from before a core reset of any length survives
+it. The slave reacts to each reset and to ``engine_ready`` at the ``aclk`` edge
+that samples them, and ``STATUS`` keeps the moves of the last insert through a
+core reset. The README's release table names the commit that froze it.

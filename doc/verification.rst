@@ -37,7 +37,13 @@ In every run the bench checks:
   command moves entries, which is the drain rule seen from the port;
 * after each command, the result, the moves, ``CYCLES``, ``ERR_LOG`` and the
   whole table in the banks against the expected table;
-* the AXI4-Lite handshake rules before every rising edge of ``aclk``;
+* the AXI4-Lite handshake rules before every rising edge of ``aclk``, with
+  no ready high at an edge that samples ``rst_n`` or ``aresetn`` low or at
+  the edge after it, and ``axi_bvalid`` and ``axi_rvalid`` low after an edge
+  that samples ``aresetn`` low (AXI4, A3.1.2);
+* after every command, that ``STATUS`` shows the moves of the last insert,
+  through core resets, aborts, deletes and BIST, and that ``CYCLES`` is at
+  least one probe's 23 cycles;
 * that each tile reads its four banks at a key's candidate words in the
   key's own slot, and reads them in an idle slot only for a probe. Every tile
   must run each probe of an insert or delete once and in order, at the
@@ -127,11 +133,16 @@ with the bench group only.
        resets on and between ``aclk`` edges, a three-cycle reset between and a
        60-cycle reset on ``aclk`` edges with keys at full rate in a loaded
        table, starts and key writes during the clear, the victim pointer back
-       at 0
+       at 0; transfers offered to the first edge of a reset and to ``aclk``
+       edge 1 of a one-edge reset between ``aclk`` edges; ten one-edge resets
+       during a delete of a key in stage 7, 5, 3 or 1, each followed by a
+       command on the cleared table; an insert with four moves reset at each
+       of eleven edges around its end
      - R4, R5, R9, S3
    * - ``axi_reset``
      - AXI resets in mid-command and with the engine idle, a start in the
-       first cycle after the reset
+       first cycle after the reset, transfers offered to the first edge that
+       samples the reset, responses waiting at it
      - R8
    * - ``axi``
      - the register map, unused and read-only addresses, byte strobes, a
@@ -473,9 +484,7 @@ Project scripts
        the top's parasitics and each copy's, and times func and shift at SS and
        FF in one OpenSTA session each; reports setup and hold, the worst paths
        across the tile boundary, the worst hold inside a tile, and the 10 to
-       200 ps window between bank and tile read-register clocks (R15). In
-       shift mode ``scan_en`` is left free, because with the clock gates'
-       ``SE`` held at 1 OpenSTA drops their clock arcs.
+       200 ps window between bank and tile read-register clocks (R15)
      - see the run records; fails as it should without parasitics or with a
        file that is not SPEF
    * - Layout check
