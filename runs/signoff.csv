@@ -2,20 +2,20 @@ name,figure,value
 emt_tile,bench_bist_cycles,2592
 emt_tile,bench_insert8_cycles,570
 emt_tile,bench_lookups_per_cycle,1
-emt_tile,bench_peak_end_ns,4636.8
-emt_tile,bench_peak_start_ns,834.9
-emt_tile,cell_area_um2,4092.94
+emt_tile,bench_peak_end_ns,4647.7
+emt_tile,bench_peak_start_ns,829.5
+emt_tile,cell_area_um2,4123.49
 emt_tile,core_area_um2,6677.06
 emt_tile,die_area_um2,7250.34
 emt_tile,excepted_endpoints,0
-emt_tile,exceptions,2
-emt_tile,hold_slack_ns,0.008804
+emt_tile,exceptions,1
+emt_tile,hold_slack_ns,0.009455
 emt_tile,period_ns,0.909
-emt_tile,power_mw,18.2818
-emt_tile,setup_slack_ns,0.004062
-emt_tile,synth_cells,22458
-emt_tile,timed_endpoints,19970
-emt_tile,wire_length_um,260349
+emt_tile,power_mw,18.3203
+emt_tile,setup_slack_ns,0.005322
+emt_tile,synth_cells,22735
+emt_tile,timed_endpoints,24348
+emt_tile,wire_length_um,263897
 emt_top,bench_bist_cycles,2592
 emt_top,bench_insert8_cycles,570
 emt_top,bench_lookups_per_cycle,1

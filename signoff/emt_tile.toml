@@ -91,6 +91,13 @@ name = "rst_n"
 input_ns = [0.020, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 
+# scan enable, broadcast from the top, free in mode shift
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.020, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+
 # bank address, enables and write data, over the top's wire
 [[timing.port]]
 name = "bank*_addr*"
