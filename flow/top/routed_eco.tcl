@@ -10,7 +10,7 @@ proc setting {name default} {
 set input [file join $::env(RESULTS_DIR) [setting EMT_ECO_INPUT 5_3_fillcell.odb]]
 set output [file join $::env(RESULTS_DIR) [setting EMT_ECO_OUTPUT 5_route.odb]]
 set sdc [setting EMT_ECO_SDC [setting EMT_TOP_SDC $::env(SDC_FILE)]]
-set hold_margin [setting EMT_ECO_HOLD_MARGIN 10]
+set hold_margin [setting EMT_ECO_HOLD_MARGIN 15]
 set setup_margin [setting EMT_ECO_SETUP_MARGIN 20]
 set slew_margin [setting EMT_ECO_SLEW_MARGIN 5]
 set clock_slew_limit [setting EMT_ECO_CLOCK_SLEW 60]
@@ -88,12 +88,15 @@ extract_wires $block $spef
 
 # Read the functional constraints on the built trees
 # The SDC measures the clock arrival for its port budgets as it is read, so
-# it follows the extraction. They are read as the flow's, with its margins on
-# the key inputs' hold and on the clk/aclk crossing, so the hold slack shown
-# here is the margin lower than sign-off's. Less that margin, this session's
-# extraction on top run 007 read the key inputs' hold at FF as -4.8 ps, where
-# sign-off read -5.0 ps on the same routed database of run 006.
+# it follows the extraction. They are read as sign-off reads them, without
+# the flow's margins on the key inputs' hold and on the clk/aclk crossing,
+# which stand in for the clock wires before routing. With those margins and
+# the ECO's own, hold repair put 126 to 196 ps of delay cells on the crossing
+# and on the reset line's first register in top run 012, which cost 35 ps of
+# setup at SS. This session's extraction on top run 007 read the key inputs'
+# hold at FF as -4.8 ps, where sign-off read -5.0 ps on the same database.
 set ::clock_tree_built 1
+unset -nocomplain ::env(EMT_TOP_FLOW)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
