@@ -275,13 +275,13 @@ tied low.
    * - Chain
      - Clock
      - Path
-     - Flops in top run 008
+     - Flops in top run 012
    * - 0 to 7
      - ``clk``
      - ``scan_in[i]``, chain i of tiles 0 to 7 in order, then the top's
        ``clk`` flops: a band of the egress register, a share of the reset
        line and a band of the west column, ``scan_out[i]``
-     - 4,759, 4,768, 4,767, 4,768, 4,760, 4,767, 4,767 and 4,768
+     - 4,759, 4,768, 4,767, 4,769, 4,768, 4,767, 4,767 and 4,768
    * - 8
      - ``aclk``
      - ``scan_in[8]``, the top's ``aclk`` flops, ``scan_out[8]``

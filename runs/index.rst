@@ -379,3 +379,23 @@ something.
      - 0 (judged)
      - 7,250 die
      - release-2.0
+   * - tile run 007
+     - tile 2.1
+     - to GDS from the repaired RTL (``cdc855e``); sign-off with mode shift timed through the clock gates; ``signoff run --release``: SIGNOFF PASS (28 checks)
+     - +5.3 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0 (judged)
+     - 7,250 die
+     - release-2.1
+   * - top run 012
+     - top 2.1
+     - to GDS on tile run 007's views (``10b81bc``), two routed ECOs; sign-off FAIL on setup at SS (-29.7 ps, the slave's key writes behind the reset line's first register) and the egress registers' port skew (56.1 ps at SS)
+     - -29.7 (sign-off); flat -29.7
+     - -1,129.7
+     - +11.9 (final report); flat -12.2
+     - 0
+     - 0 (router)
+     - 376,477 die
+     - release-2.1

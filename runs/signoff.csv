@@ -19,20 +19,21 @@ emt_tile,wire_length_um,263897
 emt_top,bench_bist_cycles,2592
 emt_top,bench_insert8_cycles,570
 emt_top,bench_lookups_per_cycle,1
-emt_top,bench_peak_end_ns,4636.8
-emt_top,bench_peak_start_ns,834.9
-emt_top,cell_area_um2,2912.53
-emt_top,core_area_um2,274338
-emt_top,die_area_um2,277193
-emt_top,excepted_endpoints,3570
-emt_top,exceptions,3
-emt_top,hold_slack_ns,0.000704
+emt_top,bench_peak_end_ns,4647.7
+emt_top,bench_peak_start_ns,829.5
+emt_top,cell_area_um2,2917.25
+emt_top,core_area_um2,373421
+emt_top,die_area_um2,376477
+emt_top,excepted_endpoints,3577
+emt_top,exceptions,4
+emt_top,hold_slack_ns,0.01172
+emt_top,multicycles,3
 emt_top,period_ns,0.909
-emt_top,power_mw,406.605
-emt_top,setup_slack_ns,0.018211
-emt_top,synth_cells,10945
-emt_top,timed_endpoints,54956
-emt_top,wire_length_um,1.20472e+06
+emt_top,power_mw,408.518
+emt_top,setup_slack_ns,-0.029675
+emt_top,synth_cells,11179
+emt_top,timed_endpoints,58550
+emt_top,wire_length_um,1.38174e+06
 emt_top_eco,bench_bist_cycles,2592
 emt_top_eco,bench_insert8_cycles,570
 emt_top_eco,bench_lookups_per_cycle,1
