@@ -139,6 +139,10 @@ sign-off, which ``sdc`` had failed::
 
    SIGNOFF FAIL emt_top (not signed off): 25 passed; failed: slack, clocks, levels; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
 
+The tile's sign-off, run again with the budget of ``scan_en``, gave SIGNOFF
+PASS with 27 checks and left ``runs/signoff.csv`` as it was, and
+``signoff run signoff/emt_top.toml --only levels`` then passed 1 of 1.
+
 Mode shift is timed with the clock gates running: the top's sign-off timed
 58,550 endpoints (54,956 in release 1.0), its worst hold in that mode runs
 from the gated ``u_engine.command_key_q[65]`` to ``lk_valid[8]``'s scan input

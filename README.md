@@ -33,6 +33,8 @@ come from tile run 007 and top run 012, built from `cdc855e` and `10b81bc`
   synthesis merging the engine's core reset register with the reset line's
   first register, which sits beside tile 1, and from a scan hop's hold pad on
   that register. The next run gives the engine its own reset register.
+  Its `levels` check, which failed on the tile's first sign-off report,
+  passed once the tile's sign-off was run again (SIGNOFF PASS, 27 checks).
 - Mode shift is timed with the clock gates running at the tile (24,348
   endpoints, against 19,970 with `scan_en` held at 1). The top's sign-off of
   run 012 timed it too. Release 2.0's sign-off, with `scan_en` held at 1 in
