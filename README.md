@@ -69,6 +69,7 @@ sign-off records them.
 | Top port registers against the `clk` mean, every corner | 45.5 ps | 56.1 ps at SS and 47.0 ps at TT on the egress registers, a miss | top run 012 |
 | Register clock pin slew at TT | 60 ps | passes at the registers; the tiles' `clk` pins at SS 19.8 ps to 64.4 ps (`u_tile_1`), a miss | top run 012, `make tile-clock-pins` |
 | Die area, aspect ratio | 380,000 um2, about 3:1 | 376,477 um2, 3.00:1 | layout check, top run 012 |
+| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 012 |
 | SLVT share | 25% a level | tile 3.74%, top 0% (synthesis maps to RVT and LVT only) | layout check |
 | Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | passes (ir, 2 of 2 items) | top run 012 |
 | Static IR drop at 1.25 x measured peak, both levels | 3% a rail | VDD 2.29%, VSS 2.30% (top and tile together, measured load; planned load 2.15% and 2.28%) | IR map, top run 012 and tile run 007 |
