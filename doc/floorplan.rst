@@ -1245,7 +1245,20 @@ before the mean of the ``clk`` registers at the tree stage, and routed, the
 mean came later against them than estimated: in top run 010 the keys were
 clocked 47.9 ps before it at FF and 45.1 ps at TT, outside sign-off's
 45.5 ps for port registers, while their hold at FF kept 40.2 ps. The two
-buffers move them about 22 ps later at FF and 40 ps at SS. It also gives each register whose
+buffers move them about 22 ps later at FF and 40 ps at SS. The same cause
+moves the two row groups that hold port registers, the east strip's egress
+registers and the reset line's first register beside tile 1: the tree
+builder's register trees in the west column extract slower than their
+estimate, while the trunk's row buffers keep theirs (top run 012: the
+engine's registers at 720.3 ps at SS, against 677.5 ps estimated), so the
+egress registers were clocked 56.1 ps before the ``clk`` mean at SS in
+sign-off. The ECO measures each of the two groups against the mean of the
+``clk`` registers at SS and FF on the extracted wires, and puts ``BUFx4f``
+buffers ahead of the group's row buffer, each worth about 20 ps at SS and
+11 ps at FF, in the count that leaves the smaller worst gap of the two
+corners. On top run 012's routed database it measured the egress registers
+54.7 ps before the mean at SS and 36.3 ps at FF, and the reset line's
+register 46.0 ps and 38.9 ps, and gave each three buffers. It also gives each register whose
 clock pin is over 60 ps of slew at SS a ``BUFx12f`` repeater of its own,
 placed at the register: a tree leaf whose wire runs far to one register left
 ``u_engine.req_valid``'s clock pin at 68.1 ps at TT in top run 006, 90 um from

@@ -50,7 +50,7 @@ OUTLINE = TILE_LEF=$(TILE_LEF) BANK_LEF=$(BANK_LEF) TOP_WEST_WIDTH=$(TOP_WEST_WI
 export DIE_AREA := $(shell $(OUTLINE) die)
 export CORE_AREA := $(shell $(OUTLINE) core)
 export FOOTPRINT_TCL = $(FLOW_TOP)/pins.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TOP)/reset_split.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

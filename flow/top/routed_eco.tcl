@@ -149,11 +149,64 @@ proc clock_pins_over {limit} {
 set clock_slew_misses [expr {[llength [clock_pins_over $clock_slew_limit]] / 2}]
 puts "Routed ECO:   $clock_slew_misses register clock pins over $clock_slew_limit ps"
 
+# Measure the port register groups along the row against the clk registers
+# Routed, the tree builder's register trees in the west column come out
+# slower than the tree stage's estimate, while the trunk's row buffers keep
+# theirs: in top run 012 the engine's registers were clocked at 720.3 ps at
+# SS, against 677.5 ps estimated. So the east strip's egress registers,
+# balanced to the clk registers' mean at the tree stage, came 54 ps before
+# it at SS and 40 ps at FF, and the reset line's first register beside tile
+# 1 44 ps and 43 ps, against sign-off's 45.45 ps for port registers. Each of
+# these groups gets delay buffers ahead of its row buffer below. A BUFx4f
+# there takes about 20 ps at SS and 11 ps at FF, and a group gets the count
+# that leaves the smaller worst gap of the two corners. The session's late
+# arrivals are SS's and its early ones FF's.
+proc mean_arrival {pins} {
+  set late 0.0
+  set early 0.0
+  foreach pin $pins {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  return [list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]]
+}
+set clk_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend clk_pins $pin
+  }
+}
+lassign [mean_arrival $clk_pins] clk_late clk_early
+set group_delays {}
+foreach group [setting EMT_ECO_PORT_GROUPS {east 1}] {
+  set root [$block findInst row_clock_$group]
+  if {$root eq "NULL" || [$block findInst row_clock_${group}_eco_delay_0] ne "NULL"} continue
+  set pins [get_pins -of_objects [get_nets [[[$root findITerm Y] getNet] getName]] -filter "direction == input"]
+  lassign [mean_arrival $pins] late early
+  set gap_ss [expr {$clk_late - $late}]
+  set gap_ff [expr {$clk_early - $early}]
+  set count 0
+  set best [expr {max(abs($gap_ss), abs($gap_ff))}]
+  for {set trial 1} {$trial < 8} {incr trial} {
+    set worst_gap [expr {max(abs($gap_ss - 20.0 * $trial), abs($gap_ff - 11.0 * $trial))}]
+    if {$worst_gap < $best} {
+      set best $worst_gap
+      set count $trial
+    }
+  }
+  puts [format "Routed ECO: group %s clocked %.1f ps before the clk registers at SS and %.1f ps at FF, %d delay buffers" \
+    $group $gap_ss $gap_ff $count]
+  if {$count > 0} {
+    dict set group_delays $group $count
+  }
+}
+
 # Leave a clean input as it is
 set key_root [$block findInst key_clock]
 set key_delay_due [expr {$key_delay > 0 && $key_root ne "NULL" && [$block findInst key_clock_delay_0] eq "NULL"}]
 if {[worst $before hold] >= 0 && [worst $before setup] >= 0 && $clock_slew_misses == 0
-    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && !$key_delay_due} {
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && !$key_delay_due
+    && [dict size $group_delays] == 0} {
   file copy -force $input $output
   puts "Routed ECO: PASS, nothing to repair, input copied to $output\
     in [expr {[clock seconds] - $started}] s"
@@ -311,6 +364,47 @@ if {$key_delay_due} {
   $root_net setDoNotTouch 1
   dict set repeated_nets $root_net 1
   puts "Routed ECO: key registers' clock delayed by $key_delay BUFx4f behind key_clock"
+}
+
+# Delay the port register groups behind their row buffers
+# Each chain goes between the row buffer's input and the net that fed it,
+# beside the row buffer, and only its own nets are routed.
+if {[dict size $group_delays] > 0} {
+  set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+}
+dict for {group count} $group_delays {
+  set root [$block findInst row_clock_$group]
+  set root_pin [$root findITerm A]
+  set feed [$root_pin getNet]
+  $feed setDoNotTouch 0
+  $root setDoNotTouch 0
+  set source $feed
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set name row_clock_${group}_eco_delay_$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer $net
+    set source $net
+  }
+  $root_pin disconnect
+  $root_pin connect $source
+  foreach {buffer net} $chain {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    dict set clock_cells $buffer 1
+    dict set clock_nets $net 1
+    dict set repeated_nets $net 1
+  }
+  $root setDoNotTouch 1
+  $feed setDoNotTouch 1
+  dict set repeated_nets $feed 1
+  puts "Routed ECO: group $group's row buffer delayed by $count BUFx4f"
 }
 
 # Repair slew, setup and hold

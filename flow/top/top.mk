@@ -86,7 +86,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEWS) \
 # Floorplan: outline, pins, scan swap, tiles and banks, taps, power grid
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.mk \
     $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macro_place.tcl \
-    $(TOP_FLOW)/channels.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SHARED)
+    $(TOP_FLOW)/channels.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/reset_split.tcl $(TOP_SHARED)
 	@echo "top-floorplan: floorplanning emt_top"
 	$(call TOP_TIMED,floorplan) $(TOP_ORFS) do-floorplan
 
