@@ -483,8 +483,12 @@ Project scripts
      - links the top's final netlist with the tile's in all eight copies, reads
        the top's parasitics and each copy's, and times func and shift at SS and
        FF in one OpenSTA session each; reports setup and hold, the worst paths
-       across the tile boundary, the worst hold inside a tile, and the 10 to
-       200 ps window between bank and tile read-register clocks (R15)
+       of the whole design and across the tile boundary, the worst hold inside
+       a tile, and the 10 to 200 ps window between bank and tile
+       read-register clocks (R15). The port budgets count from the register
+       nearest the mean clock arrival at the top's own registers, as sign-off
+       of the top counts them, and not from the mean with the tiles'
+       registers
      - see the run records; fails as it should without parasitics or with a
        file that is not SPEF
    * - Layout check

@@ -153,6 +153,64 @@ if {$development} {
 # review R15 is derived.
 step "reading flow/constraints/emt_top_$mode.sdc"
 set ::clock_tree_built 1
+
+# Take the port budgets from the top's own registers
+# The constraints count the port budgets from the register nearest the mean
+# clock arrival. Sign-off of the top takes that mean over the top's own
+# registers, and here the tiles' registers would move it: with them, top
+# run 012 read -12.2 ps of hold at FF on 69 key inputs that sign-off passed.
+# So the constraints are read once to their clocks, the registers nearest the
+# means of the top's own registers are found, and the constraints are read
+# again with those two as references.
+set ::emt_flat_reference {}
+read_sdc flow/constraints/emt_top_$mode.sdc
+set references {}
+foreach clock {clk aclk} {
+  set own {}
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $clock]} {
+    error "no register is clocked by $clock"
+  }
+  dict for {pin corners} [dict get $all $clock] {
+    if {![string match u_tile_* [get_full_name $pin]]} {
+      dict set own $pin $corners
+    }
+  }
+  if {[dict size $own] == 0} {
+    error "none of the top's own registers is clocked by $clock"
+  }
+  set sums {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  set nearest ""
+  set nearest_off 0
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [dict keys $own]] {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $clock] {
+      set mean [expr {[dict get $sums $corner] / [dict size $own]}]
+      set off [expr {max($off, abs($time - $mean))}]
+    }
+    if {$nearest eq "" || $off < $nearest_off} {
+      set nearest $pin
+      set nearest_off $off
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register of the top is clocked by a rising $clock"
+  }
+  lappend references [get_full_name $nearest]
+  step [format "port budgets of %s from %s, %.1f ps from the mean of %d top registers" $clock \
+    [get_full_name $nearest] [ps $nearest_off] [dict size $own]]
+}
+set ::emt_flat_reference $references
 read_sdc flow/constraints/emt_top_$mode.sdc
 
 # Time the whole design
@@ -230,6 +288,26 @@ foreach name [lrange [lsort -dictionary $unclocked] 0 [expr {$path_count - 1}]] 
   puts $report "  $name"
 }
 step "[llength $unclocked] of [dict size $clock_pins] registers have no clock at their active edge"
+
+# Report the worst paths of the whole design
+# The sections below cover the tile boundaries and the tile copies, so these
+# name the misses between the top's own registers and ports.
+foreach {check side} {setup max hold min} {
+  step "finding the worst $check paths"
+  set ends [find_timing_paths -path_delay $side -group_path_count $path_count \
+    -endpoint_path_count 1 -sort_by_slack]
+  puts $report ""
+  puts $report "Worst $check paths"
+  puts $report [format "%9s  %-9s %-9s %s" "slack" from to "startpoint -> endpoint"]
+  foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
+    puts $report [path_line $end]
+  }
+  if {![llength $ends]} {
+    error "no $check path found"
+  }
+}
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input} -digits 1 > $out/worst_setup.txt
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap input} -digits 1 > $out/worst_hold.txt
 
 # Report the worst paths through the tile pins
 # The clock pins are left out, because only clock paths pass them.

@@ -77,9 +77,27 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers
+# Flat timing, which also holds the tiles' registers, names the registers
+# nearest the means of the top's own registers, as sign-off of the top
+# measures them: it reads this file once for the clocks, with the budgets
+# at the clock edge (an empty list), then again with the two reference pins
+# (scripts/flat_timing.tcl). It times the built trees, which at_mean_arrival
+# would otherwise propagate.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set bus [at_mean_arrival aclk]
+if {[info exists ::emt_flat_reference]} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::emt_flat_reference] && [llength $::emt_flat_reference] == 2} {
+  lassign $::emt_flat_reference core_pin bus_pin
+  set core [list -clock clk -reference_pin [get_pins $core_pin]]
+  set bus [list -clock aclk -reference_pin [get_pins $bus_pin]]
+} elseif {[info exists ::emt_flat_reference]} {
+  set core [list -clock clk]
+  set bus [list -clock aclk]
+} else {
+  set core [at_mean_arrival clk]
+  set bus [at_mean_arrival aclk]
+}
 
 # Lookup port
 # The flow repairs the key inputs' hold against 20 ps more: run 005 lost
