@@ -201,12 +201,49 @@ foreach group [setting EMT_ECO_PORT_GROUPS {east 1}] {
   }
 }
 
+# Read the nets of the input's routing violations
+# A routed ECO whose detailed route left violations is run again on its own
+# database with the router's report of them (EMT_ECO_DRC_INPUT). Each net in
+# a violation loses its wire and is routed again with the changed nets; a
+# wire held as a fixed shape in the first run is named after its net's id.
+set drc_nets {}
+set drc_input [setting EMT_ECO_DRC_INPUT ""]
+if {$drc_input ne ""} {
+  set file [open $drc_input]
+  set text [read $file]
+  close $file
+  set ids {}
+  foreach net [$block getNets] {
+    dict set ids [$net getId] $net
+  }
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {[regexp {^eco_hold_(\d+)$} $name -> id]} {
+      if {![dict exists $ids $id]} {
+        utl::error FLW 951 "Routed ECO: no net with id $id for $name in $drc_input"
+      }
+      set net [dict get $ids $id]
+    } else {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 952 "Routed ECO: no net $name in $drc_input"
+      }
+    }
+    if {![$net isSpecial]} {
+      dict set drc_nets [$net getName] 1
+    }
+  }
+  if {[dict size $drc_nets] == 0} {
+    utl::error FLW 953 "Routed ECO: no signal net found in $drc_input"
+  }
+  puts "Routed ECO: [dict size $drc_nets] nets of the input's routing violations to route again: [dict keys $drc_nets]"
+}
+
 # Leave a clean input as it is
 set key_root [$block findInst key_clock]
 set key_delay_due [expr {$key_delay > 0 && $key_root ne "NULL" && [$block findInst key_clock_delay_0] eq "NULL"}]
 if {[worst $before hold] >= 0 && [worst $before setup] >= 0 && $clock_slew_misses == 0
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && !$key_delay_due
-    && [dict size $group_delays] == 0} {
+    && [dict size $group_delays] == 0 && [dict size $drc_nets] == 0} {
   file copy -force $input $output
   puts "Routed ECO: PASS, nothing to repair, input copied to $output\
     in [expr {[clock seconds] - $started}] s"
@@ -569,12 +606,20 @@ foreach inst $changed {
 # the violation then. Such a net keeps its guides and loses its wire, so
 # that it is routed again with the changed nets. The router keeps its own
 # copy of the design between calls and does not see special nets destroyed
-# in between, so it is run once.
+# in between, so it is run once. A held net's guides are taken off for the
+# route and put back after it (top run 013's second ECO run found none on
+# the first run's held nets, and left 28 of the nets it released open).
 set held {}
+set held_guides {}
 set released {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     set wire [$net getWire]
+    if {[dict exists $drc_nets [$net getName]]} {
+      odb::dbWire_destroy $wire
+      lappend released [$net getName]
+      continue
+    }
     $wire detach
     set holder [odb::dbNet_create $block "eco_hold_[$net getId]"]
     $holder setSpecial
@@ -584,8 +629,14 @@ foreach net [$block getNets] {
       odb::dbWire_destroy $wire
       lappend released [$net getName]
     } else {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+          [$guide isConnectedToTerm] [$guide isJumper]]
+      }
       $net clearGuides
       lappend held $net $wire $holder
+      dict set held_guides $net $guides
     }
   }
 }
@@ -605,9 +656,18 @@ set route_start [clock seconds]
 detailed_route {*}$route_args
 set route_time [expr {[clock seconds] - $route_start}]
 set violations [detailed_route_num_drvs]
+# Put the held wires and their guides back
+# The guides go back too, so that a later ECO on this database can route a
+# held net again.
 foreach {net wire holder} $held {
   odb::dbNet_destroy $holder
   $wire attach $net
+  foreach guide [dict get $held_guides $net] {
+    lassign $guide layer via_layer box congested to_term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsConnectedToTerm $to_term
+    $restored setIsJumper $jumper
+  }
 }
 set open [unrouted_nets $block]
 puts "Routed ECO: detailed route of [llength $reroute] changed and [llength $released] released nets took\

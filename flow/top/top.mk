@@ -123,11 +123,26 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Routed ECO: slew, clock pin slew, setup and hold repair on the extracted
 # wires, with only the changed nets routed again
-# A routed database with nothing to repair passes through unchanged.
+# A routed database with nothing to repair passes through unchanged. Where
+# the ECO's detailed route leaves violations, which fail its run, a second
+# run on its database routes the nets in them again. In top run 013 the first
+# run left one short on M2 between a new net and a held wire.
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/emt_top/base
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FLOW)/routed_eco.tcl $(TOP_SDC)
 	@echo "top-eco: routed ECO"
+	rm -f $(TOP_REPORTS)/5_eco_drc.rpt $(TOP_RESULTS)/5_4_eco.odb
 	$(call TOP_TIMED,eco) $(TOP_LATE_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/routed_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_routed_eco EMT_ECO_INPUT=5_3_fillcell.odb EMT_ECO_OUTPUT=5_route.odb
+	  RUN_LOG_NAME_STEM=5_4_routed_eco EMT_ECO_INPUT=5_3_fillcell.odb EMT_ECO_OUTPUT=5_4_eco.odb \
+	  || test -s $(TOP_REPORTS)/5_eco_drc.rpt
+	if test -s $(TOP_REPORTS)/5_eco_drc.rpt; then \
+	  echo "top-eco: routing the nets of the ECO's violations again"; \
+	  mv $(TOP_REPORTS)/5_eco_drc.rpt $(TOP_REPORTS)/5_4_eco_drc.rpt; \
+	  $(call TOP_TIMED,eco_2) $(TOP_LATE_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/routed_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_routed_eco EMT_ECO_INPUT=5_4_eco.odb EMT_ECO_OUTPUT=5_route.odb \
+	    EMT_ECO_DRC_INPUT=$(TOP_REPORTS)/5_4_eco_drc.rpt; \
+	else \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $@; \
+	fi
 
 # Final database, parasitics and GDS with the tile's GDS merged in
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.mk $(TOP_TILE_GDS) \
