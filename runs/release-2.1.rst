@@ -174,3 +174,42 @@ bank at 8 mW is 408.5 mW, and the wire 1,381,737 um.
    * - IR map at 1.25 times the peak, top and tile together
      - pass: VDD 2.29%, VSS 2.30% with the measured load (508.8 mW), 2.15%
        and 2.28% with the planned 500 mW, limit 3%
+
+Top run 013
+-----------
+
+Built on tile run 007's views from ``e8d3ffb`` to ``49f8b70``, 12 threads,
+from the floorplan on (synthesis unchanged, 11,219 cells in ``synth_stat``).
+
+* The floorplan hook moves the reset line's loads to a copy of the
+  register that synthesis had merged from the engine's core reset register
+  and the line's first register, with its three buffers::
+
+     Reset split: reset_line_n\[7\]$_DFF_P_ keeps 25 loads, the reset line moves to reset_line_tile_1_q and 3 cells after it
+     Reset line: reset_line_tile_1_q placed beside u_tile_1
+
+* Tree stage: setup +13.5 ps at SS, hold -7.6 ps at FF against the flow's
+  margins. Global route: +25.3 ps at SS, 1,438,825 um, no overflow.
+* Detailed route, 71 min: 24,745, 1,559, 968, 24, 2, 2 and 0 violations,
+  1,382,249 um.
+* Routed ECO, first run (743 s): setup -2.4 to +25.0 ps at SS, hold -4.0 to
+  +12.0 ps, 193 cells added. The measured port register groups::
+
+     Routed ECO: group east clocked 37.3 ps before the clk registers at SS and 23.2 ps at FF, 2 delay buffers
+     Routed ECO: group 1 clocked 32.3 ps before the clk registers at SS and 29.4 ps at FF, 2 delay buffers
+
+  Its detailed route left one short on M2 (``_02831_`` against a held wire),
+  so the stage ran the ECO again on its database with the router's report.
+  A first try of that second run left 28 nets open, since the first run had
+  taken the held nets' guides off; with the guides put back, the second run
+  (340 s) routed 58 nets with 0 violations and 0 open: setup +24.8 ps at SS,
+  hold +15.0 ps at FF.
+* The final stage and GDS took about 20 min.
+
+The same ECO measurement on run 012's routed database gave 54.7 and
+36.3 ps for the egress registers and 46.0 and 38.9 ps for the reset line's
+register, three buffers each (a trial copy, not in the release).
+
+Sign-off of run 013 (``signoff run signoff/emt_top.toml -j 8 --record``) and
+the project's checks on it were started at 12:11 and had not ended when this
+record was written.

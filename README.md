@@ -18,28 +18,29 @@ tile `emt_tile` is hardened once and placed eight times by the top level
 
 Release 2.1 is the design in this checkout: release 2.0 with three faults
 at the ports repaired in the RTL, mode shift timed with `scan_en` free at
-both levels, and new reset budgets. It is not signed off. The figures below
-come from tile run 007 and top run 012, built from `cdc855e` and `10b81bc`
-(`runs/release-2.1.rst`).
+both levels, and new reset budgets. It is not signed off. The tile figures
+come from tile run 007 (`cdc855e`), the top figures from top run 012
+(`10b81bc`) unless a row names top run 013 (`49f8b70`), whose sign-off had
+not ended when this was written (`runs/release-2.1.rst`).
 
 - The tile is signed off. Tile run 007, built from the repaired RTL, gave
   SIGNOFF PASS with 28 checks under `signoff run --release` from a clean
   checkout of `cdc855e`.
-- The top is not signed off. Top run 012 routed clean, but its sign-off
-  failed `slack` (setup at SS -29.7 ps on 77 of the slave's key and action
-  write endpoints) and `clocks` (the egress registers' port skew at SS and
-  TT, 56.1 ps against 45.45 ps), and the project's tile clock pin check
-  failed on `u_tile_1` (64.4 ps against 60 ps). The setup miss comes from
-  synthesis merging the engine's core reset register with the reset line's
-  first register, which sits beside tile 1, and from a scan hop's hold pad on
-  that register. The next run gives the engine its own reset register.
-  Its `levels` check, which failed on the tile's first sign-off report,
-  passed once the tile's sign-off was run again (SIGNOFF PASS, 27 checks).
-- Mode shift is timed with the clock gates running at the tile (24,348
-  endpoints, against 19,970 with `scan_en` held at 1). The top's sign-off of
-  run 012 timed it too. Release 2.0's sign-off, with `scan_en` held at 1 in
-  mode shift, timed there only the registers that no clock gate feeds, and
-  no mode timed setup into a gated register's `SI` pin.
+- The top is not signed off. Top run 012 failed `slack` (setup at SS
+  -29.7 ps on 77 of the slave's key and action writes) and `clocks` (the
+  egress registers' port skew, 56.1 ps at SS against 45.45 ps). Top run 013
+  mends both causes in the flow: the reset line gets its own copy of the
+  engine's core reset register, which synthesis had merged with it beside
+  tile 1, and the routed ECO clocks the egress registers and the reset
+  line's first register with the `clk` mean. Its routed ECO gave setup
+  +24.8 ps at SS and hold +15.0 ps at FF on the extracted wires, 0 routing
+  violations; its sign-off, own checks and `--release` run are not yet
+  judged.
+- The top cannot pass `--release` while the limits give `aresetn` 910 ps
+  outside (`signoff/pending`, see Open).
+- Mode shift is timed with the clock gates running at both levels (tile
+  24,348 endpoints, against 19,970 with `scan_en` held at 1; top 58,550 in
+  run 012).
 
 ## Targets
 
@@ -84,11 +85,19 @@ Each item that a sign-off check fails stands in `signoff/pending` once a
 sign-off run has shown it; the project's own items stand there under keys
 without a colon.
 
-- The top of release 2.1 is not signed off: setup at SS (-29.7 ps), the
-  egress registers' port skew (56.1 ps at SS), the tile clock pin of
-  `u_tile_1` (64.4 ps) and flat hold (-12.2 ps at FF on 69 of the top's
-  endpoints, not yet traced) miss in top run 012. Each has a row in
-  `signoff/pending`. The top's `--release` run has not been made.
+- The top of release 2.1 is not signed off. Top run 012 missed setup at
+  SS (-29.7 ps), the egress registers' port skew (56.1 ps at SS) and the
+  tile clock pin of `u_tile_1` (64.4 ps). Top run 013 is built with the
+  mends; its sign-off and the project's checks on it had not ended when
+  this was written. The rows of `signoff/pending` for the tile clock pins
+  and flat timing still give run 012's figures.
+- Flat timing of run 012 read -12.2 ps of hold at FF on 69 key inputs
+  because the tiles' registers moved the mean that the port budgets count
+  from; with the budgets counted from the top's own registers, as sign-off
+  counts them, the same layout reads +11.9 ps there, and its worst hold is
+  -1.6 ps at FF from tile 0's response word into the engine, a miss that the
+  boundary report of the same session gives as +19.2 ps and that has not
+  been traced.
 - `aresetn` keeps 600 ps outside, against the limits' 910 ps. The slave
   drops its readies at the edge that samples a reset low, and the AXI
   output budget leaves no more (`signoff/pending`).
@@ -97,9 +106,6 @@ without a colon.
   (integration guide, Resets). No bench assertion checks that rule, because
   the bench also drives single-edge resets between `aclk` edges to test the
   block's own handling of them.
-- The routed ECO's trial that keeps hold repair off the reset line's first
-  register (-6.9 ps of setup, a scan hop left at -15.3 ps of hold) is not in
-  the flow; the next run changes the RTL or the flow instead.
 - Two tile mutants survive that no test at the ports can see: the read
   registers' clock gate enable stuck at 1, and one BIST fail bit reset to 1
   (every BIST clears the bits first). `make tile-mutant-probe` shows both
