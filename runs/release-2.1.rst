@@ -213,3 +213,16 @@ register, three buffers each (a trial copy, not in the release).
 Sign-off of run 013 (``signoff run signoff/emt_top.toml -j 8 --record``) and
 the project's checks on it were started at 12:11 and had not ended when this
 record was written.
+
+Partial results of that sign-off and the checks, read while the sign-off's
+DRC was still running: ``slack``, ``clocks``, ``equiv``, ``lvs``,
+``gatesim``, ``ir`` and ``mutants`` pass, ``sdc`` is open on ``aresetn``,
+and ``rtl`` fails::
+
+   fail registers: 228 of 3535 registers' next states differ from the RTL: reset_line_n[6], u_axi.action[0], ...
+   fail macros: 1 of 22416 macro inputs differ from the RTL: u_tile_1/rst_n
+
+Scan shift passes (9 chains, 4,759 to 4,768 and 310), the layout check 13 of
+13, tile clock pins at most 56.9 ps (``u_tile_6``). Flat timing fails on
+hold: -7.7 ps at FF over 9 paths from ``u_tile_0``'s response word into the
+engine's word store; setup +3.5 ps at SS; R15 window 20.9 to 117.0 ps.

@@ -34,8 +34,15 @@ not ended when this was written (`runs/release-2.1.rst`).
   tile 1, and the routed ECO clocks the egress registers and the reset
   line's first register with the `clk` mean. Its routed ECO gave setup
   +24.8 ps at SS and hold +15.0 ps at FF on the extracted wires, 0 routing
-  violations; its sign-off, own checks and `--release` run are not yet
-  judged.
+  violations. Its sign-off (still running at this commit, DRC not yet
+  judged) passes `slack`, `clocks`, `equiv`, LVS, gatesim, IR and mutants,
+  and fails `rtl`: 228 registers' next states and `u_tile_1/rst_n` differ
+  from the RTL, where the reset line's first register is now a copy of the
+  engine's (`reset_line_tile_1_q`), which `equiv` matches but `rtl` does
+  not. Not yet traced. Own checks on run 013: scan shift, layout (13 of 13)
+  and tile clock pins (worst 56.9 ps) pass; flat timing fails on hold,
+  -7.7 ps at FF over 9 paths from tile 0's response word into the engine
+  (setup +3.5 ps).
 - The top cannot pass `--release` while the limits give `aresetn` 910 ps
   outside (`signoff/pending`, see Open).
 - Mode shift is timed with the clock gates running at both levels (tile
