@@ -401,7 +401,7 @@ something.
      - release-2.1
    * - top run 013
      - top 2.1
-     - to GDS on tile run 007's views (``49f8b70``): the reset line's own first register, the port register groups clocked with the mean, routed ECO in two runs; sign-off not yet judged
+     - to GDS on tile run 007's views (``49f8b70``): the reset line's own first register, the port register groups clocked with the mean, routed ECO in two runs; sign-off FAIL on rtl alone (copied reset register)
      - +24.8 (routed ECO)
      - 0
      - +15.0 at FF (routed ECO)

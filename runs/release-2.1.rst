@@ -226,3 +226,7 @@ Scan shift passes (9 chains, 4,759 to 4,768 and 310), the layout check 13 of
 13, tile clock pins at most 56.9 ps (``u_tile_6``). Flat timing fails on
 hold: -7.7 ps at FF over 9 paths from ``u_tile_0``'s response word into the
 engine's word store; setup +3.5 ps at SS; R15 window 20.9 to 117.0 ps.
+
+The sign-off ended (DRC 3,308 s, passing)::
+
+   SIGNOFF FAIL emt_top (not signed off): 27 passed; failed: rtl; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record

@@ -20,8 +20,7 @@ Release 2.1 is the design in this checkout: release 2.0 with three faults
 at the ports repaired in the RTL, mode shift timed with `scan_en` free at
 both levels, and new reset budgets. It is not signed off. The tile figures
 come from tile run 007 (`cdc855e`), the top figures from top run 012
-(`10b81bc`) unless a row names top run 013 (`49f8b70`), whose sign-off had
-not ended when this was written (`runs/release-2.1.rst`).
+(`10b81bc`) unless a row names top run 013 (`49f8b70`) (`runs/release-2.1.rst`).
 
 - The tile is signed off. Tile run 007, built from the repaired RTL, gave
   SIGNOFF PASS with 28 checks under `signoff run --release` from a clean
@@ -34,8 +33,8 @@ not ended when this was written (`runs/release-2.1.rst`).
   tile 1, and the routed ECO clocks the egress registers and the reset
   line's first register with the `clk` mean. Its routed ECO gave setup
   +24.8 ps at SS and hold +15.0 ps at FF on the extracted wires, 0 routing
-  violations. Its sign-off (still running at this commit, DRC not yet
-  judged) passes `slack`, `clocks`, `equiv`, LVS, gatesim, IR and mutants,
+  violations. Its sign-off (`--record`) is SIGNOFF FAIL on `rtl` alone; it
+  passes DRC, `slack`, `clocks`, `equiv`, LVS, gatesim, IR and mutants,
   and fails `rtl`: 228 registers' next states and `u_tile_1/rst_n` differ
   from the RTL, where the reset line's first register is now a copy of the
   engine's (`reset_line_tile_1_q`), which `equiv` matches but `rtl` does
@@ -70,19 +69,19 @@ sign-off records them.
 | Tile setup at SS, hold, routed | 0 ps | +5.3 ps, +9.5 ps (estimate: the banks' typical-only view) | tile run 007 |
 | Tile utilization | 62% | 61.8% | layout check, tile run 007 |
 | Tile static IR drop, bench workload | 0.3% at 1.0 x peak | passes (ir, 2 of 2 items) | tile run 007 |
-| Top sign-off | SIGNOFF PASS | FAIL: slack (setup at SS) and clocks (port skew of the egress registers) | top run 012 |
+| Top sign-off | SIGNOFF PASS | FAIL on `rtl` alone (27 passed, DRC included; `sdc` open on `aresetn`) | top run 013 |
 | Top's own cells | 24,000 | 11,219 in `synth_stat` at synthesis | top run 012 |
-| Top setup, routed, every corner and mode | 0 ps | -29.7 ps at SS in mode func, a miss (estimate: tile abstract); mode shift +2,383 ps | top run 012 |
-| Top hold, routed, every corner and mode | 0 ps | +11.7 ps in sign-off, mode func and mode shift with the gates running (estimate: tile abstract) | top run 012 |
-| Top port registers against the `clk` mean, every corner | 45.5 ps | 56.1 ps at SS and 47.0 ps at TT on the egress registers, a miss | top run 012 |
-| Register clock pin slew at TT | 60 ps | passes at the registers; the tiles' `clk` pins at SS 19.8 ps to 64.4 ps (`u_tile_1`), a miss | top run 012, `make tile-clock-pins` |
+| Top setup, routed, every corner and mode | 0 ps | passes in sign-off (`slack` 36 of 36); routed ECO +24.8 ps at SS (estimate: tile abstract) | top run 013 |
+| Top hold, routed, every corner and mode | 0 ps | passes in sign-off; routed ECO +15.0 ps at FF (estimate: tile abstract) | top run 013 |
+| Top port registers against the `clk` mean, every corner | 45.5 ps | passes (`clocks` 16 of 16) | top run 013 |
+| Register clock pin slew at TT | 60 ps | passes at the registers; the tiles' `clk` pins at SS at most 56.9 ps (`u_tile_6`) | top run 013, `make tile-clock-pins` |
 | Die area, aspect ratio | 380,000 um2, about 3:1 | 376,477 um2, 3.00:1 | layout check, top run 012 |
 | Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 012 |
 | SLVT share | 25% a level | tile 3.74%, top 0% (synthesis maps to RVT and LVT only) | layout check |
 | Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | passes (ir, 2 of 2 items) | top run 012 |
 | Static IR drop at 1.25 x measured peak, both levels | 3% a rail | VDD 2.29%, VSS 2.30% (top and tile together, measured load; planned load 2.15% and 2.28%) | IR map, top run 012 and tile run 007 |
 | DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | tile: pass; top: DRC, LVS and gatesim pass | top run 012 |
-| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup -29.7 ps, hold -12.2 ps at FF on 69 of the top's endpoints, misses; window 25.8 to 119.3 ps, all 32 banks inside | flat timing, top run 012 |
+| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +3.5 ps; hold -7.7 ps at FF on 9 paths from tile 0 into the engine, a miss; window 20.9 to 117.0 ps | flat timing, top run 013 |
 | Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,769 through the tiles and one of 310 | scan shift, tile run 007 and top run 012 |
 | No control output unknown after reset | none | none (989 and 541 cycles checked) | reset simulation, RTL of `1e253e9` |
 
@@ -94,10 +93,10 @@ without a colon.
 
 - The top of release 2.1 is not signed off. Top run 012 missed setup at
   SS (-29.7 ps), the egress registers' port skew (56.1 ps at SS) and the
-  tile clock pin of `u_tile_1` (64.4 ps). Top run 013 is built with the
-  mends; its sign-off and the project's checks on it had not ended when
-  this was written. The rows of `signoff/pending` for the tile clock pins
-  and flat timing still give run 012's figures.
+  tile clock pin of `u_tile_1` (64.4 ps); run 013 mends all three, and its
+  sign-off fails `rtl` on the copied reset register (not traced), with flat
+  hold -7.7 ps at FF (not traced). The IR map, views and grid report were
+  not run on run 013, and CI was last run on `5c843d6`.
 - Flat timing of run 012 read -12.2 ps of hold at FF on 69 key inputs
   because the tiles' registers moved the mean that the port budgets count
   from; with the budgets counted from the top's own registers, as sign-off
