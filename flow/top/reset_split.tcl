@@ -12,8 +12,12 @@
 # loads, tile 1's rst_n and the line's next register, move to a copy of the
 # register and of the inverters and buffers between it and tile 1's pin. The
 # scan hook places the copy beside tile 1, and the first register stays with
-# its loads in the west column. Sign-off's equivalence check matches cloned
-# registers.
+# its loads in the west column.
+# The two registers then carry the RTL's names: the one that stays with the
+# engine becomes core_reset_n_q, and the copy takes the line register's name.
+# Named after the synthesised netlist, as a clone, sign-off's comparison with
+# the RTL matched the copy to neither register, and in top run 013 it failed
+# on 228 registers that read the engine's reset and on tile 1's rst_n.
 set block [ord::get_db_block]
 
 # Follow a pin's net back to the register that drives it
@@ -103,7 +107,17 @@ if {$others == 0} {
     $iterm disconnect
     $iterm connect $net
   }
-  puts "Reset split: [$register getName] keeps $others loads, the reset line moves to ${name}_q and $index cells after it"
+
+  # Name both registers after the RTL
+  set line_name [$register getName]
+  set engine_name {core_reset_n_q$_DFF_P_}
+  if {[$block findInst $engine_name] ne "NULL"} {
+    utl::error FLW 943 "Reset split: a register named $engine_name exists already"
+  }
+  if {![$register rename $engine_name] || ![[$block findInst ${name}_q] rename $line_name]} {
+    utl::error FLW 944 "Reset split: could not rename $line_name and ${name}_q"
+  }
+  puts "Reset split: $engine_name keeps $others loads, the reset line moves to $line_name (a copy) and $index cells after it"
 }
 
 source [file join $::env(FLOW_TOP) .. scripts scan_swap.tcl]
