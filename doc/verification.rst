@@ -480,9 +480,11 @@ Project scripts
        (``--drop-reset``)
    * - Flat timing
      - ``make flat-timing`` (``scripts/flat_timing.sh``, ``scripts/flat_timing.tcl``)
-     - links the top's final netlist with the tile's in all eight copies, reads
-       the top's parasitics and each copy's, and times func and shift at SS and
-       FF in one OpenSTA session each; reports setup and hold, the worst paths
+     - links the top's final netlist with the tile's in all eight copies, joins
+       the top's parasitics and each copy's into one flat SPEF
+       (``scripts/flat_spef.py``), in which a net that crosses a tile's edge is
+       one network of both parts, and times func and shift at SS and FF in one
+       OpenSTA session each; reports setup and hold, the worst paths
        of the whole design and across the tile boundary, the worst hold inside
        a tile, and the 10 to 200 ps window between bank and tile
        read-register clocks (R15). The port budgets count from the register
@@ -490,7 +492,8 @@ Project scripts
        of the top counts them, and not from the mean with the tiles'
        registers
      - see the run records; fails as it should without parasitics or with a
-       file that is not SPEF
+       file that is not SPEF, and the join fails on a top SPEF that names no
+       tile copy
    * - Layout check
      - ``make layout-check`` (``scripts/check_layout.py``)
      - on each level's final database: utilization without taps, fill and

@@ -95,6 +95,17 @@ fi
 echo "flat timing: tile $tile_netlist ${tile_spef:-(no SPEF)}"
 echo "flat timing: top  $top_netlist ${top_spef:-(no SPEF)}"
 
+# Join the top's and the copies' parasitics into one flat SPEF
+# Read one by one, a net that crosses a tile's edge keeps only one side's
+# wire in OpenSTA (scripts/flat_spef.py).
+flat_spef=
+if [ $development = 0 ]; then
+  flat_spef=$out/flat.spef
+  rm -f $flat_spef
+  python3 scripts/flat_spef.py $top_spef $tile_spef $flat_spef u_tile_0 u_tile_1 u_tile_2 u_tile_3 \
+    u_tile_4 u_tile_5 u_tile_6 u_tile_7 || fail "could not join $top_spef and $tile_spef into one flat SPEF"
+fi
+
 # Run one sta session for each mode and corner
 sessions="func_ss func_ff shift_ss shift_ff"
 for session in $sessions; do
@@ -104,7 +115,7 @@ for session in $sessions; do
   start=$(date +%s)
   FLAT_MODE=${session%_*} FLAT_CORNER=${session#*_} FLAT_OUT=$folder FLAT_DEVELOPMENT=$development \
     FLAT_TILE_NETLIST=$tile_netlist FLAT_TOP_NETLIST=$top_netlist \
-    FLAT_TILE_SPEF=$tile_spef FLAT_TOP_SPEF=$top_spef \
+    FLAT_SPEF=$flat_spef \
     sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl 2>&1 \
     | tee $folder/sta.log | grep --line-buffered -e "^flat timing" -e "^Error"
   echo ${PIPESTATUS[0]} > $folder/status
@@ -181,6 +192,7 @@ fi
   echo "Tile SPEF     ${tile_spef:-none}"
   echo "Top netlist   $top_netlist"
   echo "Top SPEF      ${top_spef:-none}"
+  echo "Flat SPEF     ${flat_spef:-none} (both joined by scripts/flat_spef.py)"
   echo "Bank view     fakeram7_256x256.lib, typical only, with a 10% cell derate at both corners"
   echo
   printf "%-9s %9s %12s %6s %9s %12s %6s %8s %9s %8s %8s %8s %9s %6s\n" session setup "setup TNS" count \

@@ -108,26 +108,22 @@ proc driver_without_load {name} {
 }
 
 # Read the parasitics
-# The tile's SPEF names nets from the tile's own top, so it is read once for
-# every copy under that copy's instance. The top's SPEF must come first,
-# because OpenSTA replaces the whole network of a top net when it reads one
-# and adds a copy's port nets to the network of the top net outside the pin.
+# One flat SPEF holds the top's nets and every copy's, written by
+# scripts/flat_spef.py. A net that crosses a tile's edge is one network there,
+# the tile's part and the top's together. Read as the top's SPEF and then the
+# tile's under each copy, OpenSTA kept only the tile's part at a driver inside
+# a tile: in top run 013 the net from tile 0's mrsp_out_word[74] into the
+# engine carried 20.95 fF there instead of 35.8 fF.
 if {$development} {
   step "DEVELOPMENT RUN: parasitics skipped, wires count as ideal"
   set unannotated -1
   set partial -1
 } else {
-  foreach name {FLAT_TOP_SPEF FLAT_TILE_SPEF} {
-    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-      error "$name is not a readable file"
-    }
+  if {![info exists ::env(FLAT_SPEF)] || ![file readable $::env(FLAT_SPEF)]} {
+    error "FLAT_SPEF is not a readable file"
   }
-  step "reading $::env(FLAT_TOP_SPEF)"
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach tile $tiles {
-    step "reading $::env(FLAT_TILE_SPEF) into $tile"
-    read_spef -path $tile $::env(FLAT_TILE_SPEF)
-  }
+  step "reading $::env(FLAT_SPEF)"
+  read_spef $::env(FLAT_SPEF)
   set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} \
       $annotation -> listed drivers partial]} {
