@@ -409,3 +409,13 @@ something.
      - 0 (router)
      - 376,477 die
      - release-2.1
+   * - flat 004
+     - top and eight tiles
+     - flat timing, top run 013 and tile run 007, with one flat SPEF (``0c87338``): PASS
+     - +3.5
+     - 0
+     - +9.5 (FF)
+     -
+     -
+     -
+     - flat-004-joined-parasitics

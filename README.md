@@ -33,15 +33,20 @@ come from tile run 007 (`cdc855e`), the top figures from top run 012
   tile 1, and the routed ECO clocks the egress registers and the reset
   line's first register with the `clk` mean. Its routed ECO gave setup
   +24.8 ps at SS and hold +15.0 ps at FF on the extracted wires, 0 routing
-  violations. Its sign-off (`--record`) is SIGNOFF FAIL on `rtl` alone; it
-  passes DRC, `slack`, `clocks`, `equiv`, LVS, gatesim, IR and mutants,
+  violations. Its sign-off (`--record`) is SIGNOFF FAIL on `rtl` alone;
+  it passes DRC, `slack`, `clocks`, `equiv`, LVS, gatesim, IR and mutants,
   and fails `rtl`: 228 registers' next states and `u_tile_1/rst_n` differ
-  from the RTL, where the reset line's first register is now a copy of the
-  engine's (`reset_line_tile_1_q`), which `equiv` matches but `rtl` does
-  not. Not yet traced. Own checks on run 013: scan shift, layout (13 of 13)
-  and tile clock pins (worst 56.9 ps) pass; flat timing fails on hold,
-  -7.7 ps at FF over 9 paths from tile 0's response word into the engine
-  (setup +3.5 ps).
+  from the RTL. The copy carried a clone's name, and `rtl` matched it to
+  neither RTL register. With the RTL's names given to both registers
+  (`core_reset_n_q` stays with the engine, the copy takes the line
+  register's name), `rtl` and `equiv` pass on a renamed copy of run 013's
+  database; the flow names them so from `ac794d6`, and top run 014 is built
+  with it. Own checks on run 013: scan shift, layout (13 of 13), tile clock
+  pins (worst 56.9 ps) and flat timing pass. Flat timing passes with one
+  flat SPEF in which a net across a tile's edge carries both levels' wire
+  (setup +3.5 ps at SS, hold +9.5 ps at FF, flat run 004); read one level at
+  a time, as before, it had dropped the top's part of those nets and read
+  -7.7 ps of hold.
 - The top cannot pass `--release` while the limits give `aresetn` 910 ps
   outside (`signoff/pending`, see Open).
 - Mode shift is timed with the clock gates running at both levels (tile
@@ -81,7 +86,7 @@ sign-off records them.
 | Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | passes (ir, 2 of 2 items) | top run 012 |
 | Static IR drop at 1.25 x measured peak, both levels | 3% a rail | VDD 2.29%, VSS 2.30% (top and tile together, measured load; planned load 2.15% and 2.28%) | IR map, top run 012 and tile run 007 |
 | DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | tile: pass; top: DRC, LVS and gatesim pass | top run 012 |
-| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +3.5 ps; hold -7.7 ps at FF on 9 paths from tile 0 into the engine, a miss; window 20.9 to 117.0 ps | flat timing, top run 013 |
+| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +3.5 ps at SS; hold +9.5 ps at FF; window 20.9 to 117.0 ps | flat run 004 (top run 013, tile run 007) |
 | Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,769 through the tiles and one of 310 | scan shift, tile run 007 and top run 012 |
 | No control output unknown after reset | none | none (989 and 541 cycles checked) | reset simulation, RTL of `1e253e9` |
 
@@ -94,16 +99,12 @@ without a colon.
 - The top of release 2.1 is not signed off. Top run 012 missed setup at
   SS (-29.7 ps), the egress registers' port skew (56.1 ps at SS) and the
   tile clock pin of `u_tile_1` (64.4 ps); run 013 mends all three, and its
-  sign-off fails `rtl` on the copied reset register (not traced), with flat
-  hold -7.7 ps at FF (not traced). The IR map, views and grid report were
-  not run on run 013, and CI was last run on `5c843d6`.
-- Flat timing of run 012 read -12.2 ps of hold at FF on 69 key inputs
-  because the tiles' registers moved the mean that the port budgets count
-  from; with the budgets counted from the top's own registers, as sign-off
-  counts them, the same layout reads +11.9 ps there, and its worst hold is
-  -1.6 ps at FF from tile 0's response word into the engine, a miss that the
-  boundary report of the same session gives as +19.2 ps and that has not
-  been traced.
+  sign-off fails `rtl` on the copied reset register's name. Top run 014,
+  with the RTL's names, is not yet signed off.
+- Flat runs before flat run 004 read each level's parasitics on its own,
+  which left out one level's wire on every net across a tile's edge; their
+  figures across the edges (run records flat 001 to 003 and release 2.1) are
+  off by that much.
 - `aresetn` keeps 600 ps outside, against the limits' 910 ps. The slave
   drops its readies at the edge that samples a reset low, and the AXI
   output budget leaves no more (`signoff/pending`).
