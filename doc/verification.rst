@@ -568,11 +568,33 @@ The limits that sign-off holds the design to are:
 
 ``make early`` runs the constraint and tap checks on the placed tile and the
 synthesised top before routing. On the tile placement it passes the lock,
-placement, exceptions, constrained and sdc checks. For the top's IR check the
-bump feed points that ``scripts/ir_estimate.tcl`` writes must still be added
-to the ``[power]`` section of ``signoff/emt_top.toml``. Without them sign-off
-feeds each supply over all of its M9 pins and shows too little drop.
+placement, exceptions, constrained and sdc checks. The bump feed points that
+``scripts/ir_estimate.tcl`` writes stand in the ``[power]`` section of
+``signoff/emt_top.toml`` (``sources.VDD`` and ``sources.VSS``), so that
+sign-off feeds each supply from its bumps and not over all of its M9 pins,
+which shows too little drop.
 
-No passing bench run has been recorded yet, so ``lookups_per_cycle``,
-``insert8_cycles`` and ``bist_cycles`` have not been measured. No full sign-off
-run has been made at either level, because neither level is routed.
+The bench goals are measured in every sign-off run; their figures and runs
+are in the README's targets table, and each sign-off run's figures in
+``runs/signoff.csv``.
+
+Timing exceptions inside one clock
+----------------------------------
+
+Sign-off's ``exceptions`` check passes the top's four exceptions for their
+reasons and paths, and leaves three to the project, since it proves no
+multicycle path and no false path inside one clock:
+
+* the false setup path to every scan flop's ``SI`` in mode func
+  (``emt_top_func.sdc``, "Leave the scan inputs' setup to mode shift"). It
+  rests on no flop capturing ``SI`` while ``scan_en`` is 0. Sign-off's
+  ``rtl`` and ``equiv`` checks compare every register's next state with
+  ``scan_en`` held at 0, by proof where they pass, so a pass of either shows
+  that no register's next state depends on ``SI`` in that mode.
+* the multicycle setup and hold from ``rst_n`` to the three readies (two
+  lines, "Launch rst_n's path to the readies at the aclk edge"). They rest
+  on the integration rule that ``rst_n`` changes only within 180 ps after a
+  rising edge of ``aclk`` (integration guide, Resets). No bench assertion
+  checks that rule, because the bench also drives single-edge resets between
+  ``aclk`` edges to test the block's own handling of them; this exception is
+  listed as open in the README.
