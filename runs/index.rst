@@ -419,3 +419,13 @@ something.
      -
      -
      - flat-004-joined-parasitics
+   * - top run 014
+     - top 2.1
+     - to GDS on tile run 007's views (``ac794d6``): run 013's flow with the reset registers named after the RTL
+     - +19.0 (final report)
+     - 0
+     - +14.7 at FF (final report)
+     - 0
+     - 0 (router)
+     - 376,477 die
+     - release-2.1

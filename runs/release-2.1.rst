@@ -230,3 +230,32 @@ engine's word store; setup +3.5 ps at SS; R15 window 20.9 to 117.0 ps.
 The sign-off ended (DRC 3,308 s, passing)::
 
    SIGNOFF FAIL emt_top (not signed off): 27 passed; failed: rtl; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top run 014
+-----------
+
+Built on tile run 007's views from ``ac794d6``, 12 threads, from the
+floorplan on (synthesis unchanged). The only change against run 013 is the
+two registers' names: ``rtl`` had matched run 013's copy, named as a clone,
+to neither RTL register. On a copy of run 013's final database with the two
+names changed by hand, ``signoff run --only rtl`` and ``--only equiv``
+passed (148 of 33,172 compare points on random cycles, the rest proved).
+
+* The floorplan hook::
+
+     Reset split: core_reset_n_q$_DFF_P_ keeps 25 loads, the reset line moves to reset_line_n\[7\]$_DFF_P_ (a copy) and 3 cells after it
+     Reset line: reset_line_n\[7\]$_DFF_P_ placed beside u_tile_1
+
+* The new names changed the placement: tree stage +2.7 ps at SS and -9.5 ps
+  of hold at FF against the flow's margins; global route +5.2 ps at SS,
+  -5.4 ps at FF, 1,439,356 um, no overflow.
+* Detailed route, 95 min beside a CI run: 23,706, 1,510, 961, 20, 3, 3 and
+  0 violations, 1,381,547 um.
+* Routed ECO, one run (570 s): setup -2.4 to +19.0 ps at SS, hold -4.8 to
+  +14.5 ps at FF, 160 cells added, 688 nets routed with 0 violations and 0
+  open, so no second run. The port register groups::
+
+     Routed ECO: group east clocked 20.3 ps before the clk registers at SS and 13.8 ps at FF, 1 delay buffers
+     Routed ECO: group 1 clocked 29.0 ps before the clk registers at SS and 25.4 ps at FF, 2 delay buffers
+
+* Final report: setup +19.0 ps at SS, hold +14.7 ps at FF.
