@@ -259,3 +259,41 @@ passed (148 of 33,172 compare points on random cycles, the rest proved).
      Routed ECO: group 1 clocked 29.0 ps before the clk registers at SS and 25.4 ps at FF, 2 delay buffers
 
 * Final report: setup +19.0 ps at SS, hold +14.7 ps at FF.
+
+Sign-off of run 014 (``signoff run signoff/emt_top.toml -j 8 --record``,
+18:02 to 19:07, DRC 3,887 s) passed every check but ``rtl``, with ``sdc``
+open on ``aresetn``::
+
+   SIGNOFF FAIL emt_top (not signed off): 27 passed; failed: rtl; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+``rtl`` now matches every register and macro input; its one failing item is
+the pending row that run 013's miss had put there::
+
+   fail pending/*: nothing fails under the pending row emt_top:rtl:*: remove the row
+   note: not a full proof: 150 of 33172 compare points rest on 20000 random cycles (u_engine.g_level[0].word_q[120], ...)
+
+The row was removed and the sign-off run again on the same databases (below).
+Its figures: setup +19.05 ps and hold +14.70 ps, 58,554 timed endpoints,
+11,179 cells at synthesis, 1,382,000 um of wire, 408.48 mW.
+
+The project's checks on run 014, beside that sign-off:
+
+* scan shift: PASS, 9 chains of 4,759, 4,768 (six), 4,767 and 310 flops;
+* layout check: 13 of 13;
+* tile clock pins: PASS, worst 56.7 ps at SS;
+* flat timing with one flat SPEF: PASS, setup +3.5 ps at SS (inside the
+  tiles), hold +9.5 ps at FF (inside the tiles), R15 window 25.2 to
+  116.2 ps; across a tile's edge the worst setup is +43.4 ps at SS and the
+  worst hold +11.2 ps at FF (``mrsp_out_word[82]`` into
+  ``u_engine.g_level[2].word_q[82]``)::
+
+     session       setup    setup TNS  count      hold     hold TNS  count   inside unclocked  R15 min  R15 max  outside SPEF warn   time
+     func_ss         3.5          0.0      0      22.7          0.0      0     34.4         0     60.3    116.2        0         0   468s
+     func_ff       160.7          0.0      0       9.5          0.0      0      9.5         0     25.2     74.3        0         0   507s
+     shift_ss     1636.5          0.0      0      22.7          0.0      0     34.4         0        -        -        0         0   485s
+     shift_ff     3772.9          0.0      0       9.5          0.0      0      9.5         0        -        -        0         0   452s
+
+* IR map at 1.25 times peak: PASS, planned load VDD 2.153% and VSS 2.283%,
+  measured load VDD 2.286% and VSS 2.301% (top and tile together, limit 3%);
+  17 min;
+* hand-off views: 22 files of 2 levels; grid report: PASS (5 strap layers).
