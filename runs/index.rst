@@ -421,10 +421,10 @@ something.
      - flat-004-joined-parasitics
    * - top run 014
      - top 2.1
-     - to GDS on tile run 007's views (``ac794d6``): run 013's flow with the reset registers named after the RTL
-     - +19.0 (final report)
+     - to GDS on tile run 007's views (``ac794d6``): run 013's flow with the reset registers named after the RTL; sign-off SIGNOFF OPEN (28 passed, ``sdc`` open on ``aresetn``); flat timing PASS
+     - +19.05 (sign-off); flat +3.5
      - 0
-     - +14.7 at FF (final report)
+     - +14.70 (sign-off); flat +9.5 at FF
      - 0
      - 0 (router)
      - 376,477 die

@@ -297,3 +297,17 @@ The project's checks on run 014, beside that sign-off:
   measured load VDD 2.286% and VSS 2.301% (top and tile together, limit 3%);
   17 min;
 * hand-off views: 22 files of 2 levels; grid report: PASS (5 strap layers).
+
+The second sign-off of run 014 (same command, 19:28 to 20:52, DRC 4,255 s
+beside a CI run), with the ``rtl`` row removed::
+
+   PASS  rtl          7 of 7 items passed, 643 s
+   PASS  drc          3 of 3 items passed, 4255 s
+   OPEN  sdc          20 of 21 items passed, 836 s
+   SIGNOFF OPEN emt_top (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+``rtl`` rests on proof for all but 150 of 33,172 compare points, which rest
+on 20,000 random cycles. ``sdc`` is open on ``aresetn`` alone (600 ps outside
+against the limit's 910 ps, ``signoff/pending``), so the top is not signed
+off and cannot pass ``--release`` while that limit stands. Its figures are
+in ``runs/signoff.csv``.
