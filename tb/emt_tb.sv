@@ -543,10 +543,13 @@ module emt_tb;
 
   // AXI rules before each aclk edge
   // The checks run a quarter cycle after the falling edge of clk, so they
-  // see what the coming aclk edge samples. The readies are low at an edge
-  // that samples a reset low and at the edge after it. A response waits
-  // until it is taken, except that an AXI reset drops it at the first edge
-  // that samples aresetn low.
+  // see what the coming aclk edge samples. No ready is high at an edge that
+  // samples rst_n low, or at the edge after one that samples either reset
+  // low. A ready can be high at an edge that samples aresetn low, because
+  // aresetn reaches only registers in the slave. The bench keeps its valids
+  // low at such an edge (AXI4, A3.1.2), and no transfer is taken there. A
+  // response waits until it is taken, except that an AXI reset drops it at
+  // the first edge that samples aresetn low.
   bit reset_sampled;
   bit reset_before;
   bit axi_reset_sampled;
@@ -567,6 +570,12 @@ module emt_tb;
       reset_sampled = !rst_n || !aresetn;
       axi_reset_before = axi_reset_sampled;
       axi_reset_sampled = !aresetn;
+
+      // Check the valids that the bench drives
+      if (axi_reset_sampled && (axi_awvalid || axi_wvalid || axi_arvalid))
+        fail($sformatf("the bench drives a valid high at an aclk edge that samples aresetn low (awvalid %0d wvalid %0d arvalid %0d)",
+                       axi_awvalid, axi_wvalid, axi_arvalid));
+
       if (judging) begin
         if (trace_axi)
           $display("trace: cycle %0d aw %0d/%0d %03x w %0d/%0d %08x %x b %0d/%0d %0d ar %0d/%0d %03x r %0d/%0d %08x %0d",
@@ -575,9 +584,12 @@ module emt_tb;
                    axi_rresp);
         if (!axi_bvalid && axi_bresp != 0) fail("axi_bresp not 0 while axi_bvalid is low");
         if (!axi_rvalid && (axi_rresp != 0 || axi_rdata != 0)) fail("axi_rresp or axi_rdata not 0 while axi_rvalid is low");
-        if (reset_sampled && (axi_awready || axi_wready || axi_arready))
-          fail($sformatf("a ready is high at an aclk edge that samples a reset low (rst_n %0d aresetn %0d, awready %0d wready %0d arready %0d)",
-                         rst_n, aresetn, axi_awready, axi_wready, axi_arready));
+        if (!rst_n && (axi_awready || axi_wready || axi_arready))
+          fail($sformatf("a ready is high at an aclk edge that samples rst_n low (awready %0d wready %0d arready %0d)",
+                         axi_awready, axi_wready, axi_arready));
+        if (axi_reset_sampled && ((axi_awvalid && axi_awready && axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)))
+          fail($sformatf("a transfer is taken at an aclk edge that samples aresetn low (aw %0d/%0d w %0d/%0d ar %0d/%0d)",
+                         axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_arvalid, axi_arready));
         if (reset_before && (axi_awready || axi_wready || axi_arready))
           fail($sformatf("a ready is high after an aclk edge that sampled a reset low (rst_n %0d aresetn %0d now)", rst_n,
                          aresetn));
@@ -1336,14 +1348,19 @@ module emt_tb;
       key_mode = KEYS_PLANNED;
     endtask
 
-    // Hold aresetn low for some aclk cycles, and return at the falling edge of
-    // clk before the first rising edge of aclk that sees it high
-    task automatic axi_reset(int length);
-      to_aclk_edge();
+    // Drive aresetn low, and the valids with it
+    function automatic void axi_reset_low();
       aresetn = 1'b0;
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_arvalid = 1'b0;
+    endfunction
+
+    // Hold aresetn low for some aclk cycles, and return at the falling edge of
+    // clk before the first rising edge of aclk that sees it high
+    task automatic axi_reset(int length);
+      to_aclk_edge();
+      axi_reset_low();
       repeat (length) to_aclk_edge();
       aresetn = 1'b1;
       log_known = 1'b0;
@@ -3321,7 +3338,7 @@ module emt_tb;
       offer_clear();
       clear_at = write_offer_cycle + latency;
       while (cycle < clear_at + 2) to_aclk_edge();
-      aresetn = 1'b0;
+      axi_reset_low();
 
       // Release the reset after three aclk edges, then check the response gone
       repeat (3) to_aclk_edge();
@@ -3342,17 +3359,18 @@ module emt_tb;
       expect_log("ERR_LOG after an AXI reset that met a clear");
     endtask
 
-    // Offer a transfer to the aclk edge that first samples a three-edge AXI
-    // reset, and drop its valids after that edge, as the master's own reset
-    // does. The slave takes nothing there and answers nothing. A read of the
-    // register offered to the first aclk edge that samples aresetn high is
-    // taken at the aclk edge after, and returns the value given.
+    // Offer a transfer to one aclk edge, where no ready is high yet, and
+    // drop its valids together with aresetn before the next, as a master
+    // does at its own reset. The slave takes nothing and answers nothing
+    // through a three-edge AXI reset. A read of the register offered to the
+    // first aclk edge that samples aresetn high is taken at the aclk edge
+    // after, and returns the value given.
     task automatic transfer_meets_axi_reset(bit read, bit [11:0] addr, bit [31:0] data, bit [31:0] after, string what);
       int start;
       bit [31:0] value;
       bit [1:0] resp;
 
-      // Offer the transfer, and reset the AXI side from the next aclk edge
+      // Offer the transfer
       to_aclk_edge();
       if (read) begin
         axi_arvalid = 1'b1;
@@ -3364,18 +3382,18 @@ module emt_tb;
         axi_wdata = data;
         axi_wstrb = 4'hF;
       end
-      to_aclk_edge();
-      aresetn = 1'b0;
-      note($sformatf("%s: aresetn low from edge %0d", what, cycle));
       #(quarter_ns);
       if (axi_awready || axi_wready || axi_arready)
-        fail($sformatf("%s: taken at edge %0d, the first aclk edge that samples aresetn low", what, cycle));
+        fail($sformatf("%s: taken at edge %0d, where it was first offered, so the AXI reset meets nothing", what, cycle));
 
-      // Drop the valids, and release the reset after three aclk edges
-      @(negedge clk);
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
-      axi_arvalid = 1'b0;
+      // Reset the AXI side from the next aclk edge, with the valids low
+      to_aclk_edge();
+      axi_reset_low();
+      #(quarter_ns);
+      note($sformatf("%s: aresetn and the valids low from edge %0d (awready %0d arready %0d there)", what, cycle,
+                     axi_awready, axi_arready));
+
+      // Release the reset after three aclk edges
       repeat (3) to_aclk_edge();
       aresetn = 1'b1;
       status_moves = 0;
@@ -3420,7 +3438,7 @@ module emt_tb;
 
       // Reset from the next aclk edge, and look after it
       to_aclk_edge();
-      aresetn = 1'b0;
+      axi_reset_low();
       note($sformatf("aresetn low from edge %0d with a write response and read data waiting", cycle));
       to_aclk_edge();
       #(quarter_ns);
