@@ -11,12 +11,16 @@ include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench fill-run mutants tile-mutant-probe error-log-proof tile-clock-pins early reset-sim layout-check ir-map scan-shift flat-timing signoff
+.PHONY: ci axi-paths bench fill-run mutants tile-mutant-probe error-log-proof tile-clock-pins early reset-sim layout-check ir-map scan-shift flat-timing signoff
 
 # Check the RTL against the testbench at both levels
 bench:
 	signoff run signoff/emt_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
 	signoff run signoff/emt_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tile-bench
+
+# Look for logic-only paths from an AXI4-Lite input to an output of the slave
+axi-paths:
+	python3 scripts/axi_paths.py
 
 # Insert fresh keys until the first full insert, and give the occupancy then
 fill-run:

@@ -263,9 +263,10 @@ found to follow from the text. Nothing was run in that reading.
        low: the request was said to be cleared at that very edge, so an
        accepted log clear could be dropped without a trace.
      - high
-     - Both resets reach the slave through a register, so a write can still
-       be accepted at that edge; such a log clear acts at ``c + 1``, and its
-       response is lost unless ``axi_bready`` is high at the next edge.
+     - During an AXI reset the master keeps its valids low (AXI4, A3.1.2), so
+       no write is accepted at that edge. A log clear accepted at ``c``
+       acts, and its response is dropped at the first edge that samples
+       ``aresetn`` low.
      - bench run ``axi_reset``, the phases "AXI reset sampled first at edge c"
    * - E4
      - The same at the first edge that samples ``rst_n`` low, and the first

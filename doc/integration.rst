@@ -223,10 +223,13 @@ must run while a reset is low. The two resets may be applied in either order
 or alone. The core reset reaches tile k k cycles after the port, along a
 registered line beside the tile row.
 
-Both resets also drop the AXI4-Lite slave's readies at the ``aclk`` edge that
-samples them low, through gates alone, and a ready must be settled 910 ps
+The core reset also drops the AXI4-Lite slave's readies at the ``aclk`` edge
+that samples it low, through gates alone, and a ready must be settled 910 ps
 before that edge. So you must change ``rst_n`` only within 180 ps after a
-rising edge of ``aclk``, and ``aresetn`` within 600 ps. A core reset then
+rising edge of ``aclk``. ``aresetn`` reaches registers only and must change
+within 910 ps after a rising edge of ``aclk``, as the other AXI4-Lite inputs
+do. During an AXI reset the master must keep its valids low (AXI4, A3.1.2),
+so no transfer is accepted at an edge that samples ``aresetn`` low. A core reset then
 covers two ``clk`` edges at least, and one ``aclk`` edge with ``aresetn`` low
 is enough. The block itself also handles ``rst_n`` low for a single ``clk``
 edge.
@@ -329,7 +332,7 @@ so you add the block's insertion delay when you budget the chip-level path.
      -
    * - ``aresetn``
      - ``aclk``
-     - 600 ps, 0
+     - 910 ps, 0
      -
    * - ``scan_en``, ``scan_in[7:0]``
      - ``clk``
@@ -344,10 +347,10 @@ so you add the block's insertion delay when you budget the chip-level path.
      - 910 ps, 0
      - 910 ps, 0
 
-The key, result and AXI4-Lite budgets are fixed by the specification, and the
-others are the block's own. ``rst_n`` feeds tile 0, the reset line, the key
-register and the AXI4-Lite slave, and ``aresetn`` the slave, so both keep
-little of the cycle outside (see "Resets"). In the shift mode every port has
+The key, result and AXI4-Lite budgets, ``aresetn``'s among them, are fixed by
+the specification, and the others are the block's own. ``rst_n`` feeds
+tile 0, the reset line, the key register and the AXI4-Lite slave, so it
+keeps little of the cycle outside (see "Resets"). In the shift mode every port has
 3,000 ps of the 10 ns cycle on each side, and ``scan_en`` is left free, so
 that the clock gates pass the shift clock and every register is timed.
 

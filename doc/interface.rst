@@ -146,7 +146,8 @@ control on either port.
 
 ``aclk`` rises within 20 ps of every second rising edge of ``clk`` at the
 ports. ``rst_n`` and ``aresetn`` are sampled at rising edges of their own
-clocks, and both change only shortly after a rising edge of ``aclk``
+clocks. ``rst_n`` changes only within 180 ps after a rising edge of ``aclk``,
+and ``aresetn`` within 910 ps, as the other AXI4-Lite inputs do
 (:doc:`integration`, "Resets").
 
 AXI4-Lite slave
@@ -166,7 +167,9 @@ are ignored.
 
 The slave raises a ready one ``aclk`` cycle after it samples the valids, so
 a transfer is accepted at the second ``aclk`` edge that samples them high. No
-ready is high at an ``aclk`` edge that samples ``aresetn`` or ``rst_n`` low. A
+ready is high at an ``aclk`` edge that samples ``rst_n`` low. During an AXI
+reset the master keeps its valids low (AXI4, A3.1.2), so no transfer is
+accepted at an edge that samples ``aresetn`` low. A
 transfer that waits through a core reset alone is accepted at the ``aclk``
 edge after the first one that samples both resets high. A response waiting
 when an AXI reset is first sampled is dropped at that edge, so

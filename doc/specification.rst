@@ -556,14 +556,17 @@ gets it as usual. Every other key in flight at edge 0 is dropped.
 of the first key taken after the reset. The key taken at the first edge that
 samples ``rst_n`` high again gets its result. The AXI4-Lite slave holds
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` low at every ``aclk`` edge
-that samples ``rst_n`` or ``aresetn`` low. ``engine_ready`` is low from the first
+that samples ``rst_n`` low. ``engine_ready`` is low from the first
 cycle of the reset to the end of the clear that follows, at least 256 cycles,
 so every ``aclk`` edge sees it. A command pending when ``engine_ready`` falls
 ends with result "aborted". The AXI side shows busy while ``engine_ready`` is
 low, so a start during the clear is refused with SLVERR.
 
 An AXI reset alone resets the slave and its register file and leaves the
-pipeline running. A command already handed to the move engine completes, and
+pipeline running. During an AXI reset the master keeps its valids low (AXI4,
+A3.1.2), so no transfer is accepted at an ``aclk`` edge that samples
+``aresetn`` low. ``aresetn`` reaches registers only, so that no AXI4-Lite input
+has a combinational path to an output (AXI4, A3.1.1). A command already handed to the move engine completes, and
 its result is lost: the status shows busy until the engine is idle, then
 result "none".
 
@@ -613,4 +616,6 @@ showed. The tile's response chain holds its state in reset for one edge more
 than the tile, so no record from before a core reset of any length survives
 it. The slave reacts to each reset and to ``engine_ready`` at the ``aclk`` edge
 that samples them, and ``STATUS`` keeps the moves of the last insert through a
-core reset. The README's release table names the commit that froze it.
+core reset. Release 2.2 takes ``aresetn`` out of the slave's ready gates, so
+that no AXI4-Lite input has a combinational path to an output. The README's
+release table names the commit that froze each release's RTL.

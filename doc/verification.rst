@@ -38,9 +38,12 @@ In every run the bench checks:
 * after each command, the result, the moves, ``CYCLES``, ``ERR_LOG`` and the
   whole table in the banks against the expected table;
 * the AXI4-Lite handshake rules before every rising edge of ``aclk``, with
-  no ready high at an edge that samples ``rst_n`` or ``aresetn`` low or at
-  the edge after it, and ``axi_bvalid`` and ``axi_rvalid`` low after an edge
-  that samples ``aresetn`` low (AXI4, A3.1.2);
+  no ready high at an edge that samples ``rst_n`` low, no transfer accepted
+  at an edge that samples ``aresetn`` low, no ready high at the edge after
+  one that samples either reset low, and ``axi_bvalid`` and ``axi_rvalid`` low
+  after an edge that samples ``aresetn`` low (AXI4, A3.1.2). The bench's
+  master keeps its valids low during an AXI reset, as A3.1.2 requires, and
+  the bench fails if it does not;
 * after every command, that ``STATUS`` shows the moves of the last insert,
   through core resets, aborts, deletes and BIST, and that ``CYCLES`` is at
   least one probe's 23 cycles;
@@ -141,8 +144,8 @@ with the bench group only.
      - R4, R5, R9, S3
    * - ``axi_reset``
      - AXI resets in mid-command and with the engine idle, a start in the
-       first cycle after the reset, transfers offered to the first edge that
-       samples the reset, responses waiting at it
+       first cycle after the reset, transfers offered before the reset and
+       withdrawn with it, responses waiting at it
      - R8
    * - ``axi``
      - the register map, unused and read-only addresses, byte strobes, a
@@ -467,6 +470,13 @@ Project scripts
      - see the run records; fails as it should on a copy of the netlist with
        one chain's ``SI`` tied, two ``SI`` nets swapped or one ``SE`` tied low
        (``--break-chain``)
+   * - AXI4-Lite paths
+     - ``make axi-paths`` (``scripts/axi_paths.py``)
+     - synthesizes the slave alone and flat with Yosys, and walks the gate
+       graph from every AXI4-Lite input, ``aresetn`` included, through
+       combinational cells to the AXI4-Lite outputs (AXI4, A3.1.1)
+     - passes in CI; fails as it should on release 2.1's slave, naming the
+       three readies behind ``aresetn``
    * - Four-state reset simulation
      - ``make reset-sim`` (``scripts/reset_sim.py``)
      - elaborates the top RTL with yosys into a netlist that Icarus can read,

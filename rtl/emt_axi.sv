@@ -90,11 +90,15 @@ module emt_axi
   // Sample both resets and the core side through plain registers
   // The samples of the resets hold the readies low for one more edge after a reset, so that the
   // first transfer is accepted at the edge after the first one that samples both resets high.
-  // Every reaction to a reset or to engine_ready takes the port or the engine's output itself,
-  // so it comes at the edge that samples the reset: the readies are low there, the register
-  // file and the responses are reset there, and a start there is refused. engine_ready falls
-  // with the engine's reset register, so a core reset sampled at a clk edge between two aclk
-  // edges refuses a start at the next aclk edge.
+  // Every other reaction to a reset or to engine_ready takes the port or the engine's output
+  // itself, so it comes at the edge that samples the reset. rst_n gates the readies, so none is
+  // high at an edge that samples it low. aresetn reaches registers only, so that no AXI4-Lite
+  // input has a combinational path to an output (AXI4, A3.1.1): during an AXI reset the master
+  // keeps its valids low (AXI4, A3.1.2), so no transfer is accepted at an edge that samples
+  // aresetn low, and the register file and the responses are reset there. A start is refused
+  // at an edge where engine_ready is low. engine_ready falls with the engine's reset register,
+  // so a core reset sampled at a clk edge between two aclk edges refuses a start at the next
+  // aclk edge.
   always_ff @(posedge aclk) begin
     reset_q <= aresetn;
     core_reset_q <= rst_n;
@@ -137,8 +141,8 @@ module emt_axi
   logic        write_error;
   logic        write_commit;
 
-  assign axi_awready = write_ready_q && live && aresetn && rst_n;
-  assign axi_wready = write_ready_q && live && aresetn && rst_n;
+  assign axi_awready = write_ready_q && live && rst_n;
+  assign axi_wready = write_ready_q && live && rst_n;
   assign write_take = axi_awready && axi_awvalid && axi_wvalid;
 
   always_ff @(posedge aclk) begin
@@ -248,7 +252,7 @@ module emt_axi
   logic [31:0] read_value;
   logic        read_error;
 
-  assign axi_arready = read_ready_q && live && aresetn && rst_n;
+  assign axi_arready = read_ready_q && live && rst_n;
   assign read_take = axi_arready && axi_arvalid;
 
   always_ff @(posedge aclk) begin

@@ -30,6 +30,7 @@ check top-function signoff run signoff/emt_top.toml --only lock,design,bench,cov
 check tile-function signoff run signoff/emt_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function &
 check tile-mutant-probe make tile-mutant-probe &
 check error-log-proof make error-log-proof &
+check axi-paths make axi-paths &
 
 # Take the tile through global placement and hold it to its floorplan
 check tile-place make tile-place TILE_THREADS=6
@@ -47,7 +48,7 @@ check top-layout python3 scripts/check_layout.py top $top_placed --tile-views $v
 wait
 
 # Count the verdicts
-expected=14
+expected=15
 passed=$(grep -l passed build/ci/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l failed build/ci/*.verdict 2>/dev/null | wc -l)
 if [ $((passed + failed)) -ne $expected ]; then

@@ -119,13 +119,11 @@ set_output_delay {*}$bus -min 0 $axi_outputs
 # Resets
 # rst_n feeds tile 0, the first register of the reset line along the tile
 # row, the key register and the AXI4-Lite slave, all at the west end, and
-# the outside keeps a fifth of the period. Both resets also hold the slave's
-# readies low at the aclk edge that samples them low, through gates alone,
-# and a ready must be out 910 ps before that edge. So aresetn keeps 600 ps
-# outside.
+# the outside keeps a fifth of the period. aresetn is an AXI4-Lite signal
+# and has the interface's 910 ps: it reaches registers only.
 set_input_delay {*}$core -max 180 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$bus -max 600 [get_ports aresetn]
+set_input_delay {*}$bus -max 910 [get_ports aresetn]
 set_input_delay {*}$bus -min 0 [get_ports aresetn]
 
 # Launch rst_n's path to the readies at the aclk edge

@@ -137,6 +137,7 @@ needs `rumur` and gcc.
 | `make bench`, `make mutants` | the testbench on the RTL at both levels; coverage and mutants of the top |
 | `make fill-run` | fresh keys into the empty table until the first full insert, with the occupancy then |
 | `make tile-mutant-probe` | the tile's two surviving mutants, planted in copies and compared with the design at the tile's ports |
+| `make axi-paths` | looks for a path through logic alone from an AXI4-Lite input to an AXI4-Lite output of the slave |
 | `make error-log-proof` | proves the error log's properties on the engine's log block (SymbiYosys), and that they fail without its saturation |
 | `make tile-place`, `make top-place`, `make early` | each level through global placement, and `signoff run --early` on both placed levels |
 | `make tile-final`, `make tile-views`, `make top-final` | each level to GDS, the tile's views one corner a session |
