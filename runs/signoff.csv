@@ -21,19 +21,19 @@ emt_top,bench_insert8_cycles,570
 emt_top,bench_lookups_per_cycle,1
 emt_top,bench_peak_end_ns,4647.7
 emt_top,bench_peak_start_ns,829.5
-emt_top,cell_area_um2,2908.19
+emt_top,cell_area_um2,2865.2
 emt_top,core_area_um2,373421
 emt_top,die_area_um2,376477
 emt_top,excepted_endpoints,3578
 emt_top,exceptions,4
-emt_top,hold_slack_ns,0.014704
+emt_top,hold_slack_ns,0.012327
 emt_top,multicycles,3
 emt_top,period_ns,0.909
-emt_top,power_mw,408.484
-emt_top,setup_slack_ns,0.01905
-emt_top,synth_cells,11179
+emt_top,power_mw,408.491
+emt_top,setup_slack_ns,0.030212
+emt_top,synth_cells,11121
 emt_top,timed_endpoints,58554
-emt_top,wire_length_um,1.38197e+06
+emt_top,wire_length_um,1.38108e+06
 emt_top_eco,bench_bist_cycles,2592
 emt_top_eco,bench_insert8_cycles,570
 emt_top_eco,bench_lookups_per_cycle,1
