@@ -429,3 +429,13 @@ something.
      - 0 (router)
      - 376,477 die
      - release-2.1
+   * - top run 015
+     - top 2.2
+     - to GDS on tile run 007's views (``07cf0ce``): ``aresetn`` out of the slave's ready gates, 910 ps for it; first sign-off FAIL on ``levels`` alone (the tile's report predates the RTL change); with the tile signed off again, SIGNOFF PASS under ``--release`` (30 checks, DRC included); flat timing PASS
+     - +30.21 (sign-off); flat +3.4
+     - 0
+     - +12.33 (sign-off); flat +9.5 at FF
+     - 0
+     - 0 (router)
+     - 376,477 die
+     - release-2.2

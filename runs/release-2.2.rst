@@ -90,4 +90,47 @@ stands, predates the slave's change::
    fail emt_tile: build/signoff/tile/report.json says PASS, but changed since: rtl/emt_axi.sv
    SIGNOFF FAIL emt_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The tile is signed off again on the same layout, and then the top.
+The tile was signed off again on the same layout and the new RTL and bench,
+then the top, both under the release bars and with ``signoff/pending`` empty.
+Tile run 007, ``signoff run signoff/emt_tile.toml -j 8 --release``::
+
+   SIGNOFF PASS emt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top run 015, ``signoff run signoff/emt_top.toml -j 8 --release`` (DRC
+3,542 s, ``sdc`` 21 of 21, ``record`` 20 of 20 against the first run's
+figures)::
+
+   SIGNOFF PASS emt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks on run 015:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top run 014
+     - Top run 015
+   * - Flat timing, setup at SS, hold at FF
+     - +3.5 ps, +9.5 ps
+     - +3.4 ps, +9.5 ps (hold inside a tile copy +9.5 ps)
+   * - R15 window between bank and read-register clocks
+     - 25.2 to 116.2 ps
+     - 21.3 to 118.1 ps
+   * - Scan shift
+     - 9 chains
+     - 9 chains, 4,759 to 4,768 and 310 flops
+   * - Layout check
+     - 13 of 13
+     - 13 of 13, SLVT 0 of 16,406 own cells
+   * - Tile clock pins at SS
+     - 56.7 ps
+     - 57.7 ps
+   * - Views, grid report
+     - 22 files, pass
+     - 22 files, pass
+   * - IR map at 1.25 times peak, measured load
+     - 2.29% VDD, 2.30% VSS
+     - 2.29% VDD, 2.30% VSS
+
+CI (``.ci/run`` on a clean clone of ``b1deda2``, empty HOME) passed 15 of
+15 checks, ``make axi-paths`` among them.

@@ -12,57 +12,46 @@ software can clear, and a March C- controller tests every bank. The stage
 tile `emt_tile` is hardened once and placed eight times by the top level
 `emt_top`, a die of 1,062.77 x 354.24 um.
 
-![Routed top of release 2.1: eight tiles in a row between the north and south bank rows, the move engine and AXI slave in the west column](runs/emt_top_route.png)
+![Routed top of release 2.2: eight tiles in a row between the north and south bank rows, the move engine and AXI slave in the west column](runs/emt_top_route.png)
 
 ## Status
 
-Release 2.1 is the design in this checkout: release 2.0 with three faults
-at the ports repaired in the RTL, mode shift timed with `scan_en` free at
-both levels, and new reset budgets. It is not signed off. The tile figures
-come from tile run 007 (`cdc855e`), the top figures from top run 014
-(`ac794d6`, records from `1825d82` on) unless a row names another run
-(`runs/release-2.1.rst`).
+Release 2.2 is the design in this checkout: release 2.1 with `aresetn` out
+of the AXI4-Lite slave's ready gates, so that no AXI4-Lite input reaches an
+AXI4-Lite output through logic alone, and with the interface's 910 ps for
+`aresetn`. The tile is release 2.1's. The tile figures come from tile run
+007 (`cdc855e`), the top figures from top run 015 (`07cf0ce`) unless a row
+names another run (`runs/release-2.2.rst`).
 
-- The tile is signed off. Tile run 007, built from the repaired RTL, gave
-  SIGNOFF PASS with 28 checks under `signoff run --release` from a clean
-  checkout of `cdc855e`.
-- The top is not signed off, and is held only by the limit on `aresetn`.
-  Its sign-off of top run 014 (`signoff run signoff/emt_top.toml -j 8
-  --record`) ends SIGNOFF OPEN with 28 checks passed: every check passes,
-  DRC, `slack`, `clocks`, `rtl`, `equiv`, LVS, gatesim, IR and mutants
-  among them, except `sdc`, which is open on `aresetn` (`signoff/pending`). Setup +19.05 ps and hold
-  +14.70 ps over 58,554 endpoints, with the tile timed by its Liberty views.
-- Top run 014 is run 013's flow (the reset line's own copy of the engine's
-  core reset register, the egress registers and the reset line's first
-  register clocked with the `clk` mean) with both reset registers named
-  after the RTL: named as a clone, run 013's copy matched neither RTL
-  register, and `rtl` failed there on 228 registers and `u_tile_1/rst_n`.
-- The project's checks on run 014 pass: flat timing (setup +3.5 ps at SS,
-  hold +9.5 ps at FF, R15 window 25.2 to 116.2 ps), scan shift (9 chains),
-  layout (13 of 13), tile clock pins (worst 56.7 ps), IR map at 1.25 times
-  peak (2.30% worst), views and grid report. Flat timing now reads one flat
-  SPEF in which a net across a tile's edge carries both levels' wire; read
-  one level at a time, as before, it dropped the top's part of those nets
-  and read -7.7 ps of hold on run 013 (flat run 004).
-- The top cannot pass `--release` while the limits give `aresetn` 910 ps
-  outside (`signoff/pending`, see Open).
-- Mode shift is timed with the clock gates running at both levels (tile
-  24,348 endpoints, against 19,970 with `scan_en` held at 1; top 58,550 in
-  run 012).
+- The tile is signed off. Tile run 007 gives SIGNOFF PASS with 28 checks
+  under `signoff run signoff/emt_tile.toml -j 8 --release` on the RTL and
+  bench of release 2.2, since the top's bench tests the tile where it stands
+  (setup +5.3 ps, hold +9.5 ps).
+- The top is signed off. Top run 015 gives SIGNOFF PASS with 30 checks
+  under `signoff run signoff/emt_top.toml -j 8 --release`, DRC, `sdc`
+  (`aresetn` at 910 ps), `levels`, `rtl`, `equiv`, LVS, gatesim, IR and
+  mutants among them. Setup +30.21 ps and hold +12.33 ps over 58,554
+  endpoints, with the tile timed by its Liberty views.
+- The project's checks on run 015 pass: flat timing (setup +3.4 ps at SS,
+  hold +9.5 ps at FF, R15 window 21.3 to 118.1 ps), scan shift (9 chains),
+  layout (13 of 13), tile clock pins (worst 57.7 ps), IR map at 1.25 times
+  peak (2.30% worst), views (22 files), grid report and `make axi-paths`, which fails on release 2.1's
+  slave.
+- Mode shift is timed with the clock gates running at both levels.
 
 ## Targets
 
 Every figure names its run. Figures that rest on the tile's abstract or on
 the banks' typical-only Liberty view are estimates and say so; flat timing
 is the figure that does not rest on the abstract. Tile figures come from
-tile run 007, top figures from top run 014, both in `runs/signoff.csv` where
+tile run 007, top figures from top run 015, both in `runs/signoff.csv` where
 sign-off records them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 key a cycle | 1.000 | bench `workload` |
 | Eight-move insert, one idle slot in 16 | 1,000 cycles | 570 | bench `insert8` |
-| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both levels' netlists (gatesim) | bench `bist`, sign-off of tile run 007 and top run 014 |
+| March C- on all 32 banks | 5,000 cycles | 2,592, 32 of 32 banks passing, on the RTL and on both levels' netlists (gatesim) | bench `bist`, sign-off of tile run 007 and top run 015 |
 | Stage key-to-hit latency | 7 cycles | 6 | specification, bench latency 50 |
 | Testbench, coverage, mutants | all runs, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 100%; top mutants 30 of 30 and 20 of 20; tile 28 of 30 and 20 of 20 | sign-off at both levels |
 | Table occupancy at the first full insert | none set | 99.55% of 16,384 slots | `make fill-run` |
@@ -71,21 +60,21 @@ sign-off records them.
 | Tile setup at SS, hold, routed | 0 ps | +5.3 ps, +9.5 ps (estimate: the banks' typical-only view) | tile run 007 |
 | Tile utilization | 62% | 61.8% | layout check, tile run 007 |
 | Tile static IR drop, bench workload | 0.3% at 1.0 x peak | passes (ir, 2 of 2 items) | tile run 007 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, DRC included; `sdc` open on `aresetn` | top run 014 |
-| Top's own cells | 24,000 | 11,219 in `synth_stat` at synthesis | top run 012 |
-| Top setup, routed, every corner and mode | 0 ps | +19.05 ps in sign-off (`slack` 36 of 36; estimate: tile abstract); flat +3.5 ps at SS | top run 014, flat timing |
-| Top hold, routed, every corner and mode | 0 ps | +14.70 ps in sign-off (estimate: tile abstract); flat +9.5 ps at FF | top run 014, flat timing |
-| Top port registers against the `clk` mean, every corner | 45.5 ps | passes (`clocks` 16 of 16) | top run 014 |
-| Register clock pin slew at TT | 60 ps | passes at the registers; the tiles' `clk` pins at SS at most 56.7 ps | top run 014, `make tile-clock-pins` |
-| Die area, aspect ratio | 380,000 um2, about 3:1 | 376,477 um2, 3.00:1 | layout check, top run 014 |
-| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 014 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks under `--release`, DRC included | top run 015 |
+| Top's own cells | 24,000 | 11,121 in `synth_stat` at synthesis | top run 015 |
+| Top setup, routed, every corner and mode | 0 ps | +30.21 ps in sign-off (estimate: tile abstract); flat +3.4 ps at SS | top run 015, flat timing |
+| Top hold, routed, every corner and mode | 0 ps | +12.33 ps in sign-off (estimate: tile abstract); flat +9.5 ps at FF | top run 015, flat timing |
+| Top port registers against the `clk` mean, every corner | 45.5 ps | passes (`clocks`) | top run 015 |
+| Register clock pin slew at TT | 60 ps | passes at the registers; the tiles' `clk` pins at SS at most 57.7 ps | top run 015, `make tile-clock-pins` |
+| Die area, aspect ratio | 380,000 um2, about 3:1 | 376,477 um2, 3.00:1 | layout check, top run 015 |
+| Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 015 |
 | SLVT share | 25% a level | tile 3.74%, top 0% (synthesis maps to RVT and LVT only) | layout check |
-| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | passes (ir, 2 of 2 items) | top run 014 |
-| Static IR drop at 1.25 x measured peak, both levels | 3% a rail | VDD 2.29%, VSS 2.30% (top and tile together, measured load; planned load 2.15% and 2.28%) | IR map, top run 014 and tile run 007 |
-| DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | tile: pass; top: DRC, LVS and gatesim pass | top run 014 |
-| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +3.5 ps at SS; hold +9.5 ps at FF; window 25.2 to 116.2 ps | flat timing, top run 014 and tile run 007 (one flat SPEF, as in flat run 004) |
-| Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the tiles and one of 310 | scan shift, tile run 007 and top run 014 |
-| No control output unknown after reset | none | none (989 and 541 cycles checked) | reset simulation, RTL of `1e253e9` |
+| Top static IR drop, 8 mW a bank | 2.1% at 1.0 x peak | passes (ir, 2 of 2 items) | top run 015 |
+| Static IR drop at 1.25 x measured peak, both levels | 3% a rail | VDD 2.29%, VSS 2.30% (top and tile together, measured load; planned load 2.15% and 2.28%) | IR map, top run 015 and tile run 007 |
+| DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | tile: pass; top: DRC, LVS and gatesim pass | top run 015 |
+| Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +3.4 ps at SS; hold +9.5 ps at FF; window 21.3 to 118.1 ps | flat timing, top run 015 and tile run 007 (one flat SPEF) |
+| Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the tiles and one of 310 | scan shift, tile run 007 and top run 015 |
+| No control output unknown after reset | none | none (989 and 541 cycles checked) | reset simulation, RTL of `07cf0ce` |
 
 ## Open
 
@@ -93,15 +82,16 @@ Each item that a sign-off check fails stands in `signoff/pending` once a
 sign-off run has shown it; the project's own items stand there under keys
 without a colon.
 
-- The top of release 2.1 is not signed off: its sign-off of top run 014
-  leaves only `sdc` open, on `aresetn` (next item).
+- `signoff/pending` is empty: no sign-off check is open at either level.
+- A master that breaks AXI4's reset rule (A3.1.2) and holds a valid high at
+  an `aclk` edge that samples `aresetn` low can have its transfer taken
+  there. The register file and the responses are reset at that edge, so
+  the write changes nothing and no response follows, and the bench fails on
+  such a master of its own.
 - Flat runs before flat run 004 read each level's parasitics on its own,
   which left out one level's wire on every net across a tile's edge; their
   figures across the edges (run records flat 001 to 003 and release 2.1) are
   off by that much.
-- `aresetn` keeps 600 ps outside, against the limits' 910 ps. The slave
-  drops its readies at the edge that samples a reset low, and the AXI
-  output budget leaves no more (`signoff/pending`).
 - The multicycle path from `rst_n` to the readies rests on the integration
   rule that `rst_n` changes only within 180 ps after a rising edge of `aclk`
   (integration guide, Resets). No bench assertion checks that rule, because
@@ -121,7 +111,8 @@ without a colon.
 | 1.0 | `b5613ab` | the first signed-off block, 4.07:1 | SIGNOFF PASS at both levels under `--release` (`runs/release-1.0.rst`) | `git checkout b5613ab && make signoff` |
 | 1.1 | `bdbebdc` | 1.0 with the `ERR_LOG` clear as a functional ECO on its routed top | not signed off: SIGNOFF FAIL on `equiv` alone, 86 check-bit registers left undecided by the command, proved equal by the project's own BDD proof (`runs/release-1.1.rst`) | `git checkout 67c2cac && make signoff` (builds 1.0, then the ECO) |
 | 2.0 | `5fa4981` (flow) | the clear in the RTL, the 1.0 tile, a new top at 3:1 | tile SIGNOFF PASS under `--release`; top not signed off: port skew of the key registers in run 010, run 011's sign-off not made (`runs/release-2.0.rst`) | `git checkout 5fa4981 && make signoff` |
-| 2.1 | `ac794d6` (flow) | 2.0 with the reset repairs, mode shift timed with the gates running, new reset budgets | tile SIGNOFF PASS under `--release`; top: SIGNOFF OPEN in run 014, every check passing but `sdc`, open on `aresetn` (`runs/release-2.1.rst`) | `make signoff` |
+| 2.1 | `ac794d6` (flow) | 2.0 with the reset repairs, mode shift timed with the gates running, new reset budgets | tile SIGNOFF PASS under `--release`; top: SIGNOFF OPEN in run 014, every check passing but `sdc`, open on `aresetn` (`runs/release-2.1.rst`) | `git checkout 7cb1adb && make signoff` |
+| 2.2 | `07cf0ce` | 2.1 with `aresetn` out of the slave's ready gates and 910 ps for it | SIGNOFF PASS under `--release` at both levels, tile run 007 and top run 015 (`runs/release-2.2.rst`) | `make signoff` |
 
 ## Using it
 
@@ -153,7 +144,6 @@ clocking, the integration notes, the verification plan and the design
 review. `runs/` holds the run table, a record of each run that decided
 something, and the history of releases 1.0 and 1.1.
 
-The RTL is frozen at commit `1e253e9`, which repaired the response chain's
-reset, the slave's reactions to the resets and the moves in `STATUS` on the
-RTL of release 2.0 (`f9dbbdf`). A later change to `rtl/` needs a reason from
+The RTL is frozen at commit `07cf0ce`, which took `aresetn` out of the
+slave's ready gates on the RTL of release 2.1 (`1e253e9`). A later change to `rtl/` needs a reason from
 a report, a review or a failing test, named in its commit.
