@@ -35,8 +35,8 @@ names another run (`runs/release-2.2.rst`).
 - The project's checks on run 015 pass: flat timing (setup +3.4 ps at SS,
   hold +9.5 ps at FF, R15 window 21.3 to 118.1 ps), scan shift (9 chains),
   layout (13 of 13), tile clock pins (worst 57.7 ps), IR map at 1.25 times
-  peak (2.30% worst), views (22 files), grid report and `make axi-paths`, which fails on release 2.1's
-  slave.
+  peak (2.30% worst), views (22 files), grid report and `make axi-paths`,
+  which fails on release 2.1's slave.
 - Mode shift is timed with the clock gates running at both levels.
 
 ## Targets
