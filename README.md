@@ -21,7 +21,7 @@ of the AXI4-Lite slave's ready gates, so that no AXI4-Lite input reaches an
 AXI4-Lite output through logic alone, and with the interface's 910 ps for
 `aresetn`. The tile is release 2.1's. The tile figures come from tile run
 007 (`cdc855e`), the top figures from top run 015 (`07cf0ce`) unless a row
-names another run (`runs/release-2.2.rst`).
+names another run (`runs/release-2.2.rst`, records from `b1deda2` on).
 
 - The tile is signed off. Tile run 007 gives SIGNOFF PASS with 28 checks
   under `signoff run signoff/emt_tile.toml -j 8 --release` on the RTL and
@@ -64,7 +64,7 @@ sign-off records them.
 | Top's own cells | 24,000 | 11,121 in `synth_stat` at synthesis | top run 015 |
 | Top setup, routed, every corner and mode | 0 ps | +30.21 ps in sign-off (estimate: tile abstract); flat +3.4 ps at SS | top run 015, flat timing |
 | Top hold, routed, every corner and mode | 0 ps | +12.33 ps in sign-off (estimate: tile abstract); flat +9.5 ps at FF | top run 015, flat timing |
-| Top port registers against the `clk` mean, every corner | 45.5 ps | passes (`clocks`) | top run 015 |
+| Top port registers against the `clk` mean, every corner | 45.5 ps | passes (`clocks` 16 of 16) | top run 015 |
 | Register clock pin slew at TT | 60 ps | passes at the registers; the tiles' `clk` pins at SS at most 57.7 ps | top run 015, `make tile-clock-pins` |
 | Die area, aspect ratio | 380,000 um2, about 3:1 | 376,477 um2, 3.00:1 | layout check, top run 015 |
 | Channels between tiles | 10 um | 9.912 to 9.960 um | layout check, top run 015 |
@@ -74,6 +74,7 @@ sign-off records them.
 | DRC, LVS, gate-level runs at both levels | no class beyond a stock block's; pass | tile: pass; top: DRC, LVS and gatesim pass | top run 015 |
 | Flat timing, both levels routed | 0 ps; R15 window 10 to 200 ps | setup +3.4 ps at SS; hold +9.5 ps at FF; window 21.3 to 118.1 ps | flat timing, top run 015 and tile run 007 (one flat SPEF) |
 | Scan shift through every chain | every chain whole | tile 8 chains of 544 and 545; top 8 chains of 4,759 to 4,768 through the tiles and one of 310 | scan shift, tile run 007 and top run 015 |
+| No logic-only path from an AXI4-Lite input to an output | none (AXI4, A3.1.1) | none, 10 inputs to 8 outputs | `make axi-paths`, RTL of `07cf0ce` |
 | No control output unknown after reset | none | none (989 and 541 cycles checked) | reset simulation, RTL of `07cf0ce` |
 
 ## Open
